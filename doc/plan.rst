@@ -1,0 +1,256 @@
+Arno-LRE design plan
+====================
+
+Arno-LRE is the local reassembly engine of a somatic variant-calling accelerator. For each active region it takes
+the reads, builds a de Bruijn graph of their k-mers, prunes weak edges, and returns either a cycle flag, so that
+software reruns the region at a larger k, or up to eight best-scoring haplotypes. The chip carries eight engines;
+this block is one of them. It is built on ASAP7 at a 1.15 GHz core clock as a top level ``lre_top`` holding four
+copies of one hardened partition ``lre_partition``. Ports, formats and registers are specified in
+``doc/interface.rst``; this page covers how the design works and how it is laid out.
+
+Levels and size
+---------------
+
+========== ================= =================================== ===========================================
+Level      Module            Placed as                           Estimate
+========== ================= =================================== ===========================================
+top        ``lre_top``       the block                           32,000 cells, 6 SRAMs
+partition  ``lre_partition`` ``u_part0`` to ``u_part3``, west to  60,000 cells, 16 SRAMs each
+                             east, all R0
+========== ================= =================================== ===========================================
+
+The sizing parameter is ``LANES``, the number of hash lanes per partition, each with its own node bank. It is 4,
+set as the default in ``lre_partition.sv``, and the partition is instantiated without overrides. At four lanes the
+block holds 4 x 16 + 6 = 70 SRAMs. The cell counts of the first synthesis and the reason for the final value are
+recorded in ``runs/``.
+
+How a region flows
+------------------
+
+The intake masks low-quality bases, packs each base as a 4-bit code {end of read, mask, base} into 64-code words
+and stores the region in a free read-store slot. Each of the four read-store SRAMs holds the two slots of one
+partition, so every partition is double-buffered: one region builds while the next one is stored. Once the last
+read of a region is stored, the partition's dispatcher sends a header beat, the reference read and then the other
+reads over the partition's 32-bit base stream, eight codes a beat. The partition builds the graph, searches it and
+returns its result, which the merge buffers and sends on the 128-bit output.
+
+Because a region is dispatched only when it is complete, a build never waits on the intake. Settings (tag, k,
+prune count, quality threshold) are latched into the slot's descriptor at the region's first beat, so a region
+waiting in a slot keeps them when software reprograms the registers for a rerun.
+
+Top units
+---------
+
+=================== ==========================================================================================
+Unit                Job
+=================== ==========================================================================================
+``lre_apb_bridge``  APB4 slave in ``apb_clk``, forwarding each access to ``core_clk`` as held address and data
+                    under a four-phase request and acknowledge handshake
+``lre_regs``        registers and counters in ``core_clk``
+``lre_intake``      256-bit AXI4-Stream slave: masking, packing, framing, slot choice, descriptors
+``lre_read_store``  four 256x256 SRAMs, one per partition, two slots each; writes have priority over reads
+``lre_dispatch``    one per partition: header, reference read, other reads, eight codes a beat
+``lre_stream_slice`` two-entry register slice with registered ready, in the bands along the strip
+``lre_merge``       takes one partition's result at a time through two 256x64 buffers onto the output
+=================== ==========================================================================================
+
+The merge stays on one partition from its first result word to ``hap_last``. Its two buffers work as one FIFO of
+64-bit entries interleaved on the address's low bit, so one output beat is one read of both macros, and a result of
+any length passes while the output drains. The largest result (eight haplotypes of a 2,048-node path plus k bases)
+is about 1,050 words, which no single buffer could hold.
+
+Partition units
+---------------
+
+=================== ==========================================================================================
+Unit                Job
+=================== ==========================================================================================
+``lre_base_rx``     port register, header capture, one shared k-mer window over the current read
+``lre_hash_lane``   one per lane: hashes a k-mer to a bank and bucket
+``lre_xbar``        LANES x LANES crossbar with a queue per lane and bank pair and a round-robin arbiter per bank
+``lre_node_bank``   one per lane: node table lookup, insert and probe, insert write buffer, edge-count
+                    read-modify-write, clear, and the search port
+``lre_search``      depth-first walk, cycle detection, scores and back-pointers, eight best paths
+``lre_hap_tx``      result words onto the result stream
+``lre_part_ctrl``   phases (clear, idle, build, search, emit) and status
+=================== ==========================================================================================
+
+Build pipeline
+--------------
+
+The shared window spreads each beat's k-mers over the lanes by position, so a beat of eight k-mers takes two cycles
+at four lanes. A masked base breaks the window, and no k-mer that contains it is issued, so masked bases cost no
+lane cycles.
+
+===== =========================================================================================
+Cycle Stage
+===== =========================================================================================
+1     base beat accepted into the port register
+2     window extract, first group of LANES k-mers to the lanes
+3     hash
+4     queue write and request to the bank arbiter
+5     grant, bank address register (node bucket and edge-count word)
+6     node table and edge-count words read
+7     key compare against both slots of the bucket image: hit, insert or probe
+8     count selected, forwarded, incremented with saturation at 255
+9     edge-count write, node insert into the write buffer
+===== =========================================================================================
+
+Group g of a beat is one cycle behind group g - 1, so the last k-mer of a beat writes its count in cycle
+9 + ceil(8 / LANES) - 1, which is cycle 10 at four lanes. The requirement is 11 cycles, and an assertion in
+``lre_partition`` checks every k-mer that meets no conflict or probe.
+
+Three loops have to close in one cycle each. The crossbar returns its grants to the lanes in the cycle they are
+requested, and a lane's ready depends only on its queue's occupancy. The edge-count read-modify-write issues every
+cycle in every bank. The count word is read at the bucket's address in parallel with the node table, since the
+slot only selects a byte, and every update between that read and its write is forwarded as the whole 64-bit word.
+Forwarding a single count would lose an increment when two different counts of one word are updated on
+consecutive cycles. The node table is forwarded the same way, as whole bucket images: the compare in cycle 7 sees
+the stored bucket overlaid with every younger insert to that bucket still in the pipeline or the write buffer, and
+the insert writes that overlaid image, so two new keys in one bucket on consecutive cycles both survive.
+
+A probe re-enters the bank at cycle 5 with the next bucket and has priority over new grants. A k-mer examines at
+most 16 buckets, after which the bank reports table full.
+
+Node table load
+---------------
+
+A bank's single node-table port serves lookups, probes and the write buffer's drains. At 0.65 k-mers per lane and
+cycle, with a fraction f of new k-mers and a probe rate p, the load is about 0.65 x (1 + f + p). A region that
+fills the table to 70% has f of at least 0.2, which brings the load to 0.85. A single queue at each lane head
+saturates near 0.655 per lane at this load from head-of-line blocking alone, and two-entry queues per lane and bank
+pair reach only about 0.64. The design therefore has a queue of at least four entries for every lane and bank pair
+and an insert write buffer that drains on idle cycles. The cycle model in ``model/cycle_model.py`` sets the depths
+from the workload's regions.
+
+Each partition has 2 x 256 x LANES = 2,048 node slots. Linear probing degrades sharply above about 70% load, so the
+workload's regions stay under 1,433 distinct k-mers, and a region that fills the table returns table full.
+
+Search
+------
+
+After the build the search engine walks the pruned graph depth first from the source. A back edge sets the cycle
+flag. A cycle that the source cannot reach must be flagged too (a read that starts with a run of one base gives a
+self-loop that no reference k-mer leads to), so after the source's walk the engine sweeps every slot and starts a
+further walk from each valid node not yet visited, only to look for back edges.
+
+In post-order each node reached from the source gets its best score to the sink and a back-pointer. The walk keeps
+its stack in the score table: each node's 32-bit entry holds the parent's first base, from which the parent key
+follows, so no separate stack memory is needed. Once the scores are known, the eight best paths follow by
+recursive deviations on the acyclic graph. Each accepted path adds candidates only at nodes after its own last
+deviation, so a path that combines independent variants is found (two SNVs 40 bases apart give all four
+combinations). A list of seven candidates is exact, because at most seven more paths are taken.
+
+Memories
+--------
+
+========= ======================================================== ====== ======================== =====================
+Level     Use                                                      Count  Macro                    Wrapper
+========= ======================================================== ====== ======================== =====================
+top       read store, two slots of 128 words                       4      ``fakeram7_256x256``     ``lre_sram_256x256``
+top       haplotype buffers                                        2      ``fakeram_256x64``       ``lre_sram_256x64``
+partition node table, one bucket of two 64-bit slots a word         LANES  ``fakeram_256x128``      ``lre_sram_256x128``
+partition edge counts, one bucket a word, two macros interleaved    2 x    ``fakeregfile_128x64``   ``lre_rf_128x64``
+          on the bucket's low bit                                  LANES
+partition scores and walk state, two 32-bit entries a word          LANES  ``fakeram_256x64``       ``lre_sram_256x64``
+========= ======================================================== ====== ======================== =====================
+
+Every macro has its pins on the left edge in M4 and only a typical Liberty view, so every figure that depends on
+their timing is an estimate. The kit's simulation models merge a write into the stored word and the register
+file's model has the wrong ports, so ``rtl/models/`` holds our own models of all four, written from their LEF pins.
+A write replaces the word, read data is registered, a read during a write to the same address returns the old
+word, and an unknown address corrupts the array. The 256x128 and 256x64 macros have no write mask, so a node
+insert writes the whole bucket and carries the other slot forward.
+
+Clocks, modes and resets
+------------------------
+
+========== =================== ======== =========================================================
+Clock      Period              Pin      Domain
+========== =================== ======== =========================================================
+core_clk   0.870 ns (1.15 GHz) west     everything except the APB slave
+apb_clk    10.0 ns             west     the APB slave and its side of the bridge
+========== =================== ======== =========================================================
+
+The ``func`` mode times both clocks at their periods. The ``shift`` mode holds ``scan_en`` at 1 and times both
+clocks at 10 ns. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 26 ps of setup
+uncertainty and 8 ps of hold uncertainty.
+
+The kit has no scan flop with an asynchronous reset, so every register has a synchronous reset or none. Each reset
+pin passes a two-flop synchronizer in its own domain. The synchronized core reset is registered once more at each
+partition's entry and at the top's units before it fans out, while the ready and valid registers of every port are
+cleared straight from the synchronizer output. They close one cycle before the logic behind them enters reset and
+open in the first cycle after it leaves, so no port accepts a transfer in any cycle of its unit's reset.
+
+The only crossings are the APB bridge and the reset synchronizers. A short core reset can fall between two
+``apb_clk`` edges, so the APB side never sees it. We keep the core side's request synchronizer running through
+reset, and after reset a request that is already high is answered with an error and no register access, which
+stops a held request from replaying its write.
+
+Scan and clock gating
+---------------------
+
+Every flop is on a scan chain. The x1 scan flop is withdrawn, so scan flops are SDFH x2 and larger, and their QN
+output inverts along the chain. A partition has eight chains, each ending in a lockup latch, with ``scan_in`` on
+its west edge and ``scan_out`` on its east edge at matching heights. At the top, chain c (0 to 7) runs through the
+top's own ``core_clk`` segment and then chain c of ``u_part0`` to ``u_part3``, and returns west in the south band.
+Chain 8 holds the ``apb_clk`` registers alone. Integrated clock gates, with their test pin on ``scan_en``, stop idle
+lanes, banks and the search engine in the partition and idle units at the top. Clock gates, synchronizers and
+SRAMs are instantiated only through the wrappers in ``rtl/common/``.
+
+Approved cells
+--------------
+
+``flow/approved_cells.py`` derives the approved list from the installed ASAP7 libraries at build time, in the R, L
+and SL flavours alike, and prints how many cells it withdraws in each, so a change in the kit shows. It withdraws
+every drive that is not a whole number (any name matching ``x[0-9]*p[0-9]+``, which also catches x1p5, x2p67,
+x5p33, x6p67 and x9p33, fillers included), every AOI and OAI form other than AOI21, AOI22, OAI21 and OAI22 (the
+A2O1A1I and O2A1O1I compounds included), ``FAx1``, ``HAxp5``, the ``MAJ`` cells, and ``SDFHx1`` and ``SDFLx1``.
+Synthesis, clock tree, repair, hold fixing, fill and every ECO step get the list, and a check counts withdrawn
+instances and the SLVT share (at most 35% per level) in every netlist.
+
+Floorplan
+---------
+
+The outline is a 5:1 strip between the active-region finder on the north long edge and the read-likelihood array
+on the south long edge.
+
+**Partition.** Each bank's four macros form one column 16.72 um wide: the 256x128 node table (84 um), the 256x64
+score table (42 um) and the two register files side by side (33.6 um), 159.6 um in all. Banks 0 and 1 stand along
+the west edge, mirrored (MY) so their pins face inward, and banks 2 and 3 along the east edge at R0. Four banks
+take 4 x 2,668 = 10,674 um2 of macros. At the planned 60,000 cells and about 0.156 um2 a cell, the standard cells
+take about 9,360 um2, and at the 62% starting utilization the core needs (10,674 + 9,360) / 0.62 = 32,300 um2,
+about 190 x 170 um. The base receiver and lanes lie along the north edge under the base pins, the crossbar and bank
+pipelines in the centre, and the search and result logic toward the south edge by the result pins. The clock pin
+is at the middle of the north edge. The final size follows the synthesized cell area and is recorded in
+``runs/``.
+
+**Top.** The top region sits at the west end, about 150 um wide, beside the west pins. The four read-store SRAMs
+stand in two columns of two facing a central logic spine (the west column MY), which carries the intake write bus
+and the four dispatchers. The haplotype buffers sit near the south edge by the output pins, and the APB slave,
+the bridge and the reset synchronizers at the west edge. The four partitions follow eastward in one row at R0 with
+12 um channels, which carry only routing (the scan connections and the clock drops), because rows there would be
+too short for taps. A band about 10 um high runs along each long edge outside the partitions. The partitions
+occupy M1 to M6 and M7 is vertical, so the top's horizontal wires travel only in the bands: the base streams run
+east in the north band and the results west in the south band, each through a register slice about every 200 um.
+The first estimate of the outline is 150 + 12 + 4 x 190 + 3 x 12 = 958 um by 170 + 2 x 10 = 190 um.
+
+**Pins.** Read intake on the north edge above the spine, haplotype output on the south edge below the merge, and
+clocks, resets, APB and scan on the west edge.
+
+**Power grid.** Partitions route signals on M1 to M6 and the top on M1 to M7, while M8 and M9 carry the chip's
+grid. A partition's grid has M1 and M2 followpins on the rows, M5 straps over the whole core (which also cross the
+macros' M4 rails), and M6 straps that are its supply pins, with vias from M2 to M5 and from M5 to M6. The top adds
+M7 straps over the partitions and an M8 and M9 mesh. The 3% static IR budget is split as 1.0% inside a partition and
+2.0% from the M9 feed points to the partition pins and the top's cells, because the drops of the two levels add.
+The IR analysis uses the requirements' SRAM powers (256x256 4.0 mW, 256x128 2.4 mW, 256x64 1.4 mW, 128x64 register
+file 1.2 mW).
+
+Verification
+------------
+
+The reference model ``model/lre_model.py`` follows ``doc/interface.rst`` bit for bit and writes the test cases and
+their expected results into ``tests/cases/``. The top and partition benches read them and are written from the
+specification, not from the RTL. The workload run measures the insertion rate and gives the activity for power.
+The test plan is in ``tb/README.rst``, and the design review's cases are listed with their tests in
+``doc/design_review.rst``.
