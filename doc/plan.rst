@@ -41,18 +41,18 @@ waiting in a slot keeps them when software reprograms the registers for a rerun.
 Top units
 ---------
 
-=================== ==========================================================================================
-Unit                Job
-=================== ==========================================================================================
-``lre_apb_bridge``  APB4 slave in ``apb_clk``, forwarding each access to ``core_clk`` as held address and data
-                    under a four-phase request and acknowledge handshake
-``lre_regs``        registers and counters in ``core_clk``
-``lre_intake``      256-bit AXI4-Stream slave: masking, packing, framing, slot choice, descriptors
-``lre_read_store``  four 256x256 SRAMs, one per partition, two slots each; writes have priority over reads
-``lre_dispatch``    one per partition: header, reference read, other reads, eight codes a beat
+==================== =========================================================================================
+Unit                 Job
+==================== =========================================================================================
+``lre_apb_bridge``   APB4 slave in ``apb_clk``, forwarding each access to ``core_clk`` as held address and data
+                     under a four-phase request and acknowledge handshake
+``lre_regs``         registers and counters in ``core_clk``
+``lre_intake``       256-bit AXI4-Stream slave: masking, packing, framing, slot choice, descriptors
+``lre_read_store``   four 256x256 SRAMs, one per partition, two slots each; writes have priority over reads
+``lre_dispatch``     one per partition: header, reference read, other reads, eight codes a beat
 ``lre_stream_slice`` two-entry register slice with registered ready, in the bands along the strip
-``lre_merge``       takes one partition's result at a time through two 256x64 buffers onto the output
-=================== ==========================================================================================
+``lre_merge``        takes one partition's result at a time through two 256x64 buffers onto the output
+==================== =========================================================================================
 
 The merge stays on one partition from its first result word to ``hap_last``. Its two buffers work as one FIFO of
 64-bit entries interleaved on the address's low bit, so one output beat is one read of both macros, and a result of
