@@ -144,16 +144,15 @@ combinations). A list of seven candidates is exact, because at most seven more p
 Memories
 --------
 
-========= ======================================================== ====== ======================== =====================
-Level     Use                                                      Count  Macro                    Wrapper
-========= ======================================================== ====== ======================== =====================
-top       read store, two slots of 128 words                       4      ``fakeram7_256x256``     ``lre_sram_256x256``
-top       haplotype buffers                                        2      ``fakeram_256x64``       ``lre_sram_256x64``
-partition node table, one bucket of two 64-bit slots a word         LANES  ``fakeram_256x128``      ``lre_sram_256x128``
-partition edge counts, one bucket a word, two macros interleaved    2 x    ``fakeregfile_128x64``   ``lre_rf_128x64``
-          on the bucket's low bit                                  LANES
-partition scores and walk state, two 32-bit entries a word          LANES  ``fakeram_256x64``       ``lre_sram_256x64``
-========= ======================================================== ====== ======================== =====================
+========= ============================================================================== ========= ====================== ====================
+Level     Use                                                                            Count     Macro                  Wrapper
+========= ============================================================================== ========= ====================== ====================
+top       read store, two slots of 128 words                                             4         ``fakeram7_256x256``   ``lre_sram_256x256``
+top       haplotype buffers                                                              2         ``fakeram_256x64``     ``lre_sram_256x64``
+partition node table, one bucket of two 64-bit slots a word                              LANES     ``fakeram_256x128``    ``lre_sram_256x128``
+partition edge counts, one bucket a word, two macros interleaved on the bucket's low bit 2 x LANES ``fakeregfile_128x64`` ``lre_rf_128x64``
+partition scores and walk state, two 32-bit entries a word                               LANES     ``fakeram_256x64``     ``lre_sram_256x64``
+========= ============================================================================== ========= ====================== ====================
 
 Every macro has its pins on the left edge in M4 and only a typical Liberty view, so every figure that depends on
 their timing is an estimate. The kit's simulation models merge a write into the stored word and the register
