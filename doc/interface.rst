@@ -54,14 +54,15 @@ Read intake
 A region is a sequence of reads, and a read is a sequence of beats. Every read starts on a new beat. The bases of
 a beat are those of lanes 0 to n - 1, where n is the length of the run of set bits that starts at ``tkeep[0]``
 (n = 32 when every bit is set); lanes from the first clear bit on are ignored. Only the last beat of a read should
-be partial. A beat whose ``tkeep[0]`` is clear is accepted and dropped whole, with its ``tlast`` and ``tuser``.
+be partial, but the bases of a partial beat inside a read are simply appended. A beat whose ``tkeep[0]`` is clear is
+accepted and dropped whole, with its ``tlast`` and ``tuser``.
 
 =============== ======================================================================================
 Signal          Meaning
 =============== ======================================================================================
 ``tlast``       this beat ends a read
 ``tuser[0]``    the read is the reference, sampled on the read's first beat
-``tuser[1]``    this beat ends the region (set together with ``tlast``)
+``tuser[1]``    this beat ends the region, and with it the read, even without ``tlast``
 ``tuser[2]``    this beat starts the region (set on the first beat of its first read)
 ``tid``         the region tag, sampled on the region's first beat
 =============== ======================================================================================
@@ -78,9 +79,9 @@ reference read was not stored whole (or the region has none), the region is sent
 returns the no-reference status. While no slot is free at a region's first beat, ``tready`` stays low.
 
 A beat with ``tuser[2]`` set while a region is still open (no end of region seen) closes the open region as
-truncated, dropping its incomplete read, and starts a new region. After every core reset the intake accepts and
-discards beats until one with ``tuser[2]`` set, so the rest of a region that a reset cut is never taken for a
-new region. ``tready`` is low whenever the ``enable`` bit of ``CONTROL`` is 0.
+truncated, dropping its incomplete read, and starts a new region with that beat as the first of its first read.
+Outside a region, that is after every core reset and after each end of region, the intake accepts and discards
+beats until one with ``tuser[2]`` set, so the rest of a region that a reset cut is never taken for a new region. ``tready`` is low whenever the ``enable`` bit of ``CONTROL`` is 0.
 
 A region is sent to the partition that owns its slot once its last read is stored, and a partition takes its two
 slots in the order they were filled. Which partition receives a region is not specified.
@@ -145,6 +146,7 @@ out-edges. The edge weight is w(u, b) = L(c(u, b)) - L(T(u)), between -159 and 0
 sat(y) = max(y, -32767). The sink's score is 0. Any other node u takes the best value of sat(w(u, b) + S(x)) over
 its pruned out-edges with S(x) != NEG, where S is the score. The smallest base b that reaches that value is u's
 back-pointer. A node without such an edge has score NEG. If S(source) is NEG the result is ok with no haplotypes.
+When the source is the sink, the result holds one haplotype of k bases with score 0.
 
 **Paths.** A path runs from the source v0 through v1 to vn, the sink, and its haplotype is the source's k bases
 followed by the base taken on each edge, so its length is k + n. The best path follows back-pointers from the
@@ -165,13 +167,13 @@ the earliest, so no path needs more than seven.
     h = x[15:0] ^ rotl(x[31:16], 3) ^ rotl(x[47:32], 7) ^ rotl(x[63:48], 11)
 
 where x is the key zero-extended to 64 bits and rotl rotates a 16-bit value left. The key's bank is
-(h[15:8] * LANES) >> 8 and its home bucket h[7:0]. A lookup examines the home bucket and up to 15 following
-buckets of its bank (wrapping from 255 to 0), and stops at the first bucket that holds the key or has a free slot.
-A new key takes the first free slot, slot 0 before slot 1. A k-mer that finds neither in 16 buckets sets the
-table-full status. Near that limit the outcome depends on the order in which a bank serves its lanes, which is not
-specified. A region of more distinct k-mers than the table's 2 x 256 x LANES slots always reports table full.
+(h[15:8] * LANES) >> 8 and its home bucket h[7:0]. A lookup examines the home bucket and then the following buckets
+of its bank (wrapping from 255 to 0), and stops at the first bucket that holds the key or has a free slot. A new
+key takes the first free slot, slot 0 before slot 1. A k-mer that finds neither in all 256 buckets of its bank sets
+the table-full status, so a region reports table full exactly when more than 512 distinct keys fall into one bank,
+whatever the order in which the bank serves its lanes.
 
-**Counts.** Word 1 of the result counts the issued k-mers. Word 2 counts the cycles from the one in which the
+**Counts.** Word 1 of the result counts the issued k-mers, including those issued after the table filled. Word 2 counts the cycles from the one in which the
 partition takes the region's header from its port register to the one in which its last k-mer leaves the bank
 pipeline.
 

@@ -109,8 +109,10 @@ consecutive cycles. The node table is forwarded the same way, as whole bucket im
 the stored bucket overlaid with every younger insert to that bucket still in the pipeline or the write buffer, and
 the insert writes that overlaid image, so two new keys in one bucket on consecutive cycles both survive.
 
-A probe re-enters the bank at cycle 5 with the next bucket and has priority over new grants. A k-mer examines at
-most 16 buckets, after which the bank reports table full.
+A probe re-enters the bank at cycle 5 with the next bucket and has priority over new grants. A k-mer may examine
+every bucket of its bank, so the bank reports table full only when it is full. A shorter probe limit would make the
+outcome depend on the order in which a bank serves its lanes: with a limit of 16 buckets the model found table full
+in 19 of 200 random regions at 60% load.
 
 Node table load
 ---------------
