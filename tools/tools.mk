@@ -1,0 +1,15 @@
+# Tool command lines, included by the Makefile
+
+# Synthesis, with the script of this folder
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# Place and route; the layout scripts keep to OpenROAD's commands
+LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
+LAYOUT_VERSION = laypnr --version
+
+# Simulation and equivalence
+SIMULATE = poppy sim
+SIMULATE_VERSION = poppy --version
+EQUIVALENCE = eqcheck
+EQUIVALENCE_VERSION = eqcheck --version
