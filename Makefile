@@ -1,0 +1,171 @@
+# Arno-LRE build; the tools' command lines are in tools/tools.mk
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set; it names the installed flow that holds the ASAP7 platform)
+endif
+
+BUILD := build
+CELLS := $(BUILD)/cells
+THREADS ?= 8
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_HOME ?= /opt/signoff
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+
+# Vt flavours of synthesis
+# Synthesis maps to RVT and LVT. SLVT may join where a loop needs it, within the specification's
+# 35% of a level's cells, which check-cells counts.
+VTS ?= RVT LVT
+vt_tag = $(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(1))))
+cell_libs = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# Levels
+lre_partition_design := designs/lre_partition.json
+lre_partition_macros := fakeram_256x128 fakeregfile_128x64 fakeram_256x64
+lre_partition_blackbox :=
+lre_top_design := design.json
+lre_top_macros := fakeram7_256x256 fakeram_256x64
+lre_top_blackbox := lre_partition
+
+# Partition views
+# The top reads the partition as a hardened block. Its Liberty views and LEF come from the
+# partition's layout, and synthesis of the top takes the slow view once it exists.
+PARTITION_LEF := $(BUILD)/lre_partition/lre_partition.lef
+partition_lib = $(BUILD)/lre_partition/lre_partition_$(1).lib
+lre_top_view_libs = $(wildcard $(call partition_lib,$(1)))
+lre_top_view_lef = $(wildcard $(PARTITION_LEF))
+
+macro_libs = $(foreach macro,$($(1)_macros),$(LIB_DIR)/$(macro).lib)
+macro_lefs = $(foreach macro,$($(1)_macros),$(LEF_DIR)/$(macro).lef)
+level_libs = $(call cell_libs,$(2)) $(call macro_libs,$(1)) $(call $(1)_view_libs,$(3))
+rtl_files = $(shell $(PYTHON) flow/design_files.py --list $($(1)_design))
+
+.PHONY: all cells synth-partition synth-top check-cells check-cells-cases design-files test clean tool-versions FORCE
+all: synth-partition synth-top
+
+# Content stamps
+# A stamp holds the sha256 of its input files and the settings, and is rewritten only when
+# these change, so that what depends on it is rebuilt on a change of content alone.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# Approved cells
+KIT_CELL_FILES := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(foreach vt,R L SL,$(wildcard $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_*.lef))
+
+cells: $(CELLS)/withdrawn.tcl
+
+$(CELLS)/inputs.sha256: FORCE
+	$(call stamp,flow/approved_cells.py $(KIT_CELL_FILES),$(PLATFORM_DIR))
+
+$(CELLS)/approved.txt $(CELLS)/withdrawn.txt $(CELLS)/withdrawn.tcl &: $(CELLS)/inputs.sha256
+	$(PYTHON) flow/approved_cells.py --platform $(PLATFORM_DIR) --out $(CELLS)
+
+# Synthesis
+synth_words = level=$(1) design=$($(1)_design) sdc=constraints/$(1).sdc sdc_dir=$(SIGNOFF_HOME) \
+	cells=$(CELLS)/withdrawn.tcl "libs=$(call cell_libs,SS)" "macros=$(call macro_libs,$(1)) $(call $(1)_view_libs,slow)" \
+	tech_lef=$(TECH_LEF) "lefs=$(CELL_LEFS) $(call macro_lefs,$(1)) $($(1)_view_lef)" rc=$(RC_FILE) \
+	"blackbox=$($(1)_blackbox)" out=$(BUILD)/$(1) threads=$(THREADS)
+
+synth-partition: $(BUILD)/lre_partition/synth.v
+synth-top: $(BUILD)/lre_top/synth.v
+
+$(BUILD)/%/synth.sha256: $(CELLS)/withdrawn.tcl FORCE
+	$(call stamp,$($*_design) $(call rtl_files,$*) constraints/$*.sdc tools/synth.tcl $(CELLS)/withdrawn.tcl \
+		$(call level_libs,$*,SS,slow) $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$*) $($*_view_lef),$(call synth_words,$*) $(shell $(SYNTH_VERSION) 2>&1))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sha256
+	$(SYNTH) $(call synth_words,$*) 2>&1 | tee $(BUILD)/$*/synth.log
+
+# Withdrawn cells and SLVT share of every netlist and layout built
+MACROS := fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_128x64 lre_partition
+count_cells = $(PYTHON) flow/count_withdrawn.py --approved $(CELLS)/approved.txt --withdrawn $(CELLS)/withdrawn.txt \
+	$(addprefix --macro ,$(MACROS))
+
+check-cells: synth-partition synth-top
+	$(count_cells) $(wildcard $(foreach level,lre_partition lre_top,$(BUILD)/$(level)/*.v $(BUILD)/$(level)/*.def))
+
+# Each bad input must make its check fail, and for the reason that it was written for.
+CASES := $(BUILD)/cells_case
+check-cells-cases: $(CELLS)/withdrawn.tcl
+	@mkdir -p $(CASES)
+	! $(PYTHON) flow/approved_cells.py --names tests/cases/cells/cells_without_x1_scan.txt --out $(CASES) 2> $(CASES)/names.txt
+	grep -q "rule 'x1 scan flop' withdraws no RVT cell" $(CASES)/names.txt
+	! $(count_cells) tests/cases/cells/withdrawn_nand2x1p5.v > $(CASES)/nand2.txt
+	grep -q "FAIL withdrawn: NAND2x1p5_ASAP7_75t_R x1" $(CASES)/nand2.txt
+	! $(count_cells) tests/cases/cells/slvt_over_cap.v > $(CASES)/slvt.txt
+	grep -q "FAIL SLVT 66.7% is over 35%" $(CASES)/slvt.txt
+	! $(count_cells) tests/cases/cells/withdrawn_filler.def > $(CASES)/filler.txt
+	grep -q "FAIL withdrawn: FILLERxp5_ASAP7_75t_R x1" $(CASES)/filler.txt
+
+# Layout
+# Each stage is flow/LEVEL/STAGE.tcl, run by the layout tool in the order of LAYOUT_CHAIN (stage:what
+# it reads). A stage loads the database that the stage before it saved in OUT, and saves its own there
+# as STAGE.odb and STAGE.def. The knobs pass through from make's command line, and their values join
+# the stamps.
+LAYOUT_CHAIN := floorplan:synth.v pins:floorplan.odb pdn:pins.odb place:pdn.odb cts:place.odb route:cts.odb
+LAYOUT_KNOBS := UTILIZATION PLACE_DENSITY CORE_WIDTH REGION_WIDTH SCAN_SWAP SCAN_STITCH
+layout_env = OUT=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).sdc DONT_USE=$(CELLS)/withdrawn.txt \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $($(1)_layout_env)
+lre_top_layout_env = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(call partition_lib,slow)
+lre_top_layout_inputs = $(PARTITION_LEF) $(call partition_lib,slow)
+
+define layout_stage
+$(BUILD)/$(1)/$(2).sha256: flow/$(1)/$(2).tcl $(BUILD)/$(1)/$(3) $($(1)_layout_inputs) $(CELLS)/withdrawn.txt FORCE
+	$$(call stamp,flow/$(1)/$(2).tcl flow/$(1)/setup.tcl flow/common.tcl $(BUILD)/$(1)/$(3) constraints/$(1).sdc \
+		$(CELLS)/withdrawn.txt $($(1)_layout_inputs),$$(call layout_env,$(1)) \
+		$$(foreach knob,$$(LAYOUT_KNOBS),$$(knob)=$$($$(knob))) $$(shell $$(LAYOUT_VERSION) 2>&1))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
+	env $$(call layout_env,$(1)) $$(LAYOUT) -log $(BUILD)/$(1)/$(2).log flow/$(1)/$(2).tcl
+endef
+$(foreach level,lre_partition lre_top,$(foreach link,$(LAYOUT_CHAIN),\
+	$(eval $(call layout_stage,$(level),$(firstword $(subst :, ,$(link))),$(lastword $(subst :, ,$(link)))))))
+
+layout_stages := $(foreach link,$(LAYOUT_CHAIN),$(firstword $(subst :, ,$(link))))
+.PHONY: $(foreach stage,$(layout_stages),$(stage)-partition $(stage)-top)
+$(foreach stage,$(layout_stages),$(eval $(stage)-partition: $(BUILD)/lre_partition/$(stage).odb))
+$(foreach stage,$(layout_stages),$(eval $(stage)-top: $(BUILD)/lre_top/$(stage).odb))
+
+# The partition's route stage also writes its abstract. Its Liberty views have no stage yet.
+$(PARTITION_LEF): $(BUILD)/lre_partition/route.odb ;
+$(BUILD)/lre_partition/lre_partition_%.lib:
+	@echo "$@ comes from the partition's timing views, which no layout stage writes yet" >&2; exit 1
+
+flow/%.tcl:
+	@echo "flow/$*.tcl is not written yet" >&2; exit 1
+
+# Design file lists
+design-files:
+	$(PYTHON) flow/design_files.py
+
+# Tests
+test:
+	$(PYTHON) flow/design_files.py --check
+	$(SIGNOFF) run signoff/lre_partition.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/lre_top.toml --only lock,design,bench
+	$(MAKE) check-cells
+
+tool-versions:
+	@$(SYNTH_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION); $(SIGNOFF) --version
+
+clean:
+	rm -rf $(BUILD)/lre_partition $(BUILD)/lre_top $(CELLS) $(CASES)
