@@ -246,8 +246,8 @@ returns the APB slave to idle and changes no register, and a write that it cuts 
 Both reset pins are asynchronous and pass a two-flop synchronizer. Let t0 be the first ``core_clk`` edge that
 samples ``core_rst_n`` low and t1 the first that samples it high again. The pulse must span at least three edges.
 No transfer completes on either AXI4-Stream port at edges t0 + 3 to t1 + 2, and the intake is ready at edge
-t1 + 3. The same holds for ``apb_pready`` on ``apb_clk`` with ``apb_rst_n``, so an access can complete at edge
-t1 + 3.
+t1 + 3. With t0 and t1 defined on ``apb_clk`` and ``apb_rst_n``, the APB slave completes no access at edges
+t0 + 3 to t1 + 2 and takes an access that is set up at edge t1 + 3, which then completes after its wait states.
 
 At the partition, ``core_rst_n`` is synchronous. With t0 and t1 defined on it in the same way, no transfer
 completes on either partition stream at edges t0 + 1 to t1, and ``base_ready`` is set at edge t1 + 1.

@@ -1,0 +1,465 @@
+// Read intake
+// Beats enter a two-entry queue behind a registered tready. The decode stage
+// frames regions and reads, masks bases below the region's quality threshold and
+// turns each beat into one to four groups of eight 4-bit codes. The pack stage
+// claims a free slot at a region's first beat, places the groups at the region's
+// write position in a 256-bit word, writes each completed word to the read store
+// and fills in the slot's descriptor when the region closes.
+module lre_intake (
+  input  logic                clk,
+  input  logic                port_reset_n,
+  input  logic                scan_en,
+
+  input  logic                s_axis_tvalid,
+  output logic                s_axis_tready,
+  input  logic [255:0]        s_axis_tdata,
+  input  logic [31:0]         s_axis_tkeep,
+  input  logic                s_axis_tlast,
+  input  logic [2:0]          s_axis_tuser,
+  input  logic [7:0]          s_axis_tid,
+
+  input  logic                enable,
+  input  logic [4:0]          kmer_length,
+  input  logic [5:0]          quality_threshold,
+  input  logic [7:0]          prune_count,
+  input  logic [3:0]          partition_busy,
+
+  output logic                store_write_valid,
+  output logic [2:0]          store_write_slot,
+  output logic [6:0]          store_write_word,
+  output logic [255:0]        store_write_data,
+
+  output logic [7:0]          slot_complete,
+  output logic [7:0][7:0]     slot_tag,
+  output logic [7:0][4:0]     slot_kmer_length,
+  output logic [7:0][7:0]     slot_prune_count,
+  output logic [7:0][9:0]     slot_reference_start,
+  output logic [7:0][10:0]    slot_reference_end,
+  output logic [7:0]          slot_reference_complete,
+  output logic [7:0]          slot_truncated,
+  output logic [7:0][10:0]    slot_end,
+  input  logic [7:0]          slot_release,
+
+  output logic [7:0]          slot_occupied,
+  output logic                region_open,
+  output logic                region_started
+);
+
+  localparam logic [1:0] SLOT_FREE = 2'd0;
+  localparam logic [1:0] SLOT_FILLING = 2'd1;
+  localparam logic [1:0] SLOT_COMPLETE = 2'd2;
+
+  logic reset_n;
+  logic gated_clk;
+  logic gate_enable;
+
+  always_ff @(posedge clk)
+    reset_n <= port_reset_n;
+
+  // Beat queue, head first
+
+  logic [318:0] incoming;
+  logic [318:0] head_beat;
+  logic [318:0] tail_beat;
+  logic         head_valid;
+  logic         tail_valid;
+  logic         queue_push;
+  logic         queue_pop;
+  logic [1:0]   queue_count_next;
+
+  // The settings are queued with every beat, so a region gets those in force when its first beat is accepted
+  assign incoming = {quality_threshold, prune_count, kmer_length, s_axis_tid, s_axis_tuser, s_axis_tlast,
+                     s_axis_tkeep, s_axis_tdata};
+
+  assign queue_push = s_axis_tvalid & s_axis_tready;
+  assign queue_count_next = {1'b0, head_valid} + {1'b0, tail_valid} + {1'b0, queue_push} - {1'b0, queue_pop};
+
+  always_ff @(posedge clk) begin
+    if (queue_pop && tail_valid)
+      head_beat <= tail_beat;
+    else if (queue_push && (queue_pop || !head_valid))
+      head_beat <= incoming;
+    if (queue_push && (queue_pop ? tail_valid : head_valid))
+      tail_beat <= incoming;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      head_valid <= queue_count_next != 2'd0;
+      tail_valid <= queue_count_next == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n)
+      s_axis_tready <= 1'b0;
+    else
+      s_axis_tready <= enable & (queue_count_next != 2'd2);
+  end
+
+  // Clock gate for the decode and pack stages
+
+  logic decode_valid;
+  logic pack_closing;
+  logic choice_stale;
+
+  assign gate_enable = ~port_reset_n | ~reset_n | head_valid | decode_valid | pack_closing | store_write_valid
+                     | choice_stale | (|slot_release);
+
+  lre_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Decode
+
+  logic [255:0] head_data;
+  logic [31:0]  head_keep;
+  logic         head_last;
+  logic [2:0]   head_user;
+  logic [7:0]   head_id;
+  logic [4:0]   head_kmer_length;
+  logic [7:0]   head_prune_count;
+  logic [5:0]   head_threshold;
+  logic [32:0]  keep_run;
+  logic         beat_start;
+  logic         beat_forward;
+  logic         beat_first_of_read;
+  logic         beat_reference;
+  logic         beat_read_end;
+  logic [5:0]   beat_threshold;
+  logic [127:0] beat_codes;
+  logic [2:0]   beat_groups;
+
+  logic         frame_inside;
+  logic         frame_in_read;
+  logic         frame_reference_seen;
+  logic         frame_reading_reference;
+  logic [7:0]   region_tag;
+  logic [4:0]   region_kmer_length;
+  logic [7:0]   region_prune_count;
+  logic [5:0]   region_threshold;
+
+  logic         decode_load;
+  logic [127:0] decode_codes;
+  logic [2:0]   decode_groups;
+  logic         decode_start;
+  logic         decode_read_end;
+  logic         decode_region_end;
+  logic         decode_reference;
+  logic         pack_consume;
+
+  assign {head_threshold, head_prune_count, head_kmer_length, head_id, head_user, head_last, head_keep, head_data}
+    = head_beat;
+
+  // Only the run of set keep bits from lane 0 carries bases
+  always_comb begin
+    logic [31:0] prefix;
+
+    prefix = head_keep;
+    for (int level = 0; level < 5; level++) begin
+      for (int lane = 31; lane >= (1 << level); lane--)
+        prefix[lane] = prefix[lane] & prefix[lane - (1 << level)];
+    end
+    keep_run = {1'b0, prefix};
+  end
+
+  assign beat_start = head_user[2];
+  assign beat_forward = keep_run[0] & (beat_start | frame_inside);
+  assign beat_first_of_read = beat_start | ~frame_in_read;
+  assign beat_reference = beat_first_of_read ? head_user[0] & (beat_start | ~frame_reference_seen)
+                                             : frame_reading_reference;
+  assign beat_read_end = head_last | head_user[1];
+  assign beat_threshold = beat_start ? head_threshold : region_threshold;
+
+  // Base codes {end of read, mask, base}
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      logic [5:0] quality;
+      logic       masked;
+      logic       read_end;
+
+      quality = head_data[8*lane+2 +: 6];
+      masked = ~beat_reference & (quality < beat_threshold);
+      read_end = beat_read_end & ~keep_run[lane+1];
+      beat_codes[4*lane +: 4] = keep_run[lane] ? {read_end, masked, head_data[8*lane +: 2]} : 4'b0000;
+    end
+  end
+
+  always_comb begin
+    if (keep_run[24])
+      beat_groups = 3'd4;
+    else if (keep_run[16])
+      beat_groups = 3'd3;
+    else if (keep_run[8])
+      beat_groups = 3'd2;
+    else
+      beat_groups = 3'd1;
+  end
+
+  assign decode_load = ~decode_valid | pack_consume;
+  assign queue_pop = head_valid & decode_load;
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      decode_valid <= 1'b0;
+      frame_inside <= 1'b0;
+      frame_in_read <= 1'b0;
+      frame_reference_seen <= 1'b0;
+      frame_reading_reference <= 1'b0;
+    end else begin
+      if (decode_load)
+        decode_valid <= head_valid & beat_forward;
+      if (queue_pop && beat_forward) begin
+        frame_inside <= ~head_user[1];
+        frame_in_read <= ~beat_read_end;
+        frame_reading_reference <= beat_reference;
+        if (beat_start)
+          frame_reference_seen <= head_user[0];
+        else if (beat_first_of_read)
+          frame_reference_seen <= frame_reference_seen | head_user[0];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (queue_pop && beat_forward) begin
+      decode_codes <= beat_codes;
+      decode_groups <= beat_groups;
+      decode_start <= beat_start;
+      decode_read_end <= beat_read_end;
+      decode_region_end <= head_user[1];
+      decode_reference <= beat_reference;
+    end
+    if (queue_pop && beat_forward && beat_start) begin
+      region_tag <= head_id;
+      region_kmer_length <= head_kmer_length;
+      region_prune_count <= head_prune_count;
+      region_threshold <= head_threshold;
+    end
+  end
+
+  // Slot choice, one cycle behind the slot states
+
+  logic [7:0][1:0] slot_state;
+  logic [3:0]      fill_pointer;
+  logic [3:0]      partition_available;
+  logic [3:0]      partition_empty;
+  logic [3:0]      partition_idle;
+  logic [3:0]      candidates;
+  logic [1:0]      last_partition;
+  logic [1:0]      pick;
+  logic            choice_valid;
+  logic [1:0]      choice_partition;
+  logic [2:0]      choice_slot;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      partition_available[p] = slot_state[{p[1:0], fill_pointer[p]}] == SLOT_FREE;
+      partition_empty[p] = (slot_state[2*p] == SLOT_FREE) & (slot_state[2*p+1] == SLOT_FREE);
+      partition_idle[p] = partition_empty[p] & ~partition_busy[p];
+    end
+  end
+
+  // Prefer an idle partition, then one with both slots free
+  assign candidates = (|partition_idle) ? partition_idle
+                    : (|partition_empty) ? partition_empty
+                    : partition_available;
+
+  always_comb begin
+    logic found;
+
+    found = 1'b0;
+    pick = last_partition;
+    for (int step = 1; step <= 4; step++) begin
+      logic [1:0] index;
+
+      index = last_partition + step[1:0];
+      if (!found && candidates[index]) begin
+        found = 1'b1;
+        pick = index;
+      end
+    end
+  end
+
+  // Pack
+
+  logic          pack_open;
+  logic          pack_fresh;
+  logic          pack_overflow;
+  logic          pack_truncated;
+  logic [2:0]    pack_slot;
+  logic [10:0]   pack_position;
+  logic [10:0]   pack_read_start;
+  logic [9:0]    pack_reference_start;
+  logic [10:0]   pack_reference_end;
+  logic          pack_reference_complete;
+  logic [255:0]  pack_word;
+
+  logic          operation_open;
+  logic          operation_data;
+  logic          operation_end;
+  logic [2:0]    offset;
+  logic          fits;
+  logic          kept;
+  logic          lost;
+  logic          word_complete;
+  logic [10:0]   new_position;
+  logic [7:0]    in_beat;
+  logic [255:0]  complete_word;
+  logic [255:0]  next_word;
+
+  assign operation_end = pack_closing | (decode_valid & decode_start & pack_open & ~pack_fresh);
+  assign operation_open = decode_valid & decode_start & ~pack_open & choice_valid & ~choice_stale;
+  assign operation_data = decode_valid & pack_open & (~decode_start | pack_fresh) & ~pack_closing;
+  assign pack_consume = operation_data;
+
+  assign offset = pack_position[2:0];
+  assign fits = ~pack_position[10] & (~&pack_position[9:2] | ({1'b0, pack_position[1:0]} + decode_groups <= 3'd4));
+  assign kept = operation_data & ~pack_overflow & fits;
+  assign lost = operation_data & ~pack_overflow & ~fits;
+  assign word_complete = kept & ({1'b0, offset} + {1'b0, decode_groups} >= 4'd8);
+  assign new_position = pack_position + {8'd0, decode_groups};
+
+  // Groups rotate to the write offset; the ones below it spill into the next word
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      logic [2:0]  relative;
+      logic [31:0] rotated;
+
+      relative = 3'(group) - offset;
+      rotated = decode_codes[32*relative[1:0] +: 32];
+      in_beat[group] = kept & (relative < decode_groups);
+      complete_word[32*group +: 32] = (in_beat[group] && 3'(group) >= offset) ? rotated : pack_word[32*group +: 32];
+      next_word[32*group +: 32] = in_beat[group] ? rotated : pack_word[32*group +: 32];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      pack_open <= 1'b0;
+      pack_fresh <= 1'b0;
+      pack_closing <= 1'b0;
+      pack_overflow <= 1'b0;
+      pack_truncated <= 1'b0;
+      pack_reference_complete <= 1'b0;
+      pack_position <= '0;
+      pack_read_start <= '0;
+    end else if (operation_open) begin
+      pack_open <= 1'b1;
+      pack_fresh <= 1'b1;
+      pack_overflow <= 1'b0;
+      pack_truncated <= 1'b0;
+      pack_reference_complete <= 1'b0;
+      pack_position <= '0;
+      pack_read_start <= '0;
+    end else if (operation_end) begin
+      pack_open <= 1'b0;
+      pack_closing <= 1'b0;
+    end else if (operation_data) begin
+      pack_fresh <= 1'b0;
+      pack_closing <= decode_region_end;
+      if (lost) begin
+        pack_overflow <= 1'b1;
+        pack_truncated <= 1'b1;
+      end
+      if (kept)
+        pack_position <= new_position;
+      if (kept && decode_read_end) begin
+        pack_read_start <= new_position;
+        if (decode_reference)
+          pack_reference_complete <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (operation_open)
+      pack_slot <= choice_slot;
+    if (kept)
+      pack_word <= next_word;
+    if (kept && decode_read_end && decode_reference) begin
+      pack_reference_start <= pack_read_start[9:0];
+      pack_reference_end <= new_position;
+    end
+  end
+
+  // Read store writes: completed words, then the partial word at the region's close
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n)
+      store_write_valid <= 1'b0;
+    else
+      store_write_valid <= word_complete | (operation_end & (offset != 3'd0));
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (word_complete || operation_end) begin
+      store_write_slot <= pack_slot;
+      store_write_word <= pack_position[9:3];
+      store_write_data <= word_complete ? complete_word : pack_word;
+    end
+  end
+
+  // Slot states and choice
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      slot_state <= '0;
+      fill_pointer <= '0;
+      last_partition <= 2'd3;
+      choice_valid <= 1'b1;
+      choice_partition <= 2'd0;
+      choice_slot <= 3'd0;
+      choice_stale <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (slot_release[slot])
+          slot_state[slot] <= SLOT_FREE;
+      end
+      if (operation_open) begin
+        slot_state[choice_slot] <= SLOT_FILLING;
+        fill_pointer[choice_partition] <= ~fill_pointer[choice_partition];
+        last_partition <= choice_partition;
+      end
+      if (operation_end)
+        slot_state[pack_slot] <= SLOT_COMPLETE;
+      choice_valid <= |partition_available;
+      choice_partition <= pick;
+      choice_slot <= {pick, fill_pointer[pick]};
+      choice_stale <= operation_open | (|slot_release);
+    end
+  end
+
+  // Descriptors
+
+  always_ff @(posedge gated_clk) begin
+    if (operation_open) begin
+      slot_tag[choice_slot] <= region_tag;
+      slot_kmer_length[choice_slot] <= region_kmer_length;
+      slot_prune_count[choice_slot] <= region_prune_count;
+    end
+    if (operation_end) begin
+      slot_end[pack_slot] <= pack_read_start;
+      slot_reference_start[pack_slot] <= pack_reference_start;
+      slot_reference_end[pack_slot] <= pack_reference_end;
+      slot_reference_complete[pack_slot] <= pack_reference_complete;
+      slot_truncated[pack_slot] <= pack_truncated | ~pack_closing;
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_complete[slot] = slot_state[slot] == SLOT_COMPLETE;
+      slot_occupied[slot] = slot_state[slot] != SLOT_FREE;
+    end
+  end
+
+  assign region_open = frame_inside | pack_open;
+  assign region_started = operation_open;
+
+endmodule
