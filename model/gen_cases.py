@@ -247,55 +247,101 @@ def masked_fraction(reads, threshold=10):
 
 # Cases
 
+def depth_reads(rng, haplotypes, count, error_rate, mask_fraction):
+    """Reads from haplotypes drawn at random, sorted by start, each with its bases' genome positions."""
+    drawn = []
+    for _ in range(count):
+        bases, origin = rng.choice(haplotypes)
+        start = rng.randrange(0, len(bases) - READ_LENGTH + 1)
+        read = list(bases[start:start + READ_LENGTH])
+        for position in range(READ_LENGTH):
+            if rng.random() < error_rate:
+                read[position] = other(read[position], rng.randrange(1, 4))
+        qualities = mask_profile(rng, READ_LENGTH, mask_fraction, 3.0)
+        if rng.random() < 0.5:
+            qualities.reverse()
+        drawn.append((origin[start], Read(read, qualities), origin[start:start + READ_LENGTH]))
+    drawn.sort(key=lambda item: item[0])
+    return [read for _, read, _ in drawn], [origin for _, _, origin in drawn]
+
+
 def workload():
     case = Case("workload", 101, """
-Sustained workload for the throughput figure and the activity for power. Twelve regions at k = 25,
-prune count 2 and quality threshold 10, sent back to back with the reference first and the other
-reads sorted by position. Each region has a random reference of 300 to 500 bases inside a genome
-window with 60 flanking bases on each side, and 25 to 40 reads of 150 bases drawn from two
-haplotypes: the reference, and one with two heterozygous SNVs and a two-base deletion. Reads carry
-substitution errors at 0.3 to 0.5% and masked bases (quality 2 to 9) at about 2% of read bases,
-more likely toward the read's 3' end (half of the reads are reversed, as for reads of the other
-strand). The node load of each region is below 70% of the 2048 node slots of a partition
-(LANES = 4).
+Sustained workload for the throughput figure and the activity for power, at the depth of variant
+calling. Twelve regions at k = 25, prune count 2 and quality threshold 10 are sent back to back,
+each with its reference first and the other reads sorted by position. Each region has a random
+reference of 200 to 350 bases inside a genome window, and 45 to 52 reads of 150 bases, about as
+many as a slot of 8,192 codes holds beside the reference. The window's flanks are sized for a depth
+of about 20x over the reference (60 to 125 bases a side, so that every read overlaps the reference
+by at least k bases). Reads come at random from two haplotypes: the reference, and one with two
+heterozygous SNVs and a deletion of one to three bases. They carry substitution errors at 0.2 to
+0.4% and masked bases (quality 2 to 9, below the threshold) at about 1.5% of read bases, more
+likely toward the read's 3' end (half of the reads are reversed, as for reads of the other
+strand). A drawn region is kept only if the model returns ok with both haplotypes among its
+results, and its node load stays below 70% of the 2048 node slots of a partition (LANES = 4).
 """)
     settings = (25, 10, 2)
     rng = case.rng
+    read_codes = (READ_LENGTH + 7) // 8 * 8
     all_reads = []
     tags = []
+    depths = []
+    drawn = 0
     while len(tags) < 12:
-        length = rng.randrange(300, 501)
-        count = rng.randrange(25, 41)
-        error_rate = rng.choice([0.003, 0.004, 0.005])
-        flank = 60
+        length = rng.randrange(200, 351)
+        fit = (m.SLOT_CODES - (length + 7) // 8 * 8) // read_codes
+        count = rng.randrange(45, min(52, fit) + 1)
+        error_rate = rng.choice([0.002, 0.003, 0.004])
+        deletion = rng.randrange(1, 4)
+
+        # Flanks for about 20x: a base inside the window is covered by count x 150 / (window - 149) reads
+        flank = round((count * READ_LENGTH / 20 + READ_LENGTH - 1 - length) / 2)
+        flank = min(max(flank, 60), READ_LENGTH - 25)
         genome = unique_sequence(rng, length + 2 * flank, 25)
         reference = genome[flank:flank + length]
-        sites = sorted(rng.sample(range(flank + 40, flank + length - 40), 3))
+        sites = sorted(rng.sample(range(flank + 30, flank + length - 30), 3))
         if min(b - a for a, b in zip(sites, sites[1:])) < 30:
             continue
+        drawn += 1
         variant = substitute(genome, {sites[0]: other(genome[sites[0]]),
                                       sites[1]: other(genome[sites[1]], 2)})
-        variant = variant[:sites[2]] + variant[sites[2] + 2:]
-        reads = sample_reads(rng, [genome, variant], count, READ_LENGTH, error_rate, 0.02)
+        variant = variant[:sites[2]] + variant[sites[2] + deletion:]
+        origin = list(range(len(genome)))
+        variant_origin = origin[:sites[2]] + origin[sites[2] + deletion:]
+        reads, origins = depth_reads(rng, [(genome, origin), (variant, variant_origin)], count,
+                                     error_rate, 0.015)
+        inside = sum(flank <= o < flank + length for positions in origins for o in positions)
+        depth = inside / length
+
         tag = case.next_tag
         trial = Case("trial", 0, "")
         trial.add([reference_read(reference)] + reads, "", write=settings, tag=tag)
         result = trial.result(tag)
-        if (result.status != m.STATUS_OK or len(result.haplotypes) < 2
-                or result.load() >= 0.7 or result.table_outcome != "never"):
+        truth = {tuple(reference),
+                 tuple(b for b, o in zip(variant, variant_origin) if flank <= o < flank + length)}
+        found = {tuple(h.bases) for h in result.haplotypes}
+        if (result.status != m.STATUS_OK or not truth <= found or result.load() >= 0.7
+                or trial.region(tag).truncated):
             continue
         case.add([reference_read(reference)] + reads,
-                 f"reference {length} bases, {count} reads, errors {100 * error_rate:.1f}%, "
-                 f"masked {100 * masked_fraction(reads):.1f}% of read bases, SNVs at reference "
-                 f"positions {sites[0] - flank} and {sites[1] - flank}, deletion at "
-                 f"{sites[2] - flank}.",
+                 f"reference {length} bases, flanks {flank}, {count} reads, depth "
+                 f"{depth:.1f}x, errors {100 * error_rate:.1f}%, masked "
+                 f"{100 * masked_fraction(reads):.1f}% of read bases, SNVs at reference "
+                 f"positions {sites[0] - flank} and {sites[1] - flank}, {deletion}-base "
+                 f"deletion at {sites[2] - flank}.",
                  write=settings if not tags else None)
         tags.append(tag)
+        depths.append(depth)
         all_reads += reads
     case.run()
     loads = [case.result(t).load() for t in tags]
-    case.extra = [f"Masked read bases over the case: {100 * masked_fraction(all_reads):.2f}%.",
-                  f"Node load: lowest {100 * min(loads):.1f}%, highest {100 * max(loads):.1f}%."]
+    case.extra = [f"Depth over the references: mean {sum(depths) / len(depths):.1f}x, lowest "
+                  f"{min(depths):.1f}x, highest {max(depths):.1f}x (read bases that fall inside "
+                  f"the reference, over its length).",
+                  f"Masked read bases over the case: {100 * masked_fraction(all_reads):.2f}%.",
+                  f"Node load: lowest {100 * min(loads):.1f}%, highest {100 * max(loads):.1f}%.",
+                  f"The generator drew {drawn} regions and kept the first 12 that met the "
+                  f"conditions above."]
     return case
 
 
@@ -305,7 +351,8 @@ Independent SNV bubbles and ties at k = 25, prune count 2. Reads are error free 
 haplotype, so the pruned graph holds only the bubbles. One, two and three bubbles (at least 70 bases
 apart) give 2, 4 and 8 haplotypes, and the path with every variant is among them. The tie regions
 have branches of equal count, so the smaller base wins the back-pointer and equal candidates leave
-in order of creation.
+in order of creation. The last region returns eight haplotypes of 1,200 bases, a result longer than
+one 256x64 buffer of the top's merge.
 """)
     rng = case.rng
     settings = (25, 10, 2)
@@ -357,6 +404,31 @@ in order of creation.
     case.add(reads, "Tie at position 50 between reference G and alternate C, count 2 each. "
              "The alternate is the best path because C is the smaller base.")
     assert [h.bases[50] for h in case.result(tag).haplotypes] == [1, 2]
+
+    # Long result: three bubbles on 1,200 bases, so eight haplotypes overflow one merge buffer
+    reference = unique_sequence(rng, 1200, 25)
+    sites = [300, 600, 900]
+    alternate = {s: other(reference[s], rng.randrange(1, 4)) for s in sites}
+    starts = list(range(0, 1200 - READ_LENGTH, 100)) + [1200 - READ_LENGTH]
+    placed = [(start, plain(reference[start:start + READ_LENGTH])) for start in starts]
+    for copies, site in zip((3, 4, 5), sites):
+        piece = substitute(reference, {site: alternate[site]})[site - 75:site + 75]
+        placed += [(site - 75, plain(piece))] * copies
+    reads = [reference_read(reference)] + [read for _, read in sorted(placed, key=lambda p: p[0])]
+    tag = case.next_tag
+    case.add(reads, "Long result: reference of 1,200 bases with SNVs at 300, 600 and 900, "
+             "twelve reference reads of 150 bases tiling it 100 apart, and 3, 4 and 5 reads "
+             "centred on each SNV with its alternate. All eight haplotypes of 1,200 bases "
+             "follow, 611 result words (19,552 bits), more than one 256x64 merge buffer.")
+    result = case.result(tag)
+    combos = set()
+    for bits in range(8):
+        combos.add(tuple(substitute(reference, {s: alternate[s] for i, s in enumerate(sites)
+                                                if bits >> i & 1})))
+    assert result.status == m.STATUS_OK and {tuple(h.bases) for h in result.haplotypes} == combos
+    assert len(result.words()) == 611 and 32 * len(result.words()) > 256 * 64
+    assert not case.region(tag).truncated and result.load() < 0.7
+    assert len({h.score for h in result.haplotypes}) == 8
     return case
 
 
@@ -638,11 +710,28 @@ The last region's reference has quality 3 throughout and is never masked.
     return case
 
 
+def bank_boundary(rng, length, k):
+    """Prefixes of a random reference whose k-mers put 512 and then 513 distinct keys into one bank."""
+    capacity = m.BUCKETS * m.BUCKET_SLOTS
+    reference = unique_sequence(rng, length, k)
+    counts = [0] * m.LANES
+    for end in range(k, length + 1):
+        bank = m.home(key_of(reference[end - k:end]))[0]
+        counts[bank] += 1
+        if counts[bank] > capacity:
+            return reference[:end - 1], reference[:end], bank
+    raise ValueError("no bank overflows")
+
+
 def table_full():
     case = Case("table_full", 108, """
-Node table capacity at LANES = 4 (2048 slots, k = 25, prune count 2). A region of more distinct
-k-mers than slots always reports table full, whatever the banks' serving order. The other region
-stays well under, and no k-mer in it can reach the probe limit in any order.
+Node table capacity at LANES = 4 (four banks of 256 buckets of two slots, k = 25). A lookup may
+examine every bucket of its bank, so a region reports table full exactly when more than 512
+distinct keys fall into one bank, whatever the order in which the banks serve their lanes. The
+first region is over the table's 2048 slots. The second stays well under. The last two differ by
+one base of their reference: the first puts exactly 512 keys into one bank and fills it, so its
+last keys probe far and it still returns its haplotype, and the second adds a 513th key to that
+bank and reports table full.
 """)
     rng = case.rng
     reference = unique_sequence(rng, 2100, 25)
@@ -651,15 +740,29 @@ stays well under, and no k-mer in it can reach the probe limit in any order.
     case.add([reference_read(reference)] + reads,
              "Reference of 2100 bases: 2076 distinct k-mers, more than 2048 slots.",
              write=(25, 10, 2))
-    assert case.result(tag).status == m.STATUS_TABLE_FULL
-    assert case.result(tag).table_outcome == "always"
+    result = case.result(tag)
+    assert result.status == m.STATUS_TABLE_FULL and result.bank_peak > 512
 
     reference, reads = flanked(rng, 400, 24, error_rate=0.003)
     tag = case.next_tag
     case.add([reference_read(reference)] + reads, "Reference of 400 bases and 24 reads with "
              "0.3% errors, well under the table's size.")
-    assert case.result(tag).status == m.STATUS_OK
-    assert case.result(tag).table_outcome == "never"
+    assert case.result(tag).status == m.STATUS_OK and case.result(tag).bank_peak <= 512
+
+    full, over, bank = bank_boundary(rng, 2300, 25)
+    tag = case.next_tag
+    case.add([reference_read(full)], f"Reference alone, {len(full)} bases, prune count 1: "
+             f"{len(full) - 24} distinct k-mers, exactly 512 of them in bank {bank}, which "
+             f"fills. Status ok with the reference as its one haplotype.", write=(25, 10, 1))
+    result = case.result(tag)
+    assert result.status == m.STATUS_OK and result.bank_peak == 512
+    assert [h.bases for h in result.haplotypes] == [full]
+
+    tag = case.next_tag
+    case.add([reference_read(over)], f"The same reference one base longer: its last k-mer is "
+             f"the 513th key of bank {bank}, so table full.")
+    result = case.result(tag)
+    assert result.status == m.STATUS_TABLE_FULL and result.bank_peak == 513
     return case
 
 

@@ -10,7 +10,7 @@ LANES = 4
 SLOT_CODES = 8192
 BUCKETS = 256
 BUCKET_SLOTS = 2
-PROBE_LIMIT = 16
+PROBE_LIMIT = BUCKETS
 COUNT_MAX = 255
 NEG = -32768
 SCORE_MIN = -32767
@@ -415,7 +415,7 @@ class NodeTable:
         self.banks = [[[None] * BUCKET_SLOTS for _ in range(BUCKETS)] for _ in range(lanes)]
 
     def lookup(self, key):
-        """Returns (bank, bucket, slot, steps, new), or None when the probe limit is reached."""
+        """Returns (bank, bucket, slot, steps, new), or None when its bank has no free slot."""
         bank, first = home(key, self.lanes)
         for step in range(PROBE_LIMIT):
             bucket = (first + step) % BUCKETS
@@ -429,35 +429,17 @@ class NodeTable:
         return None
 
 
-def table_full_outcome(keys, lanes=LANES):
-    """'always', 'never' or 'order' for a set of distinct keys, whatever the bank's serving order."""
-    per_bank = [[] for _ in range(lanes)]
-    for key in keys:
-        bank, bucket = home(key, lanes)
-        per_bank[bank].append(bucket)
-    capacity = BUCKETS * BUCKET_SLOTS
-    if any(len(homes) > capacity for homes in per_bank):
-        return "always"
-    for homes in per_bank:
-        if len(homes) == capacity and homes:
-            return "order"
+def bank_keys(keys, lanes=LANES):
+    """Number of distinct keys that fall into each bank."""
+    counts = [0] * lanes
+    for key in set(keys):
+        counts[home(key, lanes)[0]] += 1
+    return counts
 
-        # Bucket fill without a probe limit does not depend on the order of inserts
-        fill = [0] * BUCKETS
-        for first in homes:
-            bucket = first
-            while fill[bucket] == BUCKET_SLOTS:
-                bucket = (bucket + 1) % BUCKETS
-            fill[bucket] += 1
 
-        # A key never probes past the first bucket that is not full at the end
-        for first in homes:
-            step = 0
-            while fill[(first + step) % BUCKETS] == BUCKET_SLOTS:
-                step += 1
-            if step >= PROBE_LIMIT:
-                return "order"
-    return "never"
+def bank_overflows(keys, lanes=LANES):
+    """The table-full rule: some bank gets more distinct keys than its slots."""
+    return max(bank_keys(keys, lanes)) > BUCKETS * BUCKET_SLOTS
 
 
 @dataclass
@@ -477,8 +459,9 @@ class RegionResult:
     insertions: int
     haplotypes: list
     distinct: int = 0
-    table_outcome: str = "never"
+    bank_peak: int = 0
     max_steps: int = 0
+    probe_steps: int = 0
     trace: list = field(default_factory=list)
     counts: dict = field(default_factory=dict)
 
@@ -643,12 +626,13 @@ def solve(region, lanes=LANES):
             full = True
             continue
         result.max_steps = max(result.max_steps, found[3])
+        result.probe_steps += found[3]
         entry = counts.setdefault(kmer.key, [0, 0, 0, 0])
         if kmer.in_edge:
             entry[kmer.pred] = min(entry[kmer.pred] + 1, COUNT_MAX)
     distinct = {kmer.key for kmer in kmers}
     result.distinct = len(distinct)
-    result.table_outcome = table_full_outcome(distinct, lanes)
+    result.bank_peak = max(bank_keys(distinct, lanes))
     result.counts = counts
     if full:
         result.status = STATUS_TABLE_FULL
@@ -740,6 +724,9 @@ def describe(results, lanes=LANES):
     return "\n".join(lines)
 
 
+CASE_FILES = ("top_beats.hex", "part_beats.hex", "expected.hex", "case.txt")
+
+
 def check_case(folder, lanes=LANES):
     """Recomputes a case from its top beats and compares every file that derives from them."""
     folder = Path(folder)
@@ -778,6 +765,15 @@ def main(argv=None):
     if args.command == "check":
         failed = 0
         for folder in args.folders:
+            present = [name for name in CASE_FILES if (Path(folder) / name).exists()]
+            if not present:
+                print(f"{folder}: holds none of the case files, not a case")
+                continue
+            if len(present) < len(CASE_FILES):
+                missing = ", ".join(name for name in CASE_FILES if name not in present)
+                print(f"{folder}: FAIL, missing {missing}")
+                failed += 1
+                continue
             results, errors = check_case(folder, args.lanes)
             print(f"{folder}: {len(results)} results, " + ("FAIL" if errors else "pass"))
             for error in errors:

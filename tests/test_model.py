@@ -10,6 +10,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import cycle_model as cycle  # noqa: E402
+import gen_cases  # noqa: E402
 import lre_model as m  # noqa: E402
 
 # Sequences with no repeated 15-mer and no run of three A's
@@ -214,18 +215,51 @@ def test_counts_saturate_at_255():
     assert got == [(alternate, -16), (R31, -16)]
 
 
-def test_node_table_probes_and_fills():
-    rng = random.Random(1)
+def keys_in_bank(rng, bank, count, bucket=None):
     keys = []
-    while len(keys) < 33:
+    while len(keys) < count:
         key = rng.getrandbits(50)
-        if m.home(key) == (0, 250):
+        where = m.home(key)
+        if where[0] == bank and bucket in (None, where[1]) and key not in keys:
             keys.append(key)
+    return keys
+
+
+def test_node_table_probes_past_full_buckets_and_wraps():
+    keys = keys_in_bank(random.Random(1), 0, 40, bucket=250)
     table = m.NodeTable()
-    for j, key in enumerate(keys[:32]):
+    for j, key in enumerate(keys):
         assert table.lookup(key) == (0, (250 + j // 2) % 256, j % 2, j // 2, True)
     assert table.lookup(keys[31]) == (0, 9, 1, 15, False)
-    assert table.lookup(keys[32]) is None
+    assert table.lookup(keys[39]) == (0, 13, 1, 19, False)
+
+
+def test_bank_fills_at_exactly_512_keys_in_any_order():
+    # Two keys a bucket, so the bank holds 512, and the 513th finds no slot in all 256 buckets
+    rng = random.Random(6)
+    keys = keys_in_bank(rng, 2, 513) + keys_in_bank(rng, 1, 40)
+    for trial in range(8):
+        order = keys[:]
+        rng.shuffle(order)
+        table = m.NodeTable()
+        failed = [key for key in order if table.lookup(key) is None]
+        bank_two = [key for key in order if m.home(key)[0] == 2]
+        assert failed == [bank_two[-1]]
+        assert all(table.lookup(key) is not None for key in bank_two[:-1])
+        assert all(slot is not None for bucket in table.banks[2] for slot in bucket)
+    assert m.bank_keys(keys) == [0, 40, 513, 0]
+    assert m.bank_overflows(keys) and not m.bank_overflows(keys[:512])
+
+
+def test_region_table_full_exactly_above_512_keys_in_a_bank():
+    full, over, bank = gen_cases.bank_boundary(random.Random(7), 2300, 15)
+    below = solve_reads([m.decode(full)], prune=1)
+    assert below.bank_peak == 512 and below.status == m.STATUS_OK
+    assert below.max_steps > 16
+    assert [h.bases for h in below.haplotypes] == [full]
+    above = solve_reads([m.decode(over)], prune=1)
+    assert above.bank_peak == 513 and above.status == m.STATUS_TABLE_FULL
+    assert above.haplotypes == []
 
 
 def test_region_over_the_table_is_full():
@@ -234,9 +268,21 @@ def test_region_over_the_table_is_full():
     result = solve_reads([reference])
     assert result.distinct == 2086
     assert result.status == m.STATUS_TABLE_FULL
-    assert result.table_outcome == "always"
+    assert result.bank_peak > 512
     assert result.haplotypes == []
     assert result.words()[1] == 2086
+
+
+def test_insertions_count_every_kmer_after_the_table_fills():
+    # 2086 k-mers of the reference overflow the table, then three reads issue 46 k-mers each
+    rng = random.Random(2)
+    reference = "".join(rng.choice("ACGT") for _ in range(2100))
+    result = solve_reads([reference, R60, R60, R60])
+    assert result.status == m.STATUS_TABLE_FULL
+    first_failure = next(i for i, (_, found) in enumerate(result.trace) if found is None)
+    assert first_failure < 2086
+    assert result.insertions == 2086 + 3 * 46
+    assert result.words()[1] == 2086 + 3 * 46
 
 
 def test_cycle_gives_way_to_table_full():
@@ -360,11 +406,53 @@ def test_start_of_region_closes_the_open_region():
     first = region_beats([R60, R60], tag=13)
     first[-1].user &= ~2
     first = first[:-1]
-    second = region_beats([R60, R60], tag=14)
+    second = region_beats([R110, R60], tag=14)
     top, _, results, _ = m.run_case(first + second)
     assert [r.tag for r in top.regions] == [13, 14]
     assert top.regions[0].truncated and len(top.regions[0].reads) == 1
     assert not top.regions[1].truncated
+    assert [m.decode(read.bases) for read in top.regions[1].reads] == [R110, R60]
+    assert top.regions[1].reads[0].reference
+
+
+def test_partial_beat_inside_a_read_is_appended():
+    # Keep runs from bit 0: 0x0000FFFF keeps 16 bases and 0xFFFF00FF only 8
+    beats = region_beats([R60, R110], tag=26)
+    middle = beats[3]
+    assert middle.bases[:32] == m.encode(R110[32:64])
+    beats[3:4] = [m.Beat(bases=middle.bases, qualities=middle.qualities, keep=0x0000FFFF,
+                         tid=26),
+                  m.Beat(bases=middle.bases[16:] + [0] * 16, qualities=middle.qualities[16:] + [0] * 16,
+                         keep=0xFFFF00FF, tid=26),
+                  m.Beat(bases=middle.bases[24:] + [0] * 24, qualities=middle.qualities[24:] + [0] * 24,
+                         keep=0x000000FF, tid=26)]
+    top, _, _, _ = m.run_case(beats)
+    assert [m.decode(read.bases) for read in top.regions[0].reads] == [R60, R110]
+
+
+def test_end_of_region_without_tlast_ends_the_read():
+    beats = region_beats([R60, R110], tag=27)
+    beats[-1].last = False
+    more = region_beats([R60, R60], tag=28)
+    top, _, results, _ = m.run_case(beats + more)
+    assert [r.tag for r in top.regions] == [27, 28]
+    assert [m.decode(read.bases) for read in top.regions[0].reads] == [R60, R110]
+    assert not top.regions[0].truncated
+    assert results[0].insertions == 36 + 86
+
+
+def test_beats_outside_a_region_are_discarded():
+    # A stray read after an end of region, with tuser[0] and tlast, is no region and no read
+    first = region_beats([R60, R60], tag=29)
+    stray = read_beats(R110, reference=True)
+    for beat in stray:
+        beat.tid = 30
+    stray[-1].user |= 2
+    second = region_beats([R60, R110], tag=31)
+    top, stream, results, _ = m.run_case(stray + first + stray + second + stray)
+    assert [r.tag for r in top.regions] == [29, 31]
+    assert [len(r.reads) for r in top.regions] == [2, 2]
+    assert [r.tag for r in results] == [29, 31]
 
 
 def test_beat_without_keep_is_dropped_whole():
@@ -428,18 +516,78 @@ def stream_region(reference, k=15):
     return m.parse_stream(m.dispatch(stored))[0]
 
 
-def test_window_groups_follow_the_beats():
+def issue_schedule(region, lanes, mode):
+    beats, _ = cycle.beat_kmers(region)
+    window = cycle.Window(beats, lanes, mode)
+    schedule = []
+    t = 1
+    while not window.done():
+        schedule.append([lane for lane, _ in window.step(t, [False] * lanes)])
+        t += 1
+    return schedule
+
+
+def test_beat_window_groups_follow_the_beats():
     # Bases 0-7 end no 15-mer, 8-15 end two, 16-21 end six: groups of 0, 2, 4 and 2
-    slots = cycle.window_slots(stream_region(R30[:22]), 4)
-    assert [len(slot) for slot in slots] == [0, 2, 4, 2]
-    assert [lane for lane, _ in slots[2]] == [0, 1, 2, 3]
+    region = stream_region(R30[:22])
+    assert issue_schedule(region, 4, "beat") == [[], [0, 1], [0, 1, 2, 3], [0, 1]]
+
+
+def test_lookahead_window_hands_out_kmers_in_stream_order():
+    region = stream_region(R30[:22])
+    assert issue_schedule(region, 4, "lookahead") == [[], [0, 1], [2, 3, 0, 1], [2, 3]]
+
+
+def test_lookahead_window_overlaps_empty_beats():
+    # The second read's first beat ends no k-mer and issues the first read's last two instead
+    stored = m.StoredRegion(tag=1, k=15, prune=2, threshold=0, first_beat=0)
+    for i in range(2):
+        stored.reads.append(m.StoredRead(bases=m.encode(R30), masks=[0] * 30, reference=(i == 0)))
+    region = m.parse_stream(m.dispatch(stored))[0]
+    assert [len(group) for group in issue_schedule(region, 4, "beat")] == [0, 2, 4, 4, 4, 2] * 2
+    lookahead = issue_schedule(region, 4, "lookahead")
+    assert [len(group) for group in lookahead] == [0, 2, 4, 4, 4, 2, 2, 4, 4, 4, 2]
+    assert cycle.window_alone(region, 4, "beat")[0] == 20
+    assert cycle.window_alone(region, 4, "lookahead")[0] == 19
+
+
+def test_latency_bound_of_the_windows():
+    # A beat accepted behind four waiting k-mers issues its last group two cycles later
+    region = stream_region(R110)
+    assert cycle.window_alone(region, 4, "beat")[1] == 10
+    assert cycle.window_alone(region, 4, "lookahead")[1] == 11
+    assert cycle.window_alone(region, 4, "independent")[1] == 11
+    assert cycle.window_alone(region, 5, "lookahead")[1] == 11
+    assert cycle.window_alone(region, 3, "beat")[1] == 11
+    assert cycle.window_alone(region, 3, "lookahead")[1] == 12
+
+
+def test_stalled_lane_holds_only_its_own_kmers_in_the_independent_window():
+    stalled = [False, True, False, False]
+    held = cycle.Window([list(range(8))], 4, "lookahead")
+    assert held.step(1, stalled) == [] and held.held == 4
+    free = cycle.Window([list(range(8))], 4, "independent")
+    assert free.step(1, stalled) == [(0, 0), (2, 1), (3, 2)] and free.held == 1
+    assert free.step(2, [False] * 4) == [(0, 3), (1, 4), (2, 5), (3, 6)]
+    assert free.step(3, [False] * 4) == [(0, 7)] and free.done()
 
 
 def test_lone_kmer_reaches_its_write_eight_cycles_after_extraction():
     # Header in cycle 0, beats extracted in 1 and 2, then hash, queue, grant, read, compare,
     # count and write in 3 to 9
-    build = cycle.simulate(stream_region(R30[:15]), 4, 4, 4)
-    assert (build.kmers, build.cycles, build.inserts) == (1, 10, 1)
+    for mode in cycle.WINDOWS:
+        build = cycle.simulate(stream_region(R30[:15]), 4, 4, 4, mode)
+        assert (build.kmers, build.cycles, build.inserts) == (1, 10, 1)
+        assert (build.clean, build.worst_clean) == (1, 9)
+
+
+def test_workload_region_meets_the_latency_bound():
+    region = cycle.workload_regions(ROOT / "tests" / "cases" / "workload")[0]
+    for mode in ("lookahead", "independent"):
+        build = cycle.simulate(region, 4, 8, 8, mode)
+        assert build.clean > build.kmers // 10
+        assert build.worst_clean == 11
+        assert build.worst > 11
 
 
 # Files
@@ -454,11 +602,11 @@ def test_beat_record_round_trip():
     assert m.Beat.unpack(value).pack() == value
 
 
-CASES = sorted(p for p in (ROOT / "tests" / "cases").glob("*") if p.is_dir())
-
-
-@pytest.mark.parametrize("folder", CASES, ids=[p.name for p in CASES])
-def test_case_files_match_the_model(folder):
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_case_files_match_the_model(name):
+    folder = ROOT / "tests" / "cases" / name
+    for file in m.CASE_FILES:
+        assert (folder / file).exists(), file
     results, errors = m.check_case(folder)
     assert errors == []
     assert results
