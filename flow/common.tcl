@@ -1,0 +1,363 @@
+# Layout steps shared by the partition and the top
+
+proc env_value {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc env_required {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "the layout flow needs the make variable $name"
+  }
+  return $::env($name)
+}
+
+set platform_dir [env_value PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set out_dir [env_required OUT]
+file mkdir $out_dir
+
+# Kit files
+proc lef_files {} {
+  global platform_dir macro_masters extra_lefs
+  set files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+  foreach vt {R L SL} {
+    lappend files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    lappend files $platform_dir/lef/$master.lef
+  }
+  return [concat $files $extra_lefs]
+}
+
+proc liberty_files {} {
+  global platform_dir macro_masters extra_libs
+  if {[info exists ::env(LIB_FILES)] && $::env(LIB_FILES) ne ""} {
+    return $::env(LIB_FILES)
+  }
+  set files {}
+  foreach vt [env_value VTS {RVT LVT}] {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+    }
+    lappend files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend files $platform_dir/lib/NLDM/$master.lib
+  }
+  return [concat $files $extra_libs]
+}
+
+# Withdrawn cells, one name or pattern a line
+proc withdrawn_cells {} {
+  set path [env_required DONT_USE]
+  set channel [open $path]
+  set cells {}
+  foreach line [split [read $channel] \n] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line ne ""} {
+      lappend cells $line
+    }
+  }
+  close $channel
+  if {[llength $cells] == 0} {
+    error "$path lists no withdrawn cell"
+  }
+  return $cells
+}
+
+# Stage databases
+proc load_design {stage} {
+  global design signal_layers clock_layers platform_dir out_dir
+  set_thread_count [env_value THREADS 8]
+  foreach lib [liberty_files] {
+    read_liberty $lib
+  }
+  if {$stage eq "netlist"} {
+    foreach lef [lef_files] {
+      read_lef $lef
+    }
+    read_verilog [env_required NETLIST]
+    link_design $design
+  } else {
+    read_db $out_dir/$stage.odb
+  }
+  read_sdc [env_required SDC]
+  source $platform_dir/setRC.tcl
+  set_dont_use [withdrawn_cells]
+  if {$stage ne "netlist"} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  }
+}
+
+proc save_stage {stage} {
+  global out_dir
+  write_db $out_dir/$stage.odb
+  write_def $out_dir/$stage.def
+}
+
+# Geometry helpers, in microns
+proc snap {value grid {direction nearest}} {
+  set steps [expr {double($value) / $grid}]
+  switch $direction {
+    down    { set steps [expr {floor($steps + 1e-6)}] }
+    up      { set steps [expr {ceil($steps - 1e-6)}] }
+    default { set steps [expr {round($steps)}] }
+  }
+  return [expr {round($steps * $grid * 1000) / 1000.0}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {units} {
+  return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc master_size {master} {
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc instance_box {inst} {
+  set box [$inst getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc instances_of {master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc macro_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+# The first integer that the pattern captures in the name, or an error
+proc name_index {inst pattern} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp -- $pattern $name -> index]} {
+    error "no index matches '$pattern' in $name"
+  }
+  return [scan $index %d]
+}
+
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# Keep-out recorded on the instance, so that the DEF carries it
+proc set_halo {inst left bottom right top} {
+  odb::dbBox_create $inst [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+}
+
+# Core area that the placed cells will take, with each plain flop counted at
+# the size of its scan twin because the flops are swapped after the floorplan.
+proc placed_cell_area {} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+      set twin [$db findMaster SDFHx[expr {max($drive, 2)}]_ASAP7_75t_$vt]
+      if {$twin ne "NULL"} {
+        set master $twin
+      }
+    }
+    lassign [master_size $master] width height
+    set area [expr {$area + $width * $height}]
+  }
+  return $area
+}
+
+proc core_box {} {
+  set box [[ord::get_db_block] getCoreArea]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc die_box {} {
+  set box [[ord::get_db_block] getDieArea]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# Picture of a stage, drawn from its DEF by a session with a display
+proc write_image {stage} {
+  global out_dir
+  foreach lef [lef_files] {
+    read_lef $lef
+  }
+  read_def $out_dir/$stage.def
+  save_image -resolution [env_value IMAGE_RESOLUTION 0.2] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $out_dir/$stage.png
+}
+
+# One-site gaps
+# The only one-site filler is withdrawn, so a gap of one site could not be
+# filled. Each is closed by moving the cells that abut it on one side by a
+# site, which widens the next gap on that side. Where fixed cells hem in both
+# sides, one of the cells takes a footprint one site wider instead.
+proc close_single_site_gaps {} {
+  set block [ord::get_db_block]
+  set cells_of {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      dict lappend cells_of [[$inst getBBox] yMin] [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set closed 0
+  set left_open 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    if {![dict exists $cells_of [$row_box yMin]]} {
+      continue
+    }
+    set items [list [list [$row_box xMin] [$row_box xMin] {}]]
+    foreach entry [lsort -integer -index 0 [dict get $cells_of [$row_box yMin]]] {
+      set box [[lindex $entry 1] getBBox]
+      if {[$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax]} {
+        lappend items [list [$box xMin] [$box xMax] [lindex $entry 1]]
+      }
+    }
+    lappend items [list [$row_box xMax] [$row_box xMax] {}]
+    for {set i 1} {$i < [llength $items]} {incr i} {
+      if {[lindex $items $i 0] - [lindex $items [expr {$i - 1}] 1] != $site} {
+        continue
+      }
+      lassign [abutting_run $items $i 1] right right_free
+      lassign [abutting_run $items [expr {$i - 1}] -1] left left_free
+      if {$right_free} {
+        set items [shift_cells $items $right -$site]
+      } elseif {$left_free} {
+        set items [shift_cells $items $left $site]
+      } else {
+        set widened 0
+        foreach k $right {
+          if {[widen_by_site [lindex $items $k 2] $site]} {
+            set items [shift_cells $items [lrange $right 0 [lsearch $right $k]] -$site]
+            lset items $k 1 [expr {[lindex $items $k 1] + $site}]
+            set widened 1
+            break
+          }
+        }
+        foreach k $left {
+          if {$widened} {
+            break
+          }
+          if {[widen_by_site [lindex $items $k 2] $site]} {
+            set items [shift_cells $items [lrange $left 0 [expr {[lsearch $left $k] - 1}]] $site]
+            lset items $k 1 [expr {[lindex $items $k 1] + $site}]
+            set widened 1
+          }
+        }
+        if {!$widened} {
+          incr left_open
+          continue
+        }
+      }
+      incr closed
+    }
+  }
+  puts "one-site gaps: $closed closed, $left_open left"
+  return [list $closed $left_open]
+}
+
+# The movable cells that abut one another from item start in the direction
+# step, and whether a gap follows them rather than a fixed cell or row end
+proc abutting_run {items start step} {
+  set run {}
+  set k $start
+  while {1} {
+    set inst [lindex $items $k 2]
+    if {$inst eq "" || [$inst getPlacementStatus] ne "PLACED"} {
+      return [list $run 0]
+    }
+    lappend run $k
+    set next [expr {$k + $step}]
+    if {$step > 0} {
+      set gap [expr {[lindex $items $next 0] - [lindex $items $k 1]}]
+    } else {
+      set gap [expr {[lindex $items $k 0] - [lindex $items $next 1]}]
+    }
+    if {$gap > 0} {
+      return [list $run 1]
+    }
+    set k $next
+  }
+}
+
+proc shift_cells {items indices shift} {
+  foreach k $indices {
+    lassign [lindex $items $k] x0 x1 inst
+    $inst setLocation [expr {$x0 + $shift}] [lindex [$inst getLocation] 1]
+    lset items $k [list [expr {$x0 + $shift}] [expr {$x1 + $shift}] $inst]
+  }
+  return $items
+}
+
+# Detailed placement without one-site gaps
+# The placer is run again after every round of closing, because it keeps its
+# own copy of the rows and would fill around stale cell widths.
+proc legalize_placement {} {
+  for {set round 0} {$round < 4} {incr round} {
+    detailed_placement
+    lassign [close_single_site_gaps] closed left_open
+    if {$closed == 0} {
+      break
+    }
+  }
+  if {$left_open > 0} {
+    error "$left_open one-site gaps are left, which no approved filler fits"
+  }
+}
+
+# Swaps a movable cell to the approved master of its function and Vt that is
+# one site wider, and tells whether there was one.
+proc widen_by_site {inst site} {
+  if {$inst eq "" || [$inst getPlacementStatus] ne "PLACED"} {
+    return 0
+  }
+  set master [$inst getMaster]
+  if {![regexp {^(\w+?)x[0-9p]+_ASAP7_75t_(\w+)$} [$master getName] -> function vt]} {
+    return 0
+  }
+  foreach candidate [[$master getLib] getMasters] {
+    set name [$candidate getName]
+    if {[$candidate getWidth] == [$master getWidth] + $site
+        && [regexp "^${function}x\[0-9p\]+_ASAP7_75t_${vt}\$" $name] && ![is_withdrawn $name]} {
+      return [$inst swapMaster $candidate]
+    }
+  }
+  return 0
+}
+
+proc is_withdrawn {name} {
+  foreach pattern [withdrawn_cells] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_design cts
+set_propagated_clock [all_clocks]
+
+# Global and detailed routing
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_report_file $out_dir/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+legalize_placement
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -output_drc $out_dir/route_drc.rpt
+
+# Fill with whole-site fillers and the three-site tap
+filler_placement {FILLER_ASAP7_75t_* TAPCELL_WITH_FILLER_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+save_stage route
+write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef

@@ -1,0 +1,47 @@
+# lre_partition layout settings
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+set design lre_partition
+set node_table_master fakeram_256x128
+set edge_count_master fakeregfile_128x64
+set score_master fakeram_256x64
+set macro_masters [list $node_table_master $edge_count_master $score_master]
+set extra_lefs {}
+set extra_libs {}
+
+# Floorplan
+set utilization [env_value UTILIZATION 62]
+set core_margin 1.08
+set site_name asap7sc7p5t
+set south_strip 7.02
+set macro_halo 2.16
+set macro_halo_vertical 1.08
+set regfile_gap 2.16
+set stack_gap 0.48
+set regfile_pin_blockage 0.15
+set bank_channel 21.6
+set min_row_width 14.0
+set bank_index_pattern [env_value BANK_INDEX_PATTERN {\[([0-9]+)\]}]
+set tap_cell TAPCELL_WITH_FILLER_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set north_pins {core_clk core_rst_n base_valid base_ready base_data* base_last scan_en}
+set south_pins {hap_valid hap_ready hap_data* hap_last}
+set west_pins {scan_in*}
+set east_pins {scan_out*}
+set scan_pin_pitch 0.768
+
+# Power grid
+set strap_pitch 5.4
+
+# Placement and routing
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+set place_density [env_value PLACE_DENSITY 0.70]
+# Hold inside the partition reads a few ps worse in flat timing than alone,
+# so the partition keeps that much hold slack (ps).
+set hold_margin 6

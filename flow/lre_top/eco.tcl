@@ -1,0 +1,20 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_design route
+set_propagated_clock [all_clocks]
+
+# Sign-off parasitics of the slow corner
+read_spef [env_required ECO_SPEF]
+
+# Repair on the routed database
+remove_fillers
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+legalize_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -output_drc $out_dir/eco_drc.rpt
+filler_placement {FILLER_ASAP7_75t_* TAPCELL_WITH_FILLER_ASAP7_75t_*}
+global_connect
+
+save_stage eco

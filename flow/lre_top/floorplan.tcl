@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_design netlist
+set db [ord::get_db]
+
+# Partitions, read store and haplotype buffers
+set partitions {}
+foreach inst [instances_of $partition_master] {
+  lappend partitions [list [name_index $inst $partition_index_pattern] $inst]
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+set stores {}
+foreach inst [instances_of $read_store_master] {
+  lappend stores [list [name_index $inst $store_index_pattern] $inst]
+}
+set stores [lmap entry [lsort -integer -index 0 $stores] {lindex $entry 1}]
+set buffers [instances_of $buffer_master]
+if {[llength $partitions] != $partition_count || [llength $stores] != 4 || [llength $buffers] != 2} {
+  error "expected $partition_count partitions, 4 read-store SRAMs and 2 haplotype buffers"
+}
+
+lassign [master_size [$db findMaster $partition_master]] partition_width partition_height
+lassign [master_size [$db findMaster $read_store_master]] store_width store_height
+lassign [master_size [$db findMaster $buffer_master]] buffer_width buffer_height
+
+foreach lib [$db getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set row_height [microns [$site getHeight]]
+set site_width [microns [$site getWidth]]
+set width_grid [expr {8 * $site_width}]
+set track_grid 0.048
+
+# Outline
+# The strip is the partition row with a band along each long edge. The top
+# region at the west end is sized from the top's own cells and macros, but
+# never narrower than the read-store columns and the spine between them.
+set die_height [snap [expr {$partition_height + 2 * $band}] $row_height up]
+set core_height [snap [expr {$die_height - 2 * $core_margin}] $row_height down]
+set spine_width [expr {2 * $spine_channel + 2 * $buffer_width}]
+set min_region_width [expr {$west_strip + 2 * $store_width + $spine_width}]
+set top_macro_area [expr {[llength $stores] * $store_width * $store_height + [llength $buffers] * $buffer_width * $buffer_height}]
+set region_width [expr {([placed_cell_area] + $top_macro_area) / ($utilization / 100.0) / $core_height}]
+set region_width [snap [expr {max($region_width, $min_region_width)}] $width_grid up]
+if {[info exists ::env(REGION_WIDTH)] && $::env(REGION_WIDTH) ne ""} {
+  set region_width [snap $::env(REGION_WIDTH) $width_grid up]
+}
+
+set region_x1 [expr {$core_margin + $region_width}]
+set first_partition_x [snap [expr {$region_x1 + $channel}] $track_grid down]
+set partition_pitch [expr {$partition_width + $channel}]
+set last_partition_x1 [expr {$first_partition_x + ($partition_count - 1) * $partition_pitch + $partition_width}]
+set die_width [snap [expr {$last_partition_x1 + $channel}] $width_grid up]
+puts [format "floorplan: die %.3f x %.3f um, top region %.3f um, partition pitch %.3f um" \
+  $die_width $die_height $region_width $partition_pitch]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Partitions in one row, all R0
+# Each origin sits on the 48 nm track grid so that the partitions' M4 and M5
+# pins line up with the top's tracks.
+set partition_y [snap $band $track_grid]
+set index 0
+foreach inst $partitions {
+  place_fixed $inst [expr {$first_partition_x + $index * $partition_pitch}] $partition_y R0
+  incr index
+}
+
+# Read store: two columns of two facing the spine, the west one mirrored
+# A small gap between the two of a column keeps the lower one's top pin clear
+# of the upper one's obstruction.
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set store_y0 [snap [expr {($core_y0 + $core_y1 - $stack_gap) / 2 - $store_height}] $track_grid]
+set store_y1 [expr {$store_y0 + $store_height + $stack_gap}]
+set west_column_x [expr {$core_x0 + $west_strip}]
+set east_column_x [snap [expr {$region_x1 - $store_width}] $site_width down]
+lassign $stores store0 store1 store2 store3
+place_fixed $store0 $west_column_x $store_y1 MY
+place_fixed $store1 $west_column_x $store_y0 MY
+place_fixed $store2 $east_column_x $store_y1 R0
+place_fixed $store3 $east_column_x $store_y0 R0
+
+# Haplotype buffers back to back in the spine, by the south pins
+# Their pins face outward, so each shares a row channel with the read-store
+# pins across from it. The merge logic fills those channels and the rows
+# below the buffers.
+set spine_middle [snap [expr {($west_column_x + $store_width + $east_column_x) / 2}] $site_width]
+lassign $buffers west_buffer east_buffer
+place_fixed $west_buffer [expr {$spine_middle - $buffer_width}] $store_y0 R0
+place_fixed $east_buffer $spine_middle $store_y0 MY
+
+foreach inst [macro_instances] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    set_halo $inst $macro_halo $macro_halo_vertical $macro_halo $macro_halo_vertical
+  }
+}
+
+# Rows and taps
+# Rows in the channels between partitions would be too short for taps, so
+# tapcell drops them and the channels carry only routing.
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo_vertical \
+  -row_min_width $min_row_width
+
+set scan_swap [env_value SCAN_SWAP ""]
+if {$scan_swap ne ""} {
+  source $scan_swap
+}
+
+save_stage floorplan
