@@ -1,9 +1,10 @@
 // Partition base receiver
 // A port register with a skid register behind a registered ready takes the region header
-// and the code beats. One window holds the last 31 bases of the current read, and each
-// code beat yields the k-mers that end at its bases, which leave in position order to the
-// lanes, LANES a cycle, so a beat is held one cycle for every LANES of its k-mers (and at
-// least one). A masked base or the end of a read restarts the window.
+// and the code beats, and one window holds the last 31 bases before the beat in the port.
+// The k-mers of a region leave in stream order, LANES a cycle, and the n-th one goes to lane
+// n mod LANES. Once at most LOOKAHEAD of them are left after this cycle's group, the port
+// takes the next beat and the rest move as whole keys into a carry register, from which the
+// next group starts, so a group can hold the end of one beat and the start of the next.
 module lre_base_rx #(
   parameter int LANES = 4
 ) (
@@ -39,6 +40,17 @@ module lre_base_rx #(
   output logic                   region_input_done
 );
 
+  // Look-ahead depth
+  // A beat taken behind LOOKAHEAD carried k-mers issues its eight in at most three groups only
+  // while LOOKAHEAD + 8 <= 3 x LANES, which keeps its last count write in cycle 11. The depth
+  // is therefore LANES at four and five lanes, one at three and none at two.
+  localparam int LOOKAHEAD = (3 * LANES - 8 < 0) ? 0 : ((3 * LANES - 8 < LANES) ? 3 * LANES - 8 : LANES);
+  localparam int CARRY = (LOOKAHEAD > 0) ? LOOKAHEAD : 1;
+  localparam int SLOTS = LANES + LOOKAHEAD;
+  localparam int SPAN = 78 + 2 * LOOKAHEAD;
+  localparam int COUNT_WIDTH = $clog2(LANES + 1);
+  localparam int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1;
+
   // Port and skid registers
   logic        port_valid;
   logic [31:0] port_data;
@@ -60,10 +72,20 @@ module lre_base_rx #(
   // Window state
   logic [61:0] window;
   logic [5:0]  bases_needed;
-  logic [2:0]  issue_position;
-  logic [7:0]  issue_select;
+  logic [3:0]  slot_shift;
   logic        first_group;
   logic        run_continues;
+  logic [LANE_WIDTH-1:0] next_lane;
+
+  // Carry register
+  logic [CARRY-1:0]       carry_valid;
+  logic [CARRY-1:0][61:0] carry_key;
+  logic [CARRY-1:0][1:0]  carry_pred_base;
+  logic [CARRY-1:0]       carry_has_pred;
+  logic [CARRY-1:0]       carry_is_ref;
+  logic [SLOTS:0]         carried;
+  logic [SLOTS:0]         carried_before;
+  logic [3:0]             carried_count;
 
   // Beat decode
   logic [7:0]  code_end;
@@ -76,24 +98,40 @@ module lre_base_rx #(
   logic [5:0]  bases_needed_next;
   logic [3:0]  first_position_next;
 
-  // Group selection
-  logic [77:0] history;
-  logic [77:0] history_shifted;
-  logic [61:0] key_mask;
-  logic [6:0]  pred_index;
-  logic [LANES-1:0] lane_offer;
-  logic        more_kmers;
-  logic        stall;
-  logic [2:0]  issued_count;
-  logic [2:0]  issued_last;
-  logic [61:0] last_key;
+  // Slots
+  logic [77:0]            history;
+  logic [SPAN-1:0]        history_shifted;
+  logic [61:0]            key_mask;
+  logic [7+LOOKAHEAD:0]   live_padded;
+  logic [7+LOOKAHEAD:0]   live_shifted;
+  logic [SLOTS:0]         port_slot;
+  logic [SLOTS-1:0]       slot_valid;
+  logic [SLOTS-1:0][61:0] slot_key;
+  logic [SLOTS-1:0][1:0]  slot_pred_base;
+  logic [SLOTS-1:0]       slot_has_pred;
+  logic [SLOTS-1:0]       slot_is_ref;
+  logic [6:0]             pred_index;
+  logic [LANES-1:0]       group_valid;
+  logic [LANES-1:0]       lane_offer;
+  logic                   stall;
+  logic [COUNT_WIDTH-1:0] issued_count;
+  logic [COUNT_WIDTH-1:0] issued_last;
+  logic [LANE_WIDTH:0]    lane_sum;
+  logic [61:0]            last_reference_key;
+
+  // Carry load
+  logic [CARRY-1:0]       carry_valid_next;
+  logic [3:0]             carry_count_next;
+  logic [3:0]             take_shift;
 
   // Handshakes
   logic        header_take;
-  logic        group_issue;
+  logic        port_codes;
   logic        discard_done;
   logic        advance;
-  logic        beat_done;
+  logic        take_moving;
+  logic        take_stalled;
+  logic        beat_take;
   logic        head_finish;
   logic        region_end;
   logic        reference_issue;
@@ -175,7 +213,8 @@ module lre_base_rx #(
   // bases_needed is k + 1 less the unmasked run at the end of the window, floored at 0, so
   // a k-mer ending at code j exists when j + 2 >= bases_needed and has an in-edge when
   // j + 1 >= bases_needed. Because k is at least 15, a mask anywhere before code j of a
-  // beat already rules out the k-mer ending at j.
+  // beat already rules out the k-mer ending at j, and the k-mers still to issue from the
+  // port and the carry always end at consecutive positions of the stream.
   always_comb begin
     if (read_end)
       bases_needed_next = {1'b0, region_k} + 6'd1;
@@ -196,56 +235,114 @@ module lre_base_rx #(
       first_position_next = '0;
   end
 
-  // Group selection
-  // The window and the beat are shifted once by the group's first code, so lane l always
-  // finds its key and predecessor at a fixed offset. The binary issue position drives that
-  // shifter, and a one-hot copy of it (all zero when no k-mer is left) selects the live
-  // codes, which keeps the heavily loaded binary register off the stall and finish path.
+  // Slots
+  // Slot m of this cycle is carry entry m while that is valid, and otherwise the k-mer that
+  // ends at code slot_shift - LOOKAHEAD + m of the port beat. slot_shift is the beat's next
+  // position plus LOOKAHEAD less the carried count, so one shifter serves every slot at a
+  // fixed offset. Slots LANES and up are the k-mers that a moving group leaves behind.
   assign history = {window, beat_bases};
-  assign history_shifted = history << {issue_position, 1'b0};
+  assign history_shifted = SPAN'(history) << {slot_shift, 1'b0};
   assign key_mask = ~({62{1'b1}} << {region_k, 1'b0});
-  assign more_kmers = |(issue_select & (live >> LANES));
+  assign live_padded = (8 + LOOKAHEAD)'(live) << LOOKAHEAD;
+  assign live_shifted = live_padded >> slot_shift;
+  assign carried = (SLOTS + 1)'(carry_valid);
+  assign carried_before = {carried[SLOTS-1:0], 1'b1};
+
+  always_comb begin
+    carried_count = '0;
+    for (int j = 0; j < LOOKAHEAD; j++)
+      carried_count = carried_count + 4'(carry_valid[j]);
+  end
+
+  assign port_codes = port_valid && !expect_header && issue_enabled;
+
+  always_comb begin
+    for (int m = 0; m <= SLOTS; m++)
+      port_slot[m] = port_codes && live_shifted[m];
+  end
+
+  always_comb begin
+    for (int m = 0; m < SLOTS; m++) begin
+      slot_valid[m] = port_slot[m];
+      slot_key[m] = history_shifted[2*(7+LOOKAHEAD-m) +: 62] & key_mask;
+      slot_has_pred[m] = !(carried_before[m] && !carried[m]) || !first_group || run_continues;
+      pred_index = 7'(2 * (7 + LOOKAHEAD - m)) + {1'b0, region_k, 1'b0};
+      if (slot_has_pred[m])
+        slot_pred_base[m] = history_shifted[pred_index +: 2];
+      else
+        slot_pred_base[m] = 2'b00;
+      slot_is_ref[m] = in_reference;
+    end
+    for (int m = 0; m < LOOKAHEAD; m++) begin
+      if (carry_valid[m]) begin
+        slot_valid[m] = 1'b1;
+        slot_key[m] = carry_key[m];
+        slot_has_pred[m] = carry_has_pred[m];
+        slot_pred_base[m] = carry_pred_base[m];
+        slot_is_ref[m] = carry_is_ref[m];
+      end
+    end
+  end
+
+  // Lane rotation
+  // Slot m goes to lane (next_lane + m) mod LANES, which the cycle model shares.
+  assign group_valid = slot_valid[LANES-1:0];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_offer[l] = group_issue && |(issue_select & (live >> l));
-      kmer_key[l] = history_shifted[2*(7-l) +: 62] & key_mask;
-      kmer_has_pred[l] = (l != 0) || !first_group || run_continues;
-      pred_index = 7'(2 * (7 - l)) + {1'b0, region_k, 1'b0};
-      if (kmer_has_pred[l])
-        kmer_pred_base[l] = history_shifted[pred_index +: 2];
-      else
-        kmer_pred_base[l] = 2'b00;
-      kmer_is_ref[l] = in_reference;
+      lane_offer[l] = 1'b0;
+      kmer_key[l] = '0;
+      kmer_pred_base[l] = '0;
+      kmer_has_pred[l] = 1'b0;
+      kmer_is_ref[l] = 1'b0;
+      for (int n = 0; n < LANES; n++) begin
+        if (next_lane == LANE_WIDTH'(n)) begin
+          lane_offer[l] = group_valid[(l + LANES - n) % LANES];
+          kmer_key[l] = slot_key[(l + LANES - n) % LANES];
+          kmer_pred_base[l] = slot_pred_base[(l + LANES - n) % LANES];
+          kmer_has_pred[l] = slot_has_pred[(l + LANES - n) % LANES];
+          kmer_is_ref[l] = slot_is_ref[(l + LANES - n) % LANES];
+        end
+      end
     end
   end
 
   // A group waits while any lane that it offers a k-mer to stalls
   assign stall = |(lane_offer & lane_stall);
   assign kmer_valid = stall ? '0 : lane_offer;
+  assign advance = |group_valid && !stall;
 
   always_comb begin
     issued_count = '0;
-    last_key = kmer_key[0];
-    for (int l = 0; l < LANES; l++) begin
-      issued_count = issued_count + 3'(lane_offer[l]);
-      if (lane_offer[l])
-        last_key = kmer_key[l];
-    end
+    for (int l = 0; l < LANES; l++)
+      issued_count = issued_count + COUNT_WIDTH'(group_valid[l]);
+  end
+
+  assign lane_sum = (LANE_WIDTH + 1)'(next_lane) + (LANE_WIDTH + 1)'(issued_count);
+
+  // Reference k-mers come first in the region, so those of a group are its first slots
+  always_comb begin
+    last_reference_key = slot_key[0];
+    for (int m = 1; m < LANES; m++)
+      if (slot_valid[m] && slot_is_ref[m])
+        last_reference_key = slot_key[m];
   end
 
   // Beat handling
+  // A moving group takes the next beat when no more than LOOKAHEAD k-mers are left behind
+  // it, and a stalled one when no more than LOOKAHEAD are pending. The last beat of a region
+  // leaves only with its last k-mer, so no region's k-mers wait behind the next header.
   // No header is taken in the cycle of header_taken, so that a phase controller that
   // clears start_allowed on seeing header_taken never lets a second region in behind a
   // region that is a header alone.
   assign header_take = port_valid && expect_header && start_allowed && !header_taken;
-  assign group_issue = port_valid && !expect_header && issue_enabled;
   assign discard_done = port_valid && !expect_header && !issue_enabled;
-  assign advance = group_issue && !stall;
-  assign beat_done = advance && !more_kmers;
-  assign head_finish = header_take || discard_done || beat_done;
-  assign region_end = (discard_done || beat_done) && port_last;
-  assign reference_issue = in_reference && kmer_valid[0];
+  assign take_moving = port_last ? !port_slot[LANES] : !port_slot[SLOTS];
+  assign take_stalled = !port_last && !port_slot[LOOKAHEAD];
+  assign beat_take = port_codes && (stall ? take_stalled : take_moving);
+  assign head_finish = header_take || discard_done || beat_take;
+  assign region_end = (discard_done || beat_take) && port_last;
+  assign reference_issue = advance && slot_is_ref[0];
 
   // Region state
   // region_input_done comes one cycle after the last group, when its k-mers are in the
@@ -272,16 +369,17 @@ module lre_base_rx #(
       else if (region_end)
         expect_header <= 1'b1;
 
+      // A reference that ends with k-mers still in the slots has them all carried
       if (header_take)
         issue_enabled <= port_data[21] && !port_last;
       else if (region_end)
         issue_enabled <= 1'b0;
-      else if (beat_done && read_end && in_reference)
-        issue_enabled <= reference_has_kmer || reference_issue;
+      else if (beat_take && read_end && in_reference)
+        issue_enabled <= reference_has_kmer || slot_valid[0];
 
       if (header_take)
         in_reference <= port_data[21] && !port_last;
-      else if (beat_done && read_end)
+      else if (beat_take && read_end)
         in_reference <= 1'b0;
 
       if (header_take)
@@ -291,23 +389,61 @@ module lre_base_rx #(
     end
   end
 
+  // Carry load
+  // A moving group leaves slots LANES and up behind, and a stalled one keeps its own slots.
+  always_comb begin
+    carry_valid_next = '0;
+    carry_count_next = '0;
+    for (int j = 0; j < LOOKAHEAD; j++) begin
+      carry_valid_next[j] = stall ? slot_valid[j] : port_slot[LANES+j];
+      carry_count_next = carry_count_next + 4'(carry_valid_next[j]);
+    end
+  end
+
+  assign take_shift = first_position_next + 4'(LOOKAHEAD) - carry_count_next;
+
   // Window position
-  // These registers are read only while a region issues k-mers, and the first beat of a
-  // region can issue none, so the header sets only the fill and the select.
+  // A group that moves without taking the next beat always leaves the carry empty, because
+  // the carry never holds more than LANES k-mers. With the port empty the carry can still
+  // move, and the port's next position stays where the taken beat left it.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      carry_valid <= '0;
+      next_lane <= '0;
+      slot_shift <= 4'(8 + LOOKAHEAD);
+    end else if (header_take) begin
+      carry_valid <= '0;
+      next_lane <= '0;
+      slot_shift <= 4'(8 + LOOKAHEAD);
+    end else begin
+      if (beat_take)
+        carry_valid <= carry_valid_next;
+      else if (!stall)
+        carry_valid <= '0;
+
+      if (advance)
+        next_lane <= (lane_sum >= (LANE_WIDTH + 1)'(LANES)) ? LANE_WIDTH'(lane_sum - (LANE_WIDTH + 1)'(LANES))
+                                                            : LANE_WIDTH'(lane_sum);
+
+      if (beat_take)
+        slot_shift <= take_shift;
+      else if (port_codes && !stall)
+        slot_shift <= slot_shift + 4'(LANES);
+      else if (!port_codes && !stall)
+        slot_shift <= slot_shift + carried_count;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (header_take) begin
       bases_needed <= {1'b0, port_data[12:8]} + 6'd1;
-      issue_select <= 8'h00;
-    end else if (beat_done) begin
+      first_group <= 1'b1;
+    end else if (beat_take) begin
       bases_needed <= bases_needed_next;
-      issue_position <= first_position_next[2:0];
-      issue_select <= 8'h01 << first_position_next;
       first_group <= 1'b1;
       run_continues <= bases_needed_next <= 6'd1;
-    end else if (advance) begin
-      issue_position <= issue_position + 3'(LANES);
-      issue_select <= issue_select << LANES;
-      first_group <= 1'b0;
+    end else if (port_codes && !stall) begin
+      first_group <= first_group && carried[LANES-1];
     end
   end
 
@@ -346,13 +482,39 @@ module lre_base_rx #(
   // Window bases
   lre_clock_gate u_window_gate (
     .clk         (core_clk),
-    .enable      (beat_done),
+    .enable      (beat_take),
     .test_enable (test_enable),
     .gated_clk   (window_clk)
   );
 
   always_ff @(posedge window_clk) begin
     window <= history[61:0];
+  end
+
+  // Carried k-mers
+  if (LOOKAHEAD > 0) begin : g_carry
+    logic carry_clk;
+
+    lre_clock_gate u_carry_gate (
+      .clk         (core_clk),
+      .enable      (beat_take),
+      .test_enable (test_enable),
+      .gated_clk   (carry_clk)
+    );
+
+    always_ff @(posedge carry_clk) begin
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        carry_key[j] <= stall ? slot_key[j] : slot_key[LANES+j];
+        carry_pred_base[j] <= stall ? slot_pred_base[j] : slot_pred_base[LANES+j];
+        carry_has_pred[j] <= stall ? slot_has_pred[j] : slot_has_pred[LANES+j];
+        carry_is_ref[j] <= stall ? slot_is_ref[j] : slot_is_ref[LANES+j];
+      end
+    end
+  end else begin : g_no_carry
+    assign carry_key = '0;
+    assign carry_pred_base = '0;
+    assign carry_has_pred = '0;
+    assign carry_is_ref = '0;
   end
 
   // Source and sink keys
@@ -364,7 +526,7 @@ module lre_base_rx #(
   );
 
   always_ff @(posedge source_clk) begin
-    source_key <= kmer_key[0];
+    source_key <= slot_key[0];
   end
 
   lre_clock_gate u_sink_gate (
@@ -375,7 +537,7 @@ module lre_base_rx #(
   );
 
   always_ff @(posedge sink_clk) begin
-    sink_key <= last_key;
+    sink_key <= last_reference_key;
   end
 
 endmodule

@@ -2,11 +2,12 @@
 // and edge-count read-modify-write, with the score table for the search.
 // A k-mer reads its bucket and edge-count word in cycle 6, compares its key in
 // cycle 7, increments its count in cycle 8 and writes the count in cycle 9.
-// Every bucket image not yet in the node table sits whole in the write buffer,
-// which the compare reads ahead of the macro and which drains on idle port
-// cycles. Every count word not yet in the register file is forwarded whole.
+// Every bucket image not yet in the node table sits whole in the write buffer.
+// A k-mer whose bucket is buffered, or is the bucket of the k-mer just ahead,
+// takes that image and leaves the node table port to a drain, and the buffer
+// also drains on idle port cycles. Count words are forwarded whole.
 module lre_node_bank #(
-  parameter int BUFFER_DEPTH = 8
+  parameter int BUFFER_DEPTH = 16
 ) (
   input  logic         core_clk,
   input  logic         reset_n,
@@ -56,8 +57,7 @@ module lre_node_bank #(
   logic         address_has_pred;
   logic         address_is_ref;
   logic [7:0]   address_probe_count;
-  logic [BUFFER_DEPTH-1:0] address_match;
-  logic                    address_follow;
+  logic         address_follow;
 
   // Compare stage, loaded in cycle 6
   logic                    compare_valid;
@@ -145,36 +145,28 @@ module lre_node_bank #(
   // Every k-mer in cycles 6 and 7 may still take a free buffer entry, so a new
   // grant needs one more free entry than those two hold between them. A probe
   // re-entry from the count stage takes the place of a grant.
-  logic       probe_reentry;
-  logic [3:0] buffer_free_count;
-  logic [3:0] buffer_claim_count;
+  localparam int FREE_WIDTH = $clog2(BUFFER_DEPTH + 1);
+
+  logic                  probe_reentry;
+  logic [FREE_WIDTH-1:0] buffer_free_count;
+  logic [FREE_WIDTH-1:0] buffer_claim_count;
 
   assign probe_reentry = count_valid && count_probe;
 
   always_comb begin
     buffer_free_count = '0;
     for (int i = 0; i < BUFFER_DEPTH; i++)
-      buffer_free_count = buffer_free_count + {3'b000, !buffer_valid[i]};
-    buffer_claim_count = 4'd1 + {3'b000, address_valid} + {3'b000, compare_valid};
+      buffer_free_count = buffer_free_count + FREE_WIDTH'(!buffer_valid[i]);
+    buffer_claim_count = FREE_WIDTH'(1) + FREE_WIDTH'(address_valid) + FREE_WIDTH'(compare_valid);
   end
 
   assign bank_accept = !probe_reentry && !clearing && !clear_start && !search_mode
                        && (buffer_free_count >= buffer_claim_count);
 
   // Cycle 5: grant or probe re-entry into the address stage
-  // The bucket is matched against the buffer here, a cycle early. An entry
-  // that the compare stage fills at the end of this cycle is matched through
-  // its target, and an entry drained meanwhile drops out by its valid bit.
-  logic [7:0]              next_bucket;
-  logic [BUFFER_DEPTH-1:0] next_match;
+  logic [7:0] next_bucket;
 
   assign next_bucket = probe_reentry ? count_bucket + 8'd1 : grant_bucket;
-
-  always_comb begin
-    for (int i = 0; i < BUFFER_DEPTH; i++)
-      next_match[i] = (buffer_valid[i] && (buffer_bucket[i] == next_bucket))
-                      || (compare_valid && compare_target[i] && (compare_bucket == next_bucket));
-  end
 
   always_ff @(posedge bank_clk) begin
     if (!reset_n || clear_start)
@@ -185,7 +177,6 @@ module lre_node_bank #(
 
   always_ff @(posedge bank_clk) begin
     address_bucket <= next_bucket;
-    address_match <= next_match;
     address_follow <= address_valid && (address_bucket == next_bucket);
     if (probe_reentry) begin
       address_key <= count_key;
@@ -202,24 +193,30 @@ module lre_node_bank #(
     end
   end
 
-  // Cycle 6: buffer target, forwarded image and count forward
-  // The target is the entry that holds this bucket, or the one the k-mer
-  // ahead may fill for it at the end of this cycle, or else a free entry that
-  // the k-mer ahead cannot take. The image of the k-mer ahead is its complete
-  // view of the bucket, inserted or not, so it wins over the buffer.
+  // Cycle 6: buffer hit, target, forwarded image and count forward
+  // The bucket is matched against the valid entries here. An entry drained in
+  // an earlier cycle is in the node table, and an entry that the k-mer ahead
+  // fills at the end of this cycle is covered by following that k-mer. The
+  // target is the entry that holds this bucket, or the one the k-mer ahead
+  // may fill for it, or else a free entry that the k-mer ahead cannot take.
+  // The image of the k-mer ahead is its complete view of the bucket, inserted
+  // or not, so it wins over the buffer.
   logic [BUFFER_DEPTH-1:0] buffer_match;
   logic [BUFFER_DEPTH-1:0] buffer_open;
   logic [BUFFER_DEPTH-1:0] buffer_pick;
   logic [BUFFER_DEPTH-1:0] address_target;
   logic                    follow_ahead;
+  logic                    address_skip;
   logic [126:0]            inserted_image;
   logic [126:0]            selected_image;
 
   always_comb begin
     logic picked;
 
-    buffer_match = address_match & buffer_valid;
+    for (int i = 0; i < BUFFER_DEPTH; i++)
+      buffer_match[i] = buffer_valid[i] && (buffer_bucket[i] == address_bucket);
     follow_ahead = address_follow;
+    address_skip = address_valid && (follow_ahead || (|buffer_match));
     buffer_open = ~buffer_valid & ~(compare_target & {BUFFER_DEPTH{compare_valid}});
 
     buffer_pick = '0;
@@ -398,15 +395,16 @@ module lre_node_bank #(
   // Insert write buffer
   // An entry is loaded whenever its target k-mer leaves the compare stage,
   // with the image unchanged on a hit or a probe, but it only turns valid on
-  // an insert. A drain and a new insert in one cycle leave the entry valid.
-  // A drain only uses a cycle without a lookup, so the lookup's forward and
-  // the drain share one entry mux.
+  // an insert. The lowest valid entry drains in every cycle that the address
+  // stage leaves the port free, so a k-mer that skips its read may see its
+  // own entry drain. Its image is taken in the same cycle, and an insert that
+  // meets the drain of its entry leaves the entry valid with the new image.
   logic                    drain_enable;
   logic [127:0]            drain_image;
+  logic [126:0]            drain_source;
   logic [BUFFER_DEPTH-1:0] drain_select;
-  logic [BUFFER_DEPTH-1:0] buffer_select;
   logic [BUFFER_DEPTH-1:0] buffer_load;
-  logic [7:0]              selected_bucket;
+  logic [7:0]              drain_bucket;
 
   always_comb begin
     logic picked;
@@ -419,19 +417,20 @@ module lre_node_bank #(
         picked = 1'b1;
       end
     end
-    drain_enable = (|buffer_valid) && !address_valid && !clearing;
+    drain_enable = (|buffer_valid) && (!address_valid || address_skip) && !clearing;
 
-    buffer_select = address_valid ? buffer_match : drain_select;
-    selected_bucket = '0;
     selected_image = '0;
+    drain_bucket = '0;
+    drain_source = '0;
     for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      selected_bucket = selected_bucket | (buffer_bucket[i] & {8{buffer_select[i]}});
-      selected_image = selected_image | (buffer_image[i] & {127{buffer_select[i]}});
+      selected_image = selected_image | (buffer_image[i] & {127{buffer_match[i]}});
+      drain_bucket = drain_bucket | (buffer_bucket[i] & {8{drain_select[i]}});
+      drain_source = drain_source | (buffer_image[i] & {127{drain_select[i]}});
     end
-    drain_image[127] = selected_image[126];
-    drain_image[126:64] = selected_image[125:63] & {63{selected_image[126]}};
+    drain_image[127] = drain_source[126];
+    drain_image[126:64] = drain_source[125:63] & {63{drain_source[126]}};
     drain_image[63] = 1'b1;
-    drain_image[62:0] = selected_image[62:0];
+    drain_image[62:0] = drain_source[62:0];
 
     buffer_load = compare_target & {BUFFER_DEPTH{compare_valid}};
   end
@@ -498,7 +497,7 @@ module lre_node_bank #(
       node_write = 1'b1;
       node_address = clear_address;
       node_write_data = '0;
-    end else if (address_valid) begin
+    end else if (address_valid && !address_skip) begin
       node_enable = 1'b1;
       node_write = 1'b0;
       node_address = address_bucket;
@@ -506,7 +505,7 @@ module lre_node_bank #(
     end else if (drain_enable) begin
       node_enable = 1'b1;
       node_write = 1'b1;
-      node_address = selected_bucket;
+      node_address = drain_bucket;
       node_write_data = drain_image;
     end else begin
       node_enable = search_mode && search_node_enable;

@@ -5,7 +5,7 @@
 // the grant loads the bank's address register in the cycle it is requested.
 module lre_xbar #(
   parameter int LANES = 4,
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic                   core_clk,
   input  logic                   reset_n,
