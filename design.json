@@ -41,15 +41,16 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=bubbles",
-      "+test=bucket_pair",
-      "+test=reference",
-      "+test=reprogram",
-      "+test=cycles",
-      "+test=masked",
-      "+test=table_full",
-      "+test=resets",
-      "+test=registers"
+      "+test=bubbles +seed=2",
+      "+test=bucket_pair +seed=3",
+      "+test=reference +seed=4",
+      "+test=reprogram +seed=5",
+      "+test=cycles +seed=6",
+      "+test=masked +seed=7",
+      "+test=table_full +seed=8",
+      "+test=resets +seed=9",
+      "+test=registers +seed=10",
+      "+test=resets +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
