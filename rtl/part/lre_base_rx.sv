@@ -285,7 +285,8 @@ module lre_base_rx #(
   end
 
   // Lane rotation
-  // Slot m goes to lane (next_lane + m) mod LANES, which the cycle model shares.
+  // Slot m goes to lane (next_lane + m) mod LANES, so the lanes take turns whatever the size
+  // of the groups.
   assign group_valid = slot_valid[LANES-1:0];
 
   always_comb begin
@@ -369,7 +370,8 @@ module lre_base_rx #(
       else if (region_end)
         expect_header <= 1'b1;
 
-      // A reference that ends with k-mers still in the slots has them all carried
+      // The k-mers still pending at the reference's last beat all move into the carry, so
+      // the reference has one if it has issued one or one is pending.
       if (header_take)
         issue_enabled <= port_data[21] && !port_last;
       else if (region_end)
@@ -403,27 +405,18 @@ module lre_base_rx #(
   assign take_shift = first_position_next + 4'(LOOKAHEAD) - carry_count_next;
 
   // Window position
-  // A group that moves without taking the next beat always leaves the carry empty, because
-  // the carry never holds more than LANES k-mers. With the port empty the carry can still
-  // move, and the port's next position stays where the taken beat left it.
+  // A group that moves always empties the carry, which never holds more than LANES k-mers.
+  // With the port empty the carry can still move, and the shift then keeps the position at
+  // which the next beat starts.
   always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      carry_valid <= '0;
-      next_lane <= '0;
-      slot_shift <= 4'(8 + LOOKAHEAD);
-    end else if (header_take) begin
-      carry_valid <= '0;
+    if (!reset_n || header_take) begin
       next_lane <= '0;
       slot_shift <= 4'(8 + LOOKAHEAD);
     end else begin
-      if (beat_take)
-        carry_valid <= carry_valid_next;
-      else if (!stall)
-        carry_valid <= '0;
-
-      if (advance)
-        next_lane <= (lane_sum >= (LANE_WIDTH + 1)'(LANES)) ? LANE_WIDTH'(lane_sum - (LANE_WIDTH + 1)'(LANES))
-                                                            : LANE_WIDTH'(lane_sum);
+      if (advance && lane_sum >= (LANE_WIDTH + 1)'(LANES))
+        next_lane <= LANE_WIDTH'(lane_sum - (LANE_WIDTH + 1)'(LANES));
+      else if (advance)
+        next_lane <= LANE_WIDTH'(lane_sum);
 
       if (beat_take)
         slot_shift <= take_shift;
@@ -434,6 +427,7 @@ module lre_base_rx #(
     end
   end
 
+  // A group of carried k-mers alone leaves the beat's first k-mer still to come
   always_ff @(posedge core_clk) begin
     if (header_take) begin
       bases_needed <= {1'b0, port_data[12:8]} + 6'd1;
@@ -495,6 +489,15 @@ module lre_base_rx #(
   if (LOOKAHEAD > 0) begin : g_carry
     logic carry_clk;
 
+    always_ff @(posedge core_clk) begin
+      if (!reset_n || header_take)
+        carry_valid <= '0;
+      else if (beat_take)
+        carry_valid <= carry_valid_next;
+      else if (!stall)
+        carry_valid <= '0;
+    end
+
     lre_clock_gate u_carry_gate (
       .clk         (core_clk),
       .enable      (beat_take),
@@ -511,6 +514,7 @@ module lre_base_rx #(
       end
     end
   end else begin : g_no_carry
+    assign carry_valid = '0;
     assign carry_key = '0;
     assign carry_pred_base = '0;
     assign carry_has_pred = '0;
