@@ -347,6 +347,39 @@ module lre_partition #(
     end
   end
 
+  // Carry copies
+  // A k-mer left over from a beat waits in the receiver's carry register and keeps its own beat's stamp.
+  localparam int LOOKAHEAD = (3 * LANES - 8 < 0) ? 0 : ((3 * LANES - 8 < LANES) ? 3 * LANES - 8 : LANES);
+  localparam int CARRY = (LOOKAHEAD > 0) ? LOOKAHEAD : 1;
+  logic [15:0]      carry_stamp [CARRY];
+  logic [CARRY-1:0] carry_clean;
+  logic [15:0]      issue_stamp [LANES];
+  logic [LANES-1:0] issue_clean;
+
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < LOOKAHEAD; j++) begin
+      if (u_base_rx.beat_take && !(u_base_rx.stall && u_base_rx.carry_valid[j])) begin
+        carry_stamp[j] <= beat_stamp;
+        carry_clean[j] <= beat_clean && !u_base_rx.stall;
+      end else if (u_base_rx.stall) begin
+        carry_clean[j] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      int slot;
+      slot = (l + LANES - int'(u_base_rx.next_lane)) % LANES;
+      issue_stamp[l] = beat_stamp;
+      issue_clean[l] = beat_clean;
+      if (slot < LOOKAHEAD && u_base_rx.carry_valid[slot]) begin
+        issue_stamp[l] = carry_stamp[slot];
+        issue_clean[l] = carry_clean[slot];
+      end
+    end
+  end
+
   // Lane copies
   logic [LANES-1:0]  lane_input_valid;
   logic [15:0]       lane_input_stamp [LANES];
@@ -367,8 +400,8 @@ module lre_partition #(
         lane_input_valid[l] <= kmer_valid[l] || (lane_input_valid[l] && !lane_input_advance[l]);
         lane_output_valid[l] <= lane_input_advance[l] || (lane_valid[l] && !lane_ready[l]);
         if (kmer_valid[l]) begin
-          lane_input_stamp[l] <= beat_stamp;
-          lane_input_clean[l] <= beat_clean;
+          lane_input_stamp[l] <= issue_stamp[l];
+          lane_input_clean[l] <= issue_clean[l];
         end else if (lane_input_valid[l] && !lane_input_advance[l]) begin
           lane_input_clean[l] <= 1'b0;
         end
