@@ -78,9 +78,13 @@ Unit                Job
 Build pipeline
 --------------
 
-The shared window spreads each beat's k-mers over the lanes by position, so a beat of eight k-mers takes two cycles
-at four lanes. A masked base breaks the window, and no k-mer that contains it is issued, so masked bases cost no
-lane cycles.
+The shared window hands the k-mers to the lanes in stream order, the n-th k-mer of a region to lane n mod LANES,
+so a beat of eight k-mers takes two cycles at four lanes. A masked base breaks the window, and no k-mer that
+contains it is issued, so masked bases cost no lane cycles. The port register takes the next beat as soon as at
+most LANES k-mers of the current one remain after this cycle's group, and those wait in a carry register and go
+out with the first k-mers of the next beat. The k - 1 bases at the start of a read, which give no k-mer, then
+overlap the last group of the read before, which takes the receiver alone from 756 to 801 permille on the
+workload in the cycle model.
 
 ===== =========================================================================================
 Cycle Stage
@@ -96,9 +100,11 @@ Cycle Stage
 9     edge-count write, node insert into the write buffer
 ===== =========================================================================================
 
-Group g of a beat is one cycle behind group g - 1, so the last k-mer of a beat writes its count in cycle
-9 + ceil(8 / LANES) - 1, which is cycle 10 at four lanes. The requirement is 11 cycles, and an assertion in
-``lre_partition`` checks every k-mer that meets no conflict or probe.
+With at most LANES carried k-mers ahead of it, a beat accepted in cycle 1 issues its last k-mer by cycle 4, so its
+last count write comes by cycle 11 at four lanes, which is the requirement. The look-ahead depth is held to
+3 x LANES - 8 below four lanes for the same reason. An assertion in ``lre_partition`` stamps every k-mer with its
+beat's acceptance cycle and checks each one that meets no conflict, stall or probe; on the benches' traffic such
+k-mers write by cycle 10.
 
 Three loops have to close in one cycle each. The crossbar returns its grants to the lanes in the cycle they are
 requested, and a lane's ready depends only on its queue's occupancy. The edge-count read-modify-write issues every
@@ -136,9 +142,15 @@ flag. A cycle that the source cannot reach must be flagged too (a read that star
 self-loop that no reference k-mer leads to), so after the source's walk the engine sweeps every slot and starts a
 further walk from each valid node not yet visited, only to look for back edges.
 
-In post-order each node reached from the source gets its best score to the sink and a back-pointer. The walk keeps
-its stack in the score table: each node's 32-bit entry holds the parent's first base, from which the parent key
-follows, so no separate stack memory is needed. Once the scores are known, the eight best paths follow by
+Before the walk, a marking pass records each node's pruned out-edges in its score entry. A lookup of an absent key
+in a nearly full bank can probe all 256 buckets, so the walk never looks up a successor that the marks rule out.
+
+In post-order each node reached from the source gets its best score to the sink, a back-pointer, its path length
+to the sink and its number of paths to the sink (saturated at eight). The walk keeps its stack in the score
+table: each node's 32-bit entry holds the parent's first base, from which the parent key follows, so no separate
+stack memory is needed. The path count gives the result header's haplotype count before any path is walked, so
+each path is walked once, its bases emitted and its candidates created in the same pass. On the workload's
+regions the search takes 34 to 35 cycles a node, and about 8 cycles a base of each path. Once the scores are known, the eight best paths follow by
 recursive deviations on the acyclic graph. Each accepted path adds candidates only at nodes after its own last
 deviation, so a path that combines independent variants is found (two SNVs 40 bases apart give all four
 combinations). A list of seven candidates is exact, because at most seven more paths are taken.
