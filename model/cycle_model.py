@@ -13,10 +13,6 @@ import lre_model as m  # noqa: E402
 
 DEFAULT_CASE = Path(__file__).resolve().parent.parent / "tests" / "cases" / "workload"
 
-# Bank pipeline offsets from the grant (cycle 5): compare in 7, edge-count write in 9
-COMPARE_AFTER_GRANT = 2
-WRITE_AFTER_COMPARE = 2
-
 # Issue to edge-count write: hash, queue, grant, read, compare, count, write
 ISSUE_TO_WRITE = 7
 
@@ -30,6 +26,8 @@ class Build:
     lookups: int = 0
     probes: int = 0
     drains: int = 0
+    reads: int = 0
+    skips: int = 0
     inserts: int = 0
     full: bool = False
     clean: int = 0
@@ -121,6 +119,166 @@ def window_alone(region, lanes, mode):
     return (last + ISSUE_TO_WRITE + 1 if keys else 0), worst
 
 
+class Lookup:
+    """A k-mer in the bank pipeline: its bucket, probe step and buffer entry."""
+
+    __slots__ = ("kmer", "key", "bucket", "probe", "target", "outcome")
+
+    def __init__(self, kmer, key, bucket, probe=0):
+        self.kmer = kmer
+        self.key = key
+        self.bucket = bucket
+        self.probe = probe
+        self.target = None
+        self.outcome = None
+
+
+class Crossbar:
+    """Lane-bank queues and one round-robin arbiter per bank, as in lre_xbar.
+
+    A push in cycle t is seen by the arbiter from t + 1, and a queue that is full at the start of
+    a cycle takes no push in it, even when the bank pops it in that cycle.
+    """
+
+    def __init__(self, lanes, depth):
+        self.lanes = lanes
+        self.depth = depth
+        self.queues = [[deque() for _ in range(lanes)] for _ in range(lanes)]
+        self.pointer = [0] * lanes
+
+    def full(self, lane, bank):
+        return len(self.queues[lane][bank]) >= self.depth
+
+    def push(self, lane, bank, item, t):
+        self.queues[lane][bank].append((item, t + 1))
+
+    def pop(self, bank, t):
+        """Returns the (lane, item) that the bank's arbiter grants in cycle t, or None."""
+        for offset in range(self.lanes):
+            lane = (self.pointer[bank] + offset) % self.lanes
+            queue = self.queues[lane][bank]
+            if queue and queue[0][1] <= t:
+                self.pointer[bank] = (lane + 1) % self.lanes
+                return lane, queue.popleft()[0]
+        return None
+
+
+class Bank:
+    """Node bank register for register, as in lre_node_bank.
+
+    A grant in cycle t (cycle 5 of its k-mer) is in the address stage in t + 1, where it reads the
+    node table unless its bucket sits in the write buffer or in the k-mer just ahead. It compares
+    in t + 2 and writes its count in t + 4, or it re-enters the address stage from the count stage
+    with the next bucket. The buffer keeps one entry per bucket and drains one entry in every cycle
+    in which the address stage leaves the port free: the lowest entry that was valid, and not
+    draining, in the cycle before.
+    """
+
+    def __init__(self, buffer_depth):
+        self.depth = buffer_depth
+        self.table = [[None] * m.BUCKET_SLOTS for _ in range(m.BUCKETS)]
+        self.valid = [False] * buffer_depth
+        self.bucket = [0] * buffer_depth
+        self.pick = None
+        self.address = None
+        self.compare = None
+        self.count = None
+        self.write = None
+        self.reads = 0
+        self.skips = 0
+        self.drains = 0
+        self.inserts = 0
+        self.probes = 0
+        self.full = False
+
+    def accept(self):
+        """A grant needs a free buffer entry beyond one for each k-mer in the address and compare
+        stages, and waits while a probe re-enters."""
+        if self.count is not None and self.count.outcome == "probe":
+            return False
+        claim = 1 + (self.address is not None) + (self.compare is not None)
+        return self.valid.count(False) >= claim
+
+    def busy(self):
+        return (self.address is not None or self.compare is not None or self.count is not None
+                or self.write is not None or any(self.valid))
+
+    def step(self, grant):
+        """Runs one cycle with the crossbar's grant (a Lookup or None) and returns the Lookup that
+        writes its count in this cycle, or None."""
+        address = self.address
+        compare = self.compare
+
+        # Address stage: buffer hit, follow, target entry, node table port
+        skip = False
+        if address is not None:
+            hit = None
+            for i in range(self.depth):
+                if self.valid[i] and self.bucket[i] == address.bucket:
+                    hit = i
+            follow = compare is not None and compare.bucket == address.bucket
+            if hit is not None:
+                address.target = hit
+            elif follow:
+                address.target = compare.target
+            else:
+                # The grant rule leaves a free entry that the k-mer ahead has not claimed
+                claimed = compare.target if compare is not None else None
+                address.target = next((i for i in range(self.depth)
+                                       if not self.valid[i] and i != claimed), None)
+                if address.target is None:
+                    raise RuntimeError("no free write buffer entry for a k-mer in the address stage")
+            skip = hit is not None or follow
+            if skip:
+                self.skips += 1
+            else:
+                self.reads += 1
+        drain = None
+        if self.pick is not None and (address is None or skip):
+            drain = self.pick
+            self.drains += 1
+        waiting = [i for i in range(self.depth) if self.valid[i] and i != drain]
+        self.pick = waiting[0] if waiting else None
+
+        # Compare stage against the newest image of the bucket
+        inserted = False
+        if compare is not None:
+            slots = self.table[compare.bucket]
+            if compare.key in slots:
+                compare.outcome = "found"
+            elif None in slots:
+                slots[slots.index(None)] = compare.key
+                compare.outcome = "found"
+                inserted = True
+                self.inserts += 1
+            elif compare.probe == m.PROBE_LIMIT - 1:
+                compare.outcome = "drop"
+                self.full = True
+            else:
+                compare.outcome = "probe"
+
+        # Write buffer: an insert into an entry wins over its drain
+        if inserted:
+            self.valid[compare.target] = True
+            self.bucket[compare.target] = compare.bucket
+        if drain is not None and not (inserted and drain == compare.target):
+            self.valid[drain] = False
+
+        # Stage registers
+        retired = self.write
+        count = self.count
+        self.write = count if count is not None and count.outcome != "probe" else None
+        self.count = compare
+        if count is not None and count.outcome == "probe":
+            entering = Lookup(count.kmer, count.key, (count.bucket + 1) % m.BUCKETS, count.probe + 1)
+            self.probes += 1
+        else:
+            entering = grant
+        self.compare = address
+        self.address = entering
+        return retired
+
+
 def simulate(region, lanes, depth, buffer_depth, mode="lookahead"):
     """Builds one region cycle by cycle and returns its build cycles, port use and latencies."""
     beats, keys = beat_kmers(region)
@@ -130,13 +288,9 @@ def simulate(region, lanes, depth, buffer_depth, mode="lookahead"):
         return build
 
     window = Window(beats, lanes, mode)
-    table = [[[None] * m.BUCKET_SLOTS for _ in range(m.BUCKETS)] for _ in range(lanes)]
-    queues = [[deque() for _ in range(lanes)] for _ in range(lanes)]
-    pointer = [0] * lanes
-    compares = [dict() for _ in range(lanes)]
-    probes = [dict() for _ in range(lanes)]
-    granted_at = [set() for _ in range(lanes)]
-    entries = [deque() for _ in range(lanes)]
+    crossbar = Crossbar(lanes, depth)
+    banks = [Bank(buffer_depth) for _ in range(lanes)]
+    homes = [m.home(key, lanes) for key in keys]
     hashed = [None] * lanes
     queued = [None] * lanes
     issued_at = [0] * total
@@ -149,69 +303,32 @@ def simulate(region, lanes, depth, buffer_depth, mode="lookahead"):
 
     t = 1
     while writes_left:
-        full = [[len(queues[lane][bank]) >= depth for bank in range(lanes)] for lane in range(lanes)]
+        full = [[crossbar.full(lane, bank) for bank in range(lanes)] for lane in range(lanes)]
 
-        # Compare against the bucket image with every older insert applied
-        for bank in range(lanes):
-            op = compares[bank].pop(t, None)
-            if op is None:
-                continue
-            kmer, first, step = op
-            key = keys[kmer]
-            slots_of = table[bank][(first + step) % m.BUCKETS]
-            if key not in slots_of and None in slots_of:
-                slots_of[slots_of.index(None)] = key
-                entries[bank].append(t + 1)
-                build.inserts += 1
-            elif key not in slots_of:
-                if step + 1 < m.PROBE_LIMIT:
-                    probes[bank][t + 1] = (kmer, first, step + 1)
-                    continue
-                build.full = True
-            writes_left -= 1
-            written[kmer] = t + WRITE_AFTER_COMPARE
-            last_write = max(last_write, written[kmer])
-
-        # One port a bank: a returning probe, else a grant that leaves a buffer entry for
-        # every k-mer not yet past its compare, else a buffer drain
-        for bank in range(lanes):
-            granted_at[bank].discard(t - 3)
-            probe = probes[bank].pop(t, None)
-            if probe is not None:
-                compares[bank][t + COMPARE_AFTER_GRANT] = probe
-                granted_at[bank].add(t)
-                probed[probe[0]] += 1
-                build.probes += 1
-                continue
-            valid = sum(1 for ready in entries[bank] if ready <= t)
-            claim = 1 + len(granted_at[bank])
-            winner = None
-            if buffer_depth - valid >= claim:
-                for offset in range(lanes):
-                    lane = (pointer[bank] + offset) % lanes
-                    queue = queues[lane][bank]
-                    if queue and queue[0][1] <= t:
-                        winner = lane
-                        break
-            if winner is not None:
-                kmer, _ = queues[winner][bank].popleft()
-                pointer[bank] = (winner + 1) % lanes
-                compares[bank][t + COMPARE_AFTER_GRANT] = (kmer, m.home(keys[kmer], lanes)[1], 0)
-                granted_at[bank].add(t)
-                granted[kmer] = t
-                build.lookups += 1
-            elif entries[bank] and entries[bank][0] <= t:
-                entries[bank].popleft()
-                build.drains += 1
+        # Banks: the arbiter grants only where the bank accepts
+        for bank, unit in enumerate(banks):
+            grant = None
+            if unit.accept():
+                popped = crossbar.pop(bank, t)
+                if popped is not None:
+                    kmer = popped[1]
+                    grant = Lookup(kmer, keys[kmer], homes[kmer][1])
+                    granted[kmer] = t
+            retired = unit.step(grant)
+            if retired is not None:
+                writes_left -= 1
+                written[retired.kmer] = t
+                probed[retired.kmer] = retired.probe
+                last_write = t
 
         # Lanes: the queued k-mer enters its lane-bank queue unless that queue was full at
         # the start of the cycle, and the hashed k-mer moves up behind it
         stalled = [False] * lanes
         for lane in range(lanes):
             if queued[lane] is not None:
-                bank = m.home(keys[queued[lane]], lanes)[0]
+                bank = homes[queued[lane]][0]
                 if not full[lane][bank]:
-                    queues[lane][bank].append((queued[lane], t + 1))
+                    crossbar.push(lane, bank, queued[lane], t)
                     queued[lane] = None
             if hashed[lane] is not None:
                 if queued[lane] is None:
@@ -225,6 +342,15 @@ def simulate(region, lanes, depth, buffer_depth, mode="lookahead"):
             issued_at[kmer] = t
         held.append(held[-1] + (window.held > 0))
         t += 1
+
+    for unit in banks:
+        build.lookups += unit.reads + unit.skips - unit.probes
+        build.probes += unit.probes
+        build.drains += unit.drains
+        build.reads += unit.reads
+        build.skips += unit.skips
+        build.inserts += unit.inserts
+        build.full |= unit.full
 
     # Latency from acceptance to the count write, also for the k-mers that no stall, queue
     # wait or probe delayed after their beat was accepted
@@ -269,7 +395,8 @@ def summarize(builds, lanes, partitions):
         "rate": rate(kmers, cycles, lanes),
         "partition": min(per_partition),
         "region": min(rate(b.kmers, b.cycles, lanes) for b in builds),
-        "port": sum(b.lookups + b.probes + b.drains for b in builds) / (lanes * cycles),
+        "port": sum(b.reads + b.drains for b in builds) / (lanes * cycles),
+        "skips": sum(b.skips for b in builds) / kmers,
         "probes": sum(b.probes for b in builds) / kmers,
         "clean": sum(b.clean for b in builds) / kmers,
         "worst_clean": max(b.worst_clean for b in builds),
@@ -286,8 +413,8 @@ def main(argv=None):
     parser.add_argument("--lanes", type=int, default=m.LANES)
     parser.add_argument("--windows", default="lookahead,independent",
                         help=f"windows to model, from {', '.join(WINDOWS)}")
-    parser.add_argument("--depths", default="4,8,16", help="lane-bank queue depths")
-    parser.add_argument("--buffers", default="4,8,16", help="insert write buffer depths")
+    parser.add_argument("--depths", default="4,8", help="lane-bank queue depths")
+    parser.add_argument("--buffers", default="8,16,32", help="insert write buffer depths")
     parser.add_argument("--target", type=int, default=650, help="figure to reach, permille")
     parser.add_argument("--bound", type=int, default=11,
                         help="cycles from a beat's acceptance to its k-mers' count writes")
@@ -327,13 +454,13 @@ def main(argv=None):
 
     print()
     print("window       queue  buffer  rate  lowest partition  lowest region  port use  "
-          "probes/k-mer  clean  worst clean  worst")
+          "skips/k-mer  probes/k-mer  clean  worst clean  worst")
     missed = False
     passing = {}
     for (_, _, depth, buffer_depth, mode), builds in zip(jobs, outcomes):
         row = summarize(builds, lanes, args.partitions)
         print(f"{mode:<12s} {depth:5d}  {buffer_depth:6d}  {row['rate']:4d}  {row['partition']:16d}  "
-              f"{row['region']:13d}  {row['port']:8.3f}  {row['probes']:12.3f}  "
+              f"{row['region']:13d}  {row['port']:8.3f}  {row['skips']:11.3f}  {row['probes']:12.3f}  "
               f"{row['clean']:5.3f}  {row['worst_clean']:11d}  {row['worst']:5d}"
               + ("  table full" if row["full"] else ""))
         missed |= row["worst_clean"] > args.bound

@@ -2,10 +2,10 @@
 // and edge-count read-modify-write, with the score table for the search.
 // A k-mer reads its bucket and edge-count word in cycle 6, compares its key in
 // cycle 7, increments its count in cycle 8 and writes the count in cycle 9.
-// Every bucket image not yet in the node table sits whole in the write buffer.
-// A k-mer whose bucket is buffered, or is the bucket of the k-mer just ahead,
-// takes that image and leaves the node table port to a drain, and the buffer
-// also drains on idle port cycles. Count words are forwarded whole.
+// Bucket images not yet in the node table sit whole in the write buffer, and a
+// k-mer whose bucket is buffered or held by the k-mer just ahead takes that
+// image and leaves the node table port to a drain, as an idle cycle does.
+// Count words not yet in the register file are forwarded whole.
 module lre_node_bank #(
   parameter int BUFFER_DEPTH = 16
 ) (
@@ -57,7 +57,6 @@ module lre_node_bank #(
   logic         address_has_pred;
   logic         address_is_ref;
   logic [7:0]   address_probe_count;
-  logic         address_follow;
 
   // Compare stage, loaded in cycle 6
   logic                    compare_valid;
@@ -144,24 +143,37 @@ module lre_node_bank #(
   // Grant acceptance
   // Every k-mer in cycles 6 and 7 may still take a free buffer entry, so a new
   // grant needs one more free entry than those two hold between them. A probe
-  // re-entry from the count stage takes the place of a grant.
-  localparam int FREE_WIDTH = $clog2(BUFFER_DEPTH + 1);
+  // re-entry from the count stage takes the place of a grant. The free entries
+  // are counted up to three only, as a thermometer in a tree of two-input
+  // merges, because the count is part of the grant loop.
+  logic       probe_reentry;
+  logic [2:0] free_tree [1:2*BUFFER_DEPTH-1];
+  logic [2:0] free_entries;
+  logic       buffer_room;
 
-  logic                  probe_reentry;
-  logic [FREE_WIDTH-1:0] buffer_free_count;
-  logic [FREE_WIDTH-1:0] buffer_claim_count;
+  function automatic logic [2:0] merge_free(input logic [2:0] left, input logic [2:0] right);
+    return {left[2] | right[2] | (left[1] & right[0]) | (left[0] & right[1]),
+            left[1] | right[1] | (left[0] & right[0]),
+            left[0] | right[0]};
+  endfunction
 
   assign probe_reentry = count_valid && count_probe;
 
   always_comb begin
-    buffer_free_count = '0;
     for (int i = 0; i < BUFFER_DEPTH; i++)
-      buffer_free_count = buffer_free_count + FREE_WIDTH'(!buffer_valid[i]);
-    buffer_claim_count = FREE_WIDTH'(1) + FREE_WIDTH'(address_valid) + FREE_WIDTH'(compare_valid);
+      free_tree[BUFFER_DEPTH + i] = {2'b00, !buffer_valid[i]};
+    for (int n = BUFFER_DEPTH - 1; n > 0; n--)
+      free_tree[n] = merge_free(free_tree[2 * n], free_tree[2 * n + 1]);
+    free_entries = free_tree[1];
+
+    case ({address_valid, compare_valid})
+      2'b00:   buffer_room = free_entries[0];
+      2'b11:   buffer_room = free_entries[2];
+      default: buffer_room = free_entries[1];
+    endcase
   end
 
-  assign bank_accept = !probe_reentry && !clearing && !clear_start && !search_mode
-                       && (buffer_free_count >= buffer_claim_count);
+  assign bank_accept = !probe_reentry && !clearing && !clear_start && !search_mode && buffer_room;
 
   // Cycle 5: grant or probe re-entry into the address stage
   logic [7:0] next_bucket;
@@ -177,7 +189,6 @@ module lre_node_bank #(
 
   always_ff @(posedge bank_clk) begin
     address_bucket <= next_bucket;
-    address_follow <= address_valid && (address_bucket == next_bucket);
     if (probe_reentry) begin
       address_key <= count_key;
       address_pred_base <= count_pred_base;
@@ -193,14 +204,23 @@ module lre_node_bank #(
     end
   end
 
+  // Lowest set bit, as a flat OR of the bits below each one
+  function automatic logic [BUFFER_DEPTH-1:0] lowest_set(input logic [BUFFER_DEPTH-1:0] bits);
+    logic [BUFFER_DEPTH-1:0] below;
+    for (int i = 0; i < BUFFER_DEPTH; i++)
+      below[i] = |(bits & ((BUFFER_DEPTH'(1) << i) - BUFFER_DEPTH'(1)));
+    return bits & ~below;
+  endfunction
+
   // Cycle 6: buffer hit, target, forwarded image and count forward
-  // The bucket is matched against the valid entries here. An entry drained in
-  // an earlier cycle is in the node table, and an entry that the k-mer ahead
-  // fills at the end of this cycle is covered by following that k-mer. The
-  // target is the entry that holds this bucket, or the one the k-mer ahead
-  // may fill for it, or else a free entry that the k-mer ahead cannot take.
-  // The image of the k-mer ahead is its complete view of the bucket, inserted
-  // or not, so it wins over the buffer.
+  // The bucket is matched against the valid entries and the k-mer ahead here,
+  // a cycle after the grant, to keep both compares out of the grant loop. An
+  // entry drained in an earlier cycle is in the node table, and an entry that
+  // the k-mer ahead fills at the end of this cycle is covered by following
+  // that k-mer. The target is the entry that holds this bucket, or the one the
+  // k-mer ahead may fill for it, or else a free entry that the k-mer ahead
+  // cannot take. The image of the k-mer ahead is its complete view of the
+  // bucket, inserted or not, so it wins over the buffer.
   logic [BUFFER_DEPTH-1:0] buffer_match;
   logic [BUFFER_DEPTH-1:0] buffer_open;
   logic [BUFFER_DEPTH-1:0] buffer_pick;
@@ -211,22 +231,13 @@ module lre_node_bank #(
   logic [126:0]            selected_image;
 
   always_comb begin
-    logic picked;
-
     for (int i = 0; i < BUFFER_DEPTH; i++)
       buffer_match[i] = buffer_valid[i] && (buffer_bucket[i] == address_bucket);
-    follow_ahead = address_follow;
+    follow_ahead = compare_valid && (compare_bucket == address_bucket);
     address_skip = address_valid && (follow_ahead || (|buffer_match));
     buffer_open = ~buffer_valid & ~(compare_target & {BUFFER_DEPTH{compare_valid}});
 
-    buffer_pick = '0;
-    picked = 1'b0;
-    for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      if (buffer_open[i] && !picked) begin
-        buffer_pick[i] = 1'b1;
-        picked = 1'b1;
-      end
-    end
+    buffer_pick = lowest_set(buffer_open);
 
     if (|buffer_match)
       address_target = buffer_match;
@@ -395,10 +406,15 @@ module lre_node_bank #(
   // Insert write buffer
   // An entry is loaded whenever its target k-mer leaves the compare stage,
   // with the image unchanged on a hit or a probe, but it only turns valid on
-  // an insert. The lowest valid entry drains in every cycle that the address
-  // stage leaves the port free, so a k-mer that skips its read may see its
-  // own entry drain. Its image is taken in the same cycle, and an insert that
-  // meets the drain of its entry leaves the entry valid with the new image.
+  // an insert. One entry drains in every cycle that the address stage leaves
+  // the port free, so a k-mer that skips its read may see its own entry drain.
+  // Its image is taken in the same cycle, and an insert that meets the drain
+  // of its entry leaves the entry valid with the new image.
+  //
+  // The entry to drain is picked a cycle ahead, to keep the priority pick off
+  // the path to the macro: the lowest entry that is valid and not draining in
+  // this cycle. Such an entry is still valid in the next, and an entry that
+  // turns valid in this cycle waits one cycle longer.
   logic                    drain_enable;
   logic [127:0]            drain_image;
   logic [126:0]            drain_source;
@@ -406,18 +422,15 @@ module lre_node_bank #(
   logic [BUFFER_DEPTH-1:0] buffer_load;
   logic [7:0]              drain_bucket;
 
-  always_comb begin
-    logic picked;
+  always_ff @(posedge bank_clk) begin
+    if (!reset_n || clear_start)
+      drain_select <= '0;
+    else
+      drain_select <= lowest_set(buffer_valid & ~(drain_select & {BUFFER_DEPTH{drain_enable}}));
+  end
 
-    drain_select = '0;
-    picked = 1'b0;
-    for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      if (buffer_valid[i] && !picked) begin
-        drain_select[i] = 1'b1;
-        picked = 1'b1;
-      end
-    end
-    drain_enable = (|buffer_valid) && (!address_valid || address_skip) && !clearing;
+  always_comb begin
+    drain_enable = (|drain_select) && (!address_valid || address_skip) && !clearing;
 
     selected_image = '0;
     drain_bucket = '0;

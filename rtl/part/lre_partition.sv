@@ -120,7 +120,7 @@ module lre_partition #(
   end
 
   // Crossbar
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
 
   logic [LANES-1:0]       bank_accept;
   logic [LANES-1:0]       grant_valid;
