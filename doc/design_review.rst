@@ -24,8 +24,8 @@ are listed in ``tb/README.rst``.
    * - R2
      - With whole reads per lane and one base a cycle, six of eight k-mers of a beat miss the 11-cycle bound.
      - high
-     - One shared k-mer window spreads each beat's k-mers over the lanes by position.
-     - Latency assertion in ``lre_partition`` on every k-mer without conflict or probe, in every bench run.
+     - One shared k-mer window hands each beat's k-mers to the lanes in stream order, with one beat of look-ahead, so a beat's last count write comes by cycle 11.
+     - Latency assertion in ``lre_partition`` on every k-mer without conflict, stall or probe, in every bench run; it fails every run when tightened to cycle 9.
    * - R3
      - The reference read is not marked after the intake, so no source or sink is found, and truncation is lost.
      - high

@@ -127,9 +127,24 @@ A bank's single node-table port serves lookups, probes and the write buffer's dr
 cycle, with a fraction f of new k-mers and a probe rate p, the load is about 0.65 x (1 + f + p). A region that
 fills the table to 70% has f of at least 0.2, which brings the load to 0.85. A single queue at each lane head
 saturates near 0.655 per lane at this load from head-of-line blocking alone, and two-entry queues per lane and bank
-pair reach only about 0.64. The design therefore has a queue of at least four entries for every lane and bank pair
-and an insert write buffer that drains on idle cycles. The cycle model in ``model/cycle_model.py`` sets the depths
-from the workload's regions.
+pair reach only about 0.64. In small regions one bank can also carry up to 30% of the k-mers.
+
+The design therefore has a queue of eight entries for every lane and bank pair and an insert write buffer of 16
+bucket images, one entry per bucket, which drains on cycles that the port has free. A lookup or probe whose bucket
+is in the buffer takes the image from there and skips the SRAM read, so that the port drains an entry in that
+cycle instead. The cycle model in ``model/cycle_model.py`` follows the banks register for register and sets the
+depths from the workload's regions:
+
+============================================ ======= ================
+Design (cycle model on the workload)         Overall Lowest partition
+============================================ ======= ================
+queue 4, buffer 8, skip                      651     618
+queue 8, buffer 16, skip                     694     662
+queue 8, buffer 32, skip                     710     675
+============================================ ======= ================
+
+A buffer of 32 would add 13 permille for 17,500 cells and miss the clock in the grant loop. Because the grant
+keeps one entry free for every k-mer between grant and compare, the buffer never fills.
 
 Each partition has 2 x 256 x LANES = 2,048 node slots. Linear probing degrades sharply above about 70% load, so the
 workload's regions stay under 1,433 distinct k-mers, and a region that fills the table returns table full.
