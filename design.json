@@ -49,8 +49,7 @@
       "+test=masked +seed=7",
       "+test=table_full +seed=8",
       "+test=resets +seed=9",
-      "+test=registers +seed=10",
-      "+test=resets +seed=11"
+      "+test=registers +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -38,7 +38,8 @@
       "+test=table_full +seed=8",
       "+test=resets +seed=9",
       "+test=registers +seed=10",
-      "+test=resets +seed=11"
+      "+test=resets +seed=11",
+      "+test=bank_limit +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

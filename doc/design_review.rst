@@ -100,4 +100,4 @@ are listed in ``tb/README.rst``.
      - One 256x64 buffer cannot hold the eight haplotypes of a legal region (19,200 bits), so the merge truncates.
      - medium
      - The merge stays on one partition until its last word and streams through both buffers as one FIFO.
-     - Case ``bubbles`` (long region).
+     - Case ``bubbles``: a 1,050-base region whose eight haplotypes take 539 words (16,800 bits of bases), more than one buffer.

@@ -351,8 +351,9 @@ Independent SNV bubbles and ties at k = 25, prune count 2. Reads are error free 
 haplotype, so the pruned graph holds only the bubbles. One, two and three bubbles (at least 70 bases
 apart) give 2, 4 and 8 haplotypes, and the path with every variant is among them. The tie regions
 have branches of equal count, so the smaller base wins the back-pointer and equal candidates leave
-in order of creation. The last region returns eight haplotypes of 1,200 bases, a result longer than
-one 256x64 buffer of the top's merge.
+in order of creation. The fourth region returns eight haplotypes of 1,050 bases, whose bases alone
+are more than one 256x64 buffer of the top's merge holds. Its search is by far the longest of the
+case, so it is sent before the ties, while the top still has a partition without a region.
 """)
     rng = case.rng
     settings = (25, 10, 2)
@@ -383,6 +384,38 @@ one 256x64 buffer of the top's merge.
     bubble_region(260, [60, 130, 200], ["RRR", "RRR", "AAA", "ARR", "RAA", "RRA"],
                   "Three SNV bubbles, 8 haplotypes including the path with all three variants.")
 
+    # Long result: three bubbles on 1,050 bases, so eight haplotypes overflow one merge buffer
+    length = 1050
+    reference = unique_sequence(rng, length, 25)
+    sites = [300, 600, 900]
+    alternate = {s: other(reference[s], rng.randrange(1, 4)) for s in sites}
+    starts = list(range(0, length - READ_LENGTH, 100)) + [length - READ_LENGTH]
+    placed = [(start, plain(reference[start:start + READ_LENGTH])) for start in starts]
+    for copies, site in zip((3, 4, 5), sites):
+        piece = substitute(reference, {site: alternate[site]})[site - 75:site + 75]
+        placed += [(site - 75, plain(piece))] * copies
+    reads = [reference_read(reference)] + [read for _, read in sorted(placed, key=lambda p: p[0])]
+    buffer_bits = 256 * 64
+    base_bits = 8 * 2 * length
+    words = 3 + 8 * (1 + (length + 15) // 16)
+    tag = case.next_tag
+    case.add(reads, f"Long result: reference of {length:,} bases with SNVs at "
+             f"{sites[0]}, {sites[1]} and {sites[2]}, {len(starts)} reference reads of 150 bases "
+             f"tiling it 100 apart, and 3, 4 and 5 reads centred on each SNV with its alternate. "
+             f"All eight haplotypes of {length:,} bases follow, {base_bits:,} bits of bases in "
+             f"{words} result words ({32 * words:,} bits), more than the {buffer_bits:,} bits of "
+             f"one 256x64 merge buffer.")
+    result = case.result(tag)
+    combos = set()
+    for bits in range(8):
+        combos.add(tuple(substitute(reference, {s: alternate[s] for i, s in enumerate(sites)
+                                                if bits >> i & 1})))
+    assert result.status == m.STATUS_OK and {tuple(h.bases) for h in result.haplotypes} == combos
+    assert sum(2 * len(h.bases) for h in result.haplotypes) == base_bits > buffer_bits
+    assert len(result.words()) == words
+    assert not case.region(tag).truncated and result.load() < 0.7
+    assert len({h.score for h in result.haplotypes}) == 8
+
     # Three-way tie: reference T, alternates A and G, three reads each
     reference = unique_sequence(rng, 120, 25)
     reference[60] = 3
@@ -404,31 +437,6 @@ one 256x64 buffer of the top's merge.
     case.add(reads, "Tie at position 50 between reference G and alternate C, count 2 each. "
              "The alternate is the best path because C is the smaller base.")
     assert [h.bases[50] for h in case.result(tag).haplotypes] == [1, 2]
-
-    # Long result: three bubbles on 1,200 bases, so eight haplotypes overflow one merge buffer
-    reference = unique_sequence(rng, 1200, 25)
-    sites = [300, 600, 900]
-    alternate = {s: other(reference[s], rng.randrange(1, 4)) for s in sites}
-    starts = list(range(0, 1200 - READ_LENGTH, 100)) + [1200 - READ_LENGTH]
-    placed = [(start, plain(reference[start:start + READ_LENGTH])) for start in starts]
-    for copies, site in zip((3, 4, 5), sites):
-        piece = substitute(reference, {site: alternate[site]})[site - 75:site + 75]
-        placed += [(site - 75, plain(piece))] * copies
-    reads = [reference_read(reference)] + [read for _, read in sorted(placed, key=lambda p: p[0])]
-    tag = case.next_tag
-    case.add(reads, "Long result: reference of 1,200 bases with SNVs at 300, 600 and 900, "
-             "twelve reference reads of 150 bases tiling it 100 apart, and 3, 4 and 5 reads "
-             "centred on each SNV with its alternate. All eight haplotypes of 1,200 bases "
-             "follow, 611 result words (19,552 bits), more than one 256x64 merge buffer.")
-    result = case.result(tag)
-    combos = set()
-    for bits in range(8):
-        combos.add(tuple(substitute(reference, {s: alternate[s] for i, s in enumerate(sites)
-                                                if bits >> i & 1})))
-    assert result.status == m.STATUS_OK and {tuple(h.bases) for h in result.haplotypes} == combos
-    assert len(result.words()) == 611 and 32 * len(result.words()) > 256 * 64
-    assert not case.region(tag).truncated and result.load() < 0.7
-    assert len({h.score for h in result.haplotypes}) == 8
     return case
 
 
@@ -725,13 +733,11 @@ def bank_boundary(rng, length, k):
 
 def table_full():
     case = Case("table_full", 108, """
-Node table capacity at LANES = 4 (four banks of 256 buckets of two slots, k = 25). A lookup may
-examine every bucket of its bank, so a region reports table full exactly when more than 512
-distinct keys fall into one bank, whatever the order in which the banks serve their lanes. The
-first region is over the table's 2048 slots. The second stays well under. The last two differ by
-one base of their reference: the first puts exactly 512 keys into one bank and fills it, so its
-last keys probe far and it still returns its haplotype, and the second adds a 513th key to that
-bank and reports table full.
+Node table capacity at LANES = 4 (four banks of 256 buckets of two slots, k = 25). The first
+region is over the table's 2048 slots, so at least one bank takes more than its 512 keys and the
+region reports table full whatever the order in which the banks serve their lanes. The second
+stays well under the table's size and returns its haplotypes. The exact limit of one bank is
+tested by the case bank_limit.
 """)
     rng = case.rng
     reference = unique_sequence(rng, 2100, 25)
@@ -748,12 +754,23 @@ bank and reports table full.
     case.add([reference_read(reference)] + reads, "Reference of 400 bases and 24 reads with "
              "0.3% errors, well under the table's size.")
     assert case.result(tag).status == m.STATUS_OK and case.result(tag).bank_peak <= 512
+    return case
 
-    full, over, bank = bank_boundary(rng, 2300, 25)
+
+def bank_limit():
+    case = Case("bank_limit", 111, """
+Exact limit of one node-table bank at LANES = 4 (256 buckets of two slots, k = 25, prune count 1).
+A lookup may examine every bucket of its bank, so a region reports table full exactly when more
+than 512 distinct keys fall into one bank. The two regions differ by one base of their reference,
+which is sent alone. The first puts exactly 512 keys into one bank and fills it, so its last keys
+probe far and it still returns its haplotype. The second adds a 513th key to that bank and
+reports table full.
+""")
+    full, over, bank = bank_boundary(case.rng, 2300, 25)
     tag = case.next_tag
-    case.add([reference_read(full)], f"Reference alone, {len(full)} bases, prune count 1: "
-             f"{len(full) - 24} distinct k-mers, exactly 512 of them in bank {bank}, which "
-             f"fills. Status ok with the reference as its one haplotype.", write=(25, 10, 1))
+    case.add([reference_read(full)], f"Reference alone, {len(full)} bases: {len(full) - 24} "
+             f"distinct k-mers, exactly 512 of them in bank {bank}, which fills. Status ok with "
+             f"the reference as its one haplotype.", write=(25, 10, 1))
     result = case.result(tag)
     assert result.status == m.STATUS_OK and result.bank_peak == 512
     assert [h.bases for h in result.haplotypes] == [full]
@@ -838,6 +855,7 @@ CASES = {
     "cycles": cycles,
     "masked": masked,
     "table_full": table_full,
+    "bank_limit": bank_limit,
     "resets": resets,
     "registers": registers,
 }

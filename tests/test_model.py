@@ -610,3 +610,34 @@ def test_case_files_match_the_model(name):
     results, errors = m.check_case(folder)
     assert errors == []
     assert results
+
+
+def case_results(name):
+    results, errors = m.check_case(ROOT / "tests" / "cases" / name)
+    assert errors == []
+    return results
+
+
+def test_table_full_case_is_one_full_region_and_one_well_under():
+    full, under = case_results("table_full")
+    assert full.status == m.STATUS_TABLE_FULL and full.distinct > 2048 and full.bank_peak > 512
+    assert full.haplotypes == []
+    assert under.status == m.STATUS_OK and under.load() < 0.5 and under.haplotypes
+
+
+def test_bank_limit_case_differs_by_one_key_at_the_limit():
+    below, above = case_results("bank_limit")
+    assert (below.status, below.bank_peak) == (m.STATUS_OK, 512)
+    assert (above.status, above.bank_peak) == (m.STATUS_TABLE_FULL, 513)
+    assert above.distinct == below.distinct + 1
+    assert len(below.haplotypes) == 1 and above.haplotypes == []
+
+
+def test_bubbles_long_result_overflows_one_merge_buffer():
+    # Bases alone overflow one 256x64 buffer, so the merge must stream through both
+    long_result = max(case_results("bubbles"), key=lambda result: len(result.words()))
+    assert long_result.status == m.STATUS_OK and not long_result.truncated
+    assert len({tuple(h.bases) for h in long_result.haplotypes}) == 8
+    base_bits = sum(2 * len(h.bases) for h in long_result.haplotypes)
+    assert base_bits > 256 * 64
+    assert len(long_result.words()) > 256 * 64 // 32
