@@ -123,15 +123,16 @@ check-cells-cases: $(CELLS)/withdrawn.tcl
 # as STAGE.odb and STAGE.def. The knobs pass through from make's command line, and their values join
 # the stamps.
 LAYOUT_CHAIN := floorplan:synth.v pins:floorplan.odb pdn:pins.odb place:pdn.odb cts:place.odb route:cts.odb
-LAYOUT_KNOBS := UTILIZATION PLACE_DENSITY CORE_WIDTH REGION_WIDTH SCAN_SWAP SCAN_STITCH
+LAYOUT_KNOBS := UTILIZATION PLACE_DENSITY CORE_WIDTH REGION_WIDTH
+LAYOUT_SCRIPTS := flow/common.tcl flow/scan.tcl flow/path_summary.py
 layout_env = OUT=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).sdc DONT_USE=$(CELLS)/withdrawn.txt \
-	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $($(1)_layout_env)
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PYTHON=$(PYTHON) $($(1)_layout_env)
 lre_top_layout_env = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(call partition_lib,slow)
 lre_top_layout_inputs = $(PARTITION_LEF) $(call partition_lib,slow)
 
 define layout_stage
 $(BUILD)/$(1)/$(2).sha256: flow/$(1)/$(2).tcl $(BUILD)/$(1)/$(3) $($(1)_layout_inputs) $(CELLS)/withdrawn.txt FORCE
-	$$(call stamp,flow/$(1)/$(2).tcl flow/$(1)/setup.tcl flow/common.tcl $(BUILD)/$(1)/$(3) constraints/$(1).sdc \
+	$$(call stamp,flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(LAYOUT_SCRIPTS) $(BUILD)/$(1)/$(3) constraints/$(1).sdc \
 		$(CELLS)/withdrawn.txt $($(1)_layout_inputs),$$(call layout_env,$(1)) \
 		$$(foreach knob,$$(LAYOUT_KNOBS),$$(knob)=$$($$(knob))) $$(shell $$(LAYOUT_VERSION) 2>&1))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
@@ -145,10 +146,36 @@ layout_stages := $(foreach link,$(LAYOUT_CHAIN),$(firstword $(subst :, ,$(link))
 $(foreach stage,$(layout_stages),$(eval $(stage)-partition: $(BUILD)/lre_partition/$(stage).odb))
 $(foreach stage,$(layout_stages),$(eval $(stage)-top: $(BUILD)/lre_top/$(stage).odb))
 
-# The partition's route stage also writes its abstract. Its Liberty views have no stage yet.
+# Partition views
+# The route stage writes the abstract. Each timing view is written in a session with its corner's
+# libraries alone, from the routed database.
+PARTITION_VIEWS := slow typical fast
+view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+view_env = $(call layout_env,lre_partition) VIEW=$(1) LIB_CORNER=$(call view_corner,$(1))
+
+.PHONY: views
+views: $(PARTITION_LEF) $(foreach view,$(PARTITION_VIEWS),$(call partition_lib,$(view)))
+
 $(PARTITION_LEF): $(BUILD)/lre_partition/route.odb ;
-$(BUILD)/lre_partition/lre_partition_%.lib:
-	@echo "$@ comes from the partition's timing views, which no layout stage writes yet" >&2; exit 1
+
+$(BUILD)/lre_partition/views_%.sha256: flow/lre_partition/views.tcl $(BUILD)/lre_partition/route.odb FORCE
+	$(call stamp,flow/lre_partition/views.tcl flow/lre_partition/setup.tcl $(LAYOUT_SCRIPTS) \
+		$(BUILD)/lre_partition/route.odb constraints/lre_partition.sdc,$(call view_env,$*) $(shell $(LAYOUT_VERSION) 2>&1))
+
+$(BUILD)/lre_partition/lre_partition_%.lib: $(BUILD)/lre_partition/views_%.sha256
+	env $(call view_env,$*) $(LAYOUT) -log $(BUILD)/lre_partition/views_$*.log flow/lre_partition/views.tcl
+
+# Pictures of the placed and routed levels, drawn by OpenROAD without a display
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+.PHONY: images-partition images-top
+images-partition: $(BUILD)/lre_partition/place.png $(BUILD)/lre_partition/route.png
+images-top: $(BUILD)/lre_top/place.png $(BUILD)/lre_top/route.png
+
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/%/image.tcl
+	env $(call layout_env,$*) STAGE=place $(PICTURE) flow/$*/image.tcl > $(BUILD)/$*/place_image.log 2>&1
+
+$(BUILD)/%/route.png: $(BUILD)/%/route.odb flow/%/image.tcl
+	env $(call layout_env,$*) STAGE=route $(PICTURE) flow/$*/image.tcl > $(BUILD)/$*/route_image.log 2>&1
 
 flow/%.tcl:
 	@echo "flow/$*.tcl is not written yet" >&2; exit 1

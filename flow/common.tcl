@@ -14,6 +14,7 @@ proc env_required {name} {
   return $::env($name)
 }
 
+set flow_dir [file dirname [file normalize [info script]]]
 set platform_dir [env_value PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set out_dir [env_required OUT]
 file mkdir $out_dir
@@ -36,12 +37,13 @@ proc liberty_files {} {
   if {[info exists ::env(LIB_FILES)] && $::env(LIB_FILES) ne ""} {
     return $::env(LIB_FILES)
   }
+  set corner [env_value LIB_CORNER SS]
   set files {}
   foreach vt [env_value VTS {RVT LVT}] {
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+    foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+      lappend files $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
     }
-    lappend files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach master $macro_masters {
     lappend files $platform_dir/lib/NLDM/$master.lib
@@ -67,7 +69,25 @@ proc withdrawn_cells {} {
   return $cells
 }
 
+# Constraints
+# scan_en is left free, so that repair sees the scan paths beside the
+# functional ones and mends hold on both. It changes only between modes, so
+# its own paths are cut. Scan data only shifts at the slow shift clock, so
+# setup into the scan inputs of flops and partitions is cut too, except in
+# the timing views, which the level above times in shift at its own period.
+proc read_constraints {} {
+  read_sdc [env_required SDC]
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  set scan_inputs [concat [get_pins -quiet */SI] [get_pins -quiet */scan_in*]]
+  if {[llength $scan_inputs] > 0 && ![info exists ::block_views]} {
+    set_false_path -setup -to $scan_inputs
+  }
+}
+
 # Stage databases
+# Behind the clock tree the port delays count from the mean clock arrival at
+# the registers, which the constraints measure once ::clock_tree_built is set.
 proc load_design {stage} {
   global design signal_layers clock_layers platform_dir out_dir
   set_thread_count [env_value THREADS 8]
@@ -83,8 +103,17 @@ proc load_design {stage} {
   } else {
     read_db $out_dir/$stage.odb
   }
-  read_sdc [env_required SDC]
+  if {$stage in {cts route eco}} {
+    set ::clock_tree_built 1
+  }
+  read_constraints
+  if {$stage in {cts route eco}} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform_dir/setRC.tcl
+  # Clock wires are estimated on M5, where the tree is routed, not at the
+  # platform's average of all layers.
+  set_wire_rc -clock -layer M5
   set_dont_use [withdrawn_cells]
   if {$stage ne "netlist"} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -95,6 +124,30 @@ proc save_stage {stage} {
   global out_dir
   write_db $out_dir/$stage.odb
   write_def $out_dir/$stage.def
+}
+
+# Timing of a stage
+# The log gets the summary, the stage's reports the worst paths of every
+# group, and STAGE_paths.txt a line a failing path for the RTL owners.
+proc report_stage_timing {stage} {
+  global out_dir flow_dir
+  puts "timing after $stage:"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {input_pins slew cap fanout} -digits 1 > $out_dir/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {input_pins slew cap fanout} -digits 1 > $out_dir/${stage}_hold.rpt
+  report_checks -path_delay max -group_path_count 100 -slack_max 0 -format json > $out_dir/${stage}_setup.json
+  exec [env_value PYTHON python3] $flow_dir/path_summary.py \
+    $out_dir/${stage}_setup.json > $out_dir/${stage}_paths.txt
+}
+
+# Centre of an instance pin, in database units
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Geometry helpers, in microns
@@ -201,14 +254,14 @@ proc die_box {} {
   return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
-# Picture of a stage, drawn from its DEF by a session with a display
-proc write_image {stage} {
+# Picture of a stage, drawn from its DEF, at so many microns a pixel
+proc write_image {stage resolution} {
   global out_dir
   foreach lef [lef_files] {
     read_lef $lef
   }
   read_def $out_dir/$stage.def
-  save_image -resolution [env_value IMAGE_RESOLUTION 0.2] \
+  save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $out_dir/$stage.png
 }
@@ -217,7 +270,8 @@ proc write_image {stage} {
 # The only one-site filler is withdrawn, so a gap of one site could not be
 # filled. Each is closed by moving the cells that abut it on one side by a
 # site, which widens the next gap on that side. Where fixed cells hem in both
-# sides, one of the cells takes a footprint one site wider instead.
+# sides, one of the cells takes a footprint one site wider instead, and where
+# none can, the cells on one side move away by a site to leave two.
 proc close_single_site_gaps {} {
   set block [ord::get_db_block]
   set cells_of {}
@@ -246,36 +300,24 @@ proc close_single_site_gaps {} {
       if {[lindex $items $i 0] - [lindex $items [expr {$i - 1}] 1] != $site} {
         continue
       }
-      lassign [abutting_run $items $i 1] right right_free
-      lassign [abutting_run $items [expr {$i - 1}] -1] left left_free
-      if {$right_free} {
+      lassign [abutting_run $items $i 1 -$site] right right_gap
+      lassign [abutting_run $items [expr {$i - 1}] -1 $site] left left_gap
+      if {$right_gap > 0} {
         set items [shift_cells $items $right -$site]
-      } elseif {$left_free} {
+      } elseif {$left_gap > 0} {
         set items [shift_cells $items $left $site]
+      } elseif {[llength [set widened [widen_in_run $items $right $left $site]]] > 0} {
+        set items $widened
+      } elseif {[llength [set opened [open_to_two_sites $items $i $site]]] > 0} {
+        set items $opened
       } else {
-        set widened 0
-        foreach k $right {
-          if {[widen_by_site [lindex $items $k 2] $site]} {
-            set items [shift_cells $items [lrange $right 0 [lsearch $right $k]] -$site]
-            lset items $k 1 [expr {[lindex $items $k 1] + $site}]
-            set widened 1
-            break
-          }
-        }
-        foreach k $left {
-          if {$widened} {
-            break
-          }
-          if {[widen_by_site [lindex $items $k 2] $site]} {
-            set items [shift_cells $items [lrange $left 0 [expr {[lsearch $left $k] - 1}]] $site]
-            lset items $k 1 [expr {[lindex $items $k 1] + $site}]
-            set widened 1
-          }
-        }
-        if {!$widened} {
-          incr left_open
-          continue
-        }
+        incr left_open
+        set neighbours [lmap k [list [expr {$i - 1}] $i] {
+          expr {[lindex $items $k 2] eq "" ? "row end" : [[lindex $items $k 2] getName]}
+        }]
+        puts [format "one-site gap at %.3f %.3f between %s" [microns [lindex $items $i 0]] \
+          [microns [$row_box yMin]] [join $neighbours " and "]]
+        continue
       }
       incr closed
     }
@@ -285,13 +327,15 @@ proc close_single_site_gaps {} {
 }
 
 # The movable cells that abut one another from item start in the direction
-# step, and whether a gap follows them rather than a fixed cell or row end
-proc abutting_run {items start step} {
+# step, where each can move by shift, and the gap that follows them (0 before
+# a fixed cell or a row end). A cell of a placement group moves only within
+# its region.
+proc abutting_run {items start step shift} {
   set run {}
   set k $start
   while {1} {
     set inst [lindex $items $k 2]
-    if {$inst eq "" || [$inst getPlacementStatus] ne "PLACED"} {
+    if {$inst eq "" || [$inst getPlacementStatus] ne "PLACED" || ![stays_in_region $inst $shift $shift]} {
       return [list $run 0]
     }
     lappend run $k
@@ -302,10 +346,59 @@ proc abutting_run {items start step} {
       set gap [expr {[lindex $items $k 0] - [lindex $items $next 1]}]
     }
     if {$gap > 0} {
-      return [list $run 1]
+      return [list $run $gap]
     }
     set k $next
   }
+}
+
+# Items with one cell of either run a site wider, moved into the gap, or none
+proc widen_in_run {items right left site} {
+  foreach k $right {
+    if {[widen_by_site [lindex $items $k 2] $site -$site 0]} {
+      set items [shift_cells $items [lrange $right 0 [lsearch $right $k]] -$site]
+      lset items $k 1 [expr {[lindex $items $k 1] + $site}]
+      return $items
+    }
+  }
+  foreach k $left {
+    if {[widen_by_site [lindex $items $k 2] $site 0 $site]} {
+      set items [shift_cells $items [lrange $left 0 [expr {[lsearch $left $k] - 1}]] $site]
+      lset items $k 1 [expr {[lindex $items $k 1] + $site}]
+      return $items
+    }
+  }
+  return {}
+}
+
+# Items with the cells on one side of the gap at item i moved away by a site,
+# where the gap at the far end of them is closed by it or stays two sites or
+# more, or none
+proc open_to_two_sites {items i site} {
+  foreach {start step} [list $i 1 [expr {$i - 1}] -1] {
+    lassign [abutting_run $items $start $step [expr {$step * $site}]] run gap
+    if {[llength $run] > 0 && ($gap == $site || $gap >= 3 * $site)} {
+      return [shift_cells $items $run [expr {$step * $site}]]
+    }
+  }
+  return {}
+}
+
+# Whether the cell, with its left and right edges moved so far, is still
+# inside the region of its placement group, if it has one
+proc stays_in_region {inst left right} {
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    return 1
+  }
+  set box [$inst getBBox]
+  foreach area [[$group getRegion] getBoundaries] {
+    if {[$box xMin] + $left >= [$area xMin] && [$box xMax] + $right <= [$area xMax]
+        && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc shift_cells {items indices shift} {
@@ -334,9 +427,10 @@ proc legalize_placement {} {
 }
 
 # Swaps a movable cell to the approved master of its function and Vt that is
-# one site wider, and tells whether there was one.
-proc widen_by_site {inst site} {
-  if {$inst eq "" || [$inst getPlacementStatus] ne "PLACED"} {
+# one site wider, where the wider cell, with its edges moved so far, stays in
+# its region, and tells whether it did.
+proc widen_by_site {inst site left right} {
+  if {$inst eq "" || [$inst getPlacementStatus] ne "PLACED" || ![stays_in_region $inst $left $right]} {
     return 0
   }
   set master [$inst getMaster]
@@ -361,3 +455,5 @@ proc is_withdrawn {name} {
   }
   return 0
 }
+
+source $flow_dir/scan.tcl

@@ -1,23 +1,26 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_design place
 
-# Clock wires are estimated on M5, where the tree is routed, not at the
-# platform's average of all layers.
-set_wire_rc -clock -layer M5
-
 # Clock tree
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
 repair_clock_nets
 estimate_parasitics -placement
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Timing repair
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 legalize_placement
 check_placement -verbose
+estimate_parasitics -placement
 report_clock_skew
-report_checks -path_delay min_max
+report_stage_timing cts
 
 save_stage cts

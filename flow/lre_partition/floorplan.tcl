@@ -129,9 +129,7 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo_vertical \
   -row_min_width $min_row_width
 
-set scan_swap [env_value SCAN_SWAP ""]
-if {$scan_swap ne ""} {
-  source $scan_swap
-}
+# Scan flops
+swap_scan_flops
 
 save_stage floorplan

@@ -26,6 +26,11 @@ set bank_index_pattern [env_value BANK_INDEX_PATTERN {\[([0-9]+)\]}]
 set tap_cell TAPCELL_WITH_FILLER_ASAP7_75t_R
 set tap_distance 25
 
+# Scan
+set scan_chains 8
+set lockup_latch DLLx2_ASAP7_75t_R
+set synchronizer_stages {sync_stage1 sync_stage2}
+
 # Pins
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
@@ -38,10 +43,17 @@ set scan_pin_pitch 0.768
 # Power grid
 set strap_pitch 5.4
 
-# Placement and routing
-set signal_layers {M2 M6}
-set clock_layers {M4 M6}
+# Placement
 set place_density [env_value PLACE_DENSITY 0.70]
+
+# Clock tree and repair
+# The strongest buffers drive the trunk and the first levels of the tree.
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 # Hold inside the partition reads a few ps worse in flat timing than alone,
 # so the partition keeps that much hold slack (ps).
 set hold_margin 6
+
+# Routing
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}

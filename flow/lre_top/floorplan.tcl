@@ -100,6 +100,123 @@ foreach inst [macro_instances] {
   }
 }
 
+# The cells that serve the given ones alone: their fan-in, up to cells that
+# also drive others
+proc own_logic {insts} {
+  set members {}
+  foreach inst $insts {
+    dict set members $inst 1
+  }
+  set found {}
+  set frontier $insts
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach source [[$iterm getNet] getITerms] {
+          set cell [$source getInst]
+          if {![$source isOutputSignal] || [dict exists $members $cell] || [[$cell getMaster] isBlock]
+              || [$cell isFixed] || ![drives_only $cell $members]} {
+            continue
+          }
+          dict set members $cell 1
+          lappend found $cell
+          lappend next $cell
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+proc drives_only {cell members} {
+  foreach output [$cell getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$output getNet] getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isOutputSignal] && ![dict exists $members [$load getInst]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Stream slices in the bands
+# The slices of partition p's streams are spread evenly from the east edge of
+# the top region to p's pins, base slices in the north band and result slices
+# in the south band. The first one by the top region keeps the dispatcher or
+# merge from being drawn out toward it, and the last one beside the pins
+# keeps the hop into the partition within its port budget. Each slice's
+# registers and the logic that serves them alone are held to a box, which is
+# moved east past any box that it would overlap.
+set north_band [list [snap [expr {$partition_y + $partition_height}] $row_height up] $core_y1]
+set south_band [list $core_y0 [snap $partition_y $row_height down]]
+set north_boxes {}
+set south_boxes {}
+foreach band {north south} {
+  set boxes {}
+  for {set index 0} {$index < $partition_count} {incr index} {
+    set partition [lindex $partitions $index]
+    set pin [expr {$band eq "north" ? "base_valid" : "hap_valid"}]
+    set pin_x [microns [lindex [iterm_point [$partition findITerm $pin]] 0]]
+    set stream [expr {$band eq "north" ? "base" : "hap"}]
+    set prefix "u_${stream}_slice_p$index\["
+    set slices {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string first $prefix $name] == 0} {
+        dict lappend slices [scan [string range $name [string length $prefix] end] %d] $inst
+      }
+    }
+    set steps [expr {max([dict size $slices] - 1, 1)}]
+    dict for {slice insts} $slices {
+      set insts [concat $insts [own_logic $insts]]
+      set x [expr {$region_x1 + ($slice + $steps + 1 - [dict size $slices]) * ($pin_x - $region_x1) / $steps}]
+      lappend boxes [list [expr {max($x - $slice_box_width / 2, $region_x1)}] "${stream}_slice_p${index}_$slice" $insts]
+    }
+  }
+  lassign [set ${band}_band] y0 y1
+  set free_x $core_x0
+  foreach box [lsort -real -index 0 $boxes] {
+    lassign $box x0 name insts
+    set x0 [snap [expr {max($x0, $free_x)}] $site_width up]
+    set x1 [expr {$x0 + $slice_box_width}]
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+      $group addInst $inst
+    }
+    lappend ${band}_boxes [list $x0 $x1]
+    set free_x $x1
+  }
+}
+
+# Bands outside the slice boxes
+# Soft blockages keep the placer from spreading the top region's logic into
+# the bands, which would then lack room for the streams. Repair and
+# legalizing may still use them.
+foreach band {north south} {
+  lassign [set ${band}_band] y0 y1
+  set free_x [snap $region_x1 $site_width down]
+  foreach box [lsort -real -index 0 [set ${band}_boxes]] {
+    if {[lindex $box 0] > $free_x} {
+      [odb::dbBlockage_create [ord::get_db_block] [dbu $free_x] [dbu $y0] [dbu [lindex $box 0]] [dbu $y1]] setSoft
+    }
+    set free_x [lindex $box 1]
+  }
+  [odb::dbBlockage_create [ord::get_db_block] [dbu $free_x] [dbu $y0] [dbu $core_x1] [dbu $y1]] setSoft
+}
+
 # Rows and taps
 # Rows in the channels between partitions would be too short for taps, so
 # tapcell drops them and the channels carry only routing.
@@ -108,9 +225,7 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo_vertical \
   -row_min_width $min_row_width
 
-set scan_swap [env_value SCAN_SWAP ""]
-if {$scan_swap ne ""} {
-  source $scan_swap
-}
+# Scan flops
+swap_scan_flops
 
 save_stage floorplan

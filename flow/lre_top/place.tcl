@@ -4,12 +4,58 @@ load_design pdn
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Scan chains are stitched by location, then the placement follows the new nets
-set scan_stitch [env_value SCAN_STITCH ""]
-if {$scan_stitch ne ""} {
-  source $scan_stitch
-  global_placement -incremental -timing_driven -routability_driven -density $place_density
+# Scan chains
+# Chain c (0 to 7) runs from scan_in[c] through its band of the top's core_clk
+# flops and a lockup latch into u_part0, through the partitions to u_part3,
+# and from there back west to scan_out[c]. Chain 8 holds the apb_clk flops.
+set core_flops {}
+set apb_flops {}
+foreach inst [scan_flops] {
+  switch [clock_port_of $inst] {
+    core_clk { lappend core_flops $inst }
+    apb_clk  { lappend apb_flops $inst }
+    default  { error "[$inst getName] is clocked by neither core_clk nor apb_clk" }
+  }
 }
+set order [concat [chain_order $core_flops $scan_chains] [chain_order $apb_flops 1]]
+set order [keep_synchronizers_together $order {*}$synchronizer_stages]
+set partitions {}
+foreach inst [instances_of $partition_master] {
+  lappend partitions [list [name_index $inst $partition_index_pattern] $inst]
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+
+set chains {}
+for {set chain 0} {$chain <= $scan_chains} {incr chain} {
+  set flops [lindex $order $chain]
+  set elements [concat [chain_elements $flops] [list [list latch scan_lockup_$chain]]]
+  if {$chain == $scan_chains} {
+    set net [connect_chain [port_net "scan_in\[$chain\]"] $flops]
+    add_lockup_latch scan_lockup_$chain $net [lindex $flops end] [free_port_net "scan_out\[$chain\]"]
+    lappend chains $chain $elements
+    continue
+  }
+  set entry [[lindex $partitions 0] findITerm "scan_in\[$chain\]"]
+  $entry disconnect
+  set net [connect_chain [port_net "scan_in\[$chain\]"] $flops]
+  $entry connect [add_lockup_latch scan_lockup_$chain $net [lindex $flops end]]
+  set exit [[lindex $partitions end] findITerm "scan_out\[$chain\]"]
+  set old_net [$exit getNet]
+  $exit disconnect
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0} {
+    odb::dbNet_destroy $old_net
+  }
+  $exit connect [free_port_net "scan_out\[$chain\]"]
+  foreach partition $partitions {
+    lappend elements [list partition [$partition getName]]
+  }
+  lappend chains $chain $elements
+}
+write_scan_chains $out_dir/scan_chains.tsv $chains
+
+# Port buffers, then the placement follows the new nets
+buffer_ports
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Repair and legalize
 estimate_parasitics -placement
@@ -17,5 +63,7 @@ repair_design
 legalize_placement
 check_placement -verbose
 report_design_area
+estimate_parasitics -placement
+report_stage_timing place
 
 save_stage place

@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_design cts
-set_propagated_clock [all_clocks]
 
 # Global and detailed routing
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
@@ -9,6 +8,7 @@ estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 legalize_placement
+report_stage_timing global_route
 global_route -start_incremental
 global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \

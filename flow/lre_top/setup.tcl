@@ -25,8 +25,14 @@ set stack_gap 0.48
 set macro_halo 2.16
 set macro_halo_vertical 1.08
 set min_row_width 14.0
+set slice_box_width 16.2
 set tap_cell TAPCELL_WITH_FILLER_ASAP7_75t_R
 set tap_distance 25
+
+# Scan
+set scan_chains 8
+set lockup_latch DLLx2_ASAP7_75t_R
+set synchronizer_stages {sync_stage1 sync_stage2}
 
 # Pins
 set horizontal_pin_layer M4
@@ -40,8 +46,16 @@ set strap_pitch 5.4
 set m7_pitch 10.8
 set mesh_pitch 21.6
 
-# Placement and routing
+# Placement
+set place_density [env_value PLACE_DENSITY 0.70]
+
+# Clock tree and repair
+# The strongest buffers drive the trunk, which runs the length of the strip
+# to u_part3 and sets the latency of the whole top.
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set hold_margin 0
+
+# Routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
-set place_density [env_value PLACE_DENSITY 0.70]
-set hold_margin 0
