@@ -23,6 +23,7 @@
     "rtl/top/lre_merge.sv",
     "rtl/top/lre_read_store.sv",
     "rtl/top/lre_regs.sv",
+    "rtl/top/lre_reset_pipe.sv",
     "rtl/top/lre_stream_slice.sv",
     "rtl/top/lre_top.sv"
   ],

@@ -242,6 +242,43 @@ module lre_top (
     .region_sent             (region_sent)
   );
 
+  // Band resets
+  // The core reset reaches the strip through one register per partition, placed in the band beside
+  // it, so that each trip from the synchronizer at the west edge gets a whole cycle. Partition k and
+  // slice k of every stream, which lies beside it, take that register's output and enter and leave
+  // reset one cycle after the spine. Slice 0, next to the spine, keeps the synchronized reset, so
+  // that the streams are closed at their west ends before the band's reset begins.
+
+  logic [3:0] band_reset_n;
+
+  lre_reset_pipe u_reset_pipe_p0 (
+    .clk          (core_clk),
+    .reset_n      (core_reset_sync_n),
+    .band_reset_n (band_reset_n[0])
+  );
+
+  lre_reset_pipe u_reset_pipe_p1 (
+    .clk          (core_clk),
+    .reset_n      (core_reset_sync_n),
+    .band_reset_n (band_reset_n[1])
+  );
+
+  lre_reset_pipe u_reset_pipe_p2 (
+    .clk          (core_clk),
+    .reset_n      (core_reset_sync_n),
+    .band_reset_n (band_reset_n[2])
+  );
+
+  lre_reset_pipe u_reset_pipe_p3 (
+    .clk          (core_clk),
+    .reset_n      (core_reset_sync_n),
+    .band_reset_n (band_reset_n[3])
+  );
+
+  logic [3:0] slice_reset_n;
+
+  assign slice_reset_n = {band_reset_n[3:1], core_reset_sync_n};
+
   // Partitions and their stream slices
 
   logic [3:0]       merge_valid;
@@ -265,7 +302,7 @@ module lre_top (
 
   lre_stream_slice #(.WIDTH(33)) u_base_slice_p0 [SLICES_P0-1:0] (
     .clk     (core_clk),
-    .reset_n (core_reset_sync_n),
+    .reset_n (slice_reset_n[SLICES_P0-1:0]),
     .s_valid (base_valid_p0[SLICES_P0-1:0]),
     .s_ready (base_ready_p0[SLICES_P0-1:0]),
     .s_data  (base_data_p0[SLICES_P0-1:0]),
@@ -276,7 +313,7 @@ module lre_top (
 
   lre_partition u_part0 (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_sync_n),
+    .core_rst_n (band_reset_n[0]),
     .base_valid (base_valid_p0[SLICES_P0]),
     .base_ready (base_ready_p0[SLICES_P0]),
     .base_data  (base_data_p0[SLICES_P0][31:0]),
@@ -292,7 +329,7 @@ module lre_top (
 
   lre_stream_slice #(.WIDTH(33)) u_hap_slice_p0 [SLICES_P0-1:0] (
     .clk     (core_clk),
-    .reset_n (core_reset_sync_n),
+    .reset_n (slice_reset_n[SLICES_P0-1:0]),
     .s_valid (hap_valid_p0[SLICES_P0:1]),
     .s_ready (hap_ready_p0[SLICES_P0:1]),
     .s_data  (hap_data_p0[SLICES_P0:1]),
@@ -320,7 +357,7 @@ module lre_top (
 
   lre_stream_slice #(.WIDTH(33)) u_base_slice_p1 [SLICES_P1-1:0] (
     .clk     (core_clk),
-    .reset_n (core_reset_sync_n),
+    .reset_n (slice_reset_n[SLICES_P1-1:0]),
     .s_valid (base_valid_p1[SLICES_P1-1:0]),
     .s_ready (base_ready_p1[SLICES_P1-1:0]),
     .s_data  (base_data_p1[SLICES_P1-1:0]),
@@ -331,7 +368,7 @@ module lre_top (
 
   lre_partition u_part1 (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_sync_n),
+    .core_rst_n (band_reset_n[1]),
     .base_valid (base_valid_p1[SLICES_P1]),
     .base_ready (base_ready_p1[SLICES_P1]),
     .base_data  (base_data_p1[SLICES_P1][31:0]),
@@ -347,7 +384,7 @@ module lre_top (
 
   lre_stream_slice #(.WIDTH(33)) u_hap_slice_p1 [SLICES_P1-1:0] (
     .clk     (core_clk),
-    .reset_n (core_reset_sync_n),
+    .reset_n (slice_reset_n[SLICES_P1-1:0]),
     .s_valid (hap_valid_p1[SLICES_P1:1]),
     .s_ready (hap_ready_p1[SLICES_P1:1]),
     .s_data  (hap_data_p1[SLICES_P1:1]),
@@ -375,7 +412,7 @@ module lre_top (
 
   lre_stream_slice #(.WIDTH(33)) u_base_slice_p2 [SLICES_P2-1:0] (
     .clk     (core_clk),
-    .reset_n (core_reset_sync_n),
+    .reset_n (slice_reset_n[SLICES_P2-1:0]),
     .s_valid (base_valid_p2[SLICES_P2-1:0]),
     .s_ready (base_ready_p2[SLICES_P2-1:0]),
     .s_data  (base_data_p2[SLICES_P2-1:0]),
@@ -386,7 +423,7 @@ module lre_top (
 
   lre_partition u_part2 (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_sync_n),
+    .core_rst_n (band_reset_n[2]),
     .base_valid (base_valid_p2[SLICES_P2]),
     .base_ready (base_ready_p2[SLICES_P2]),
     .base_data  (base_data_p2[SLICES_P2][31:0]),
@@ -402,7 +439,7 @@ module lre_top (
 
   lre_stream_slice #(.WIDTH(33)) u_hap_slice_p2 [SLICES_P2-1:0] (
     .clk     (core_clk),
-    .reset_n (core_reset_sync_n),
+    .reset_n (slice_reset_n[SLICES_P2-1:0]),
     .s_valid (hap_valid_p2[SLICES_P2:1]),
     .s_ready (hap_ready_p2[SLICES_P2:1]),
     .s_data  (hap_data_p2[SLICES_P2:1]),
@@ -430,7 +467,7 @@ module lre_top (
 
   lre_stream_slice #(.WIDTH(33)) u_base_slice_p3 [SLICES_P3-1:0] (
     .clk     (core_clk),
-    .reset_n (core_reset_sync_n),
+    .reset_n (slice_reset_n[SLICES_P3-1:0]),
     .s_valid (base_valid_p3[SLICES_P3-1:0]),
     .s_ready (base_ready_p3[SLICES_P3-1:0]),
     .s_data  (base_data_p3[SLICES_P3-1:0]),
@@ -441,7 +478,7 @@ module lre_top (
 
   lre_partition u_part3 (
     .core_clk   (core_clk),
-    .core_rst_n (core_reset_sync_n),
+    .core_rst_n (band_reset_n[3]),
     .base_valid (base_valid_p3[SLICES_P3]),
     .base_ready (base_ready_p3[SLICES_P3]),
     .base_data  (base_data_p3[SLICES_P3][31:0]),
@@ -457,7 +494,7 @@ module lre_top (
 
   lre_stream_slice #(.WIDTH(33)) u_hap_slice_p3 [SLICES_P3-1:0] (
     .clk     (core_clk),
-    .reset_n (core_reset_sync_n),
+    .reset_n (slice_reset_n[SLICES_P3-1:0]),
     .s_valid (hap_valid_p3[SLICES_P3:1]),
     .s_ready (hap_ready_p3[SLICES_P3:1]),
     .s_data  (hap_data_p3[SLICES_P3:1]),
