@@ -239,8 +239,10 @@ Resets
 
 A reset of ``core_clk`` alone sets every register to its reset value and drops every region in flight: the read
 store empties, the partitions reset and clear their tables, and a result partly sent is cut without ``tlast``.
-The intake then discards beats until a start of region. An APB access that meets a core reset, or whose request
-is still pending when it ends, completes with ``apb_pslverr`` and has no effect. A reset of ``apb_clk`` alone
+The intake then discards beats until a start of region. An APB access whose request reaches the core side while
+the core is in reset, or is still pending there when a core reset starts, completes with ``apb_pslverr`` and has
+no effect. The APB side cannot see a core reset that begins and ends between two of its request's transfers, so
+an access whose request reaches the core only after such a reset is served as usual. A reset of ``apb_clk`` alone
 returns the APB slave to idle and changes no register, and a write that it cuts is applied whole or not at all.
 
 Both reset pins are asynchronous and pass a two-flop synchronizer. Let t0 be the first ``core_clk`` edge that
