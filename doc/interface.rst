@@ -266,7 +266,7 @@ updates of one edge-count word (one entry or two) on any cycles   every incremen
 intake write and dispatch read of one read-store SRAM, one cycle  the write goes first, the read a cycle later
 register write and a region's first beat in one cycle             either value is used, order free
 k written while regions wait in slots                             each region keeps the values of its first beat
-APB request reaching the core during a core reset                ``apb_pslverr``, no effect
+APB request reaching the core during a core reset                 ``apb_pslverr``, no effect
 results of two partitions ready together                          taken in turn, order free
 slot chosen for a region                                          free
 start of region while a region is open                            the open region closes as truncated
