@@ -139,8 +139,13 @@ module lre_hap_tx (
     end else begin
       done <= hap_valid && hap_ready && hap_last;
 
+      // Each base position is written under its own compare. A part-select write at a variable offset comes back
+      // from the synthesis front end as a select at a negative offset, which the simulator evaluates wrongly.
       if (base_valid && base_ready) begin
-        packed_bases[2 * fill[3:0] +: 2] <= base_code;
+        for (int i = 0; i < 16; i++) begin
+          if (fill[3:0] == 4'(i))
+            packed_bases[2 * i +: 2] <= base_code;
+        end
         fill <= fill + 5'd1;
         bases_left <= bases_left - 16'd1;
       end

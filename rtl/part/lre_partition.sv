@@ -373,9 +373,11 @@ module lre_partition #(
       slot = (l + LANES - int'(u_base_rx.next_lane)) % LANES;
       issue_stamp[l] = beat_stamp;
       issue_clean[l] = beat_clean;
-      if (slot < LOOKAHEAD && u_base_rx.carry_valid[slot]) begin
-        issue_stamp[l] = carry_stamp[slot];
-        issue_clean[l] = carry_clean[slot];
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        if (slot == j && u_base_rx.carry_valid[j]) begin
+          issue_stamp[l] = carry_stamp[j];
+          issue_clean[l] = carry_clean[j];
+        end
       end
     end
   end
