@@ -497,16 +497,16 @@ module lre_partition #(
 
   // Latency and tracking assertions
   for (genvar b = 0; b < LANES; b++) begin : g_latency
-    latency_tracked : assert property (@(posedge core_clk) disable iff (!reset_n)
+    latency_tracked : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
       bank_retire[b] |-> stage_valid[3][b]);
-    latency_probe_alone : assert property (@(posedge core_clk) disable iff (!reset_n)
+    latency_probe_alone : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
       probed[b] |-> !stage_valid[0][b]);
-    latency_bound : assert property (@(posedge core_clk) disable iff (!reset_n)
+    latency_bound : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
       bank_retire[b] && stage_clean[3][b] |-> (check_time - stage_stamp[3][b]) <= 16'd10);
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_check
-    lane_tracked : assert property (@(posedge core_clk) disable iff (!reset_n)
+    lane_tracked : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
       lane_output_valid[l] == lane_valid[l]);
   end
 

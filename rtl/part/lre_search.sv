@@ -1038,7 +1038,7 @@ module lre_search #(
     end
   end
 
-  closed_score : assert property (@(posedge engine_clk) disable iff (!reset_n)
+  closed_score : assert property (@(posedge engine_clk) disable iff (reset_n !== 1'b1)
     state == FINISH && !current_is_sink && best_any |-> best_score[15] == (best_score[14:0] != 15'd0));
 
 endmodule
