@@ -13,3 +13,6 @@ SIMULATE = poppy sim
 SIMULATE_VERSION = poppy --version
 EQUIVALENCE = eqcheck
 EQUIVALENCE_VERSION = eqcheck --version
+
+# Four-state run of a bench: FILES is a file list, TOP the bench module
+FOURSTATE = poppy sim --seed 1 -f $(1) --top $(2)
