@@ -40,10 +40,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="fail if a list differs from the folders, and write nothing")
     parser.add_argument("--list", metavar="JSON", help="print the files that this design JSON lists, one a line")
+    parser.add_argument("--bench", metavar="JSON", help="print the bench files, the RTL files and the simulation models of the macros")
     arguments = parser.parse_args()
 
     if arguments.list:
         print("\n".join(json.loads((ROOT / arguments.list).read_text())["files"]))
+        return 0
+
+    # Bench file list for a simulator run outside sign-off
+    if arguments.bench:
+        design = json.loads((ROOT / arguments.bench).read_text())
+        models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl/models").glob("*.sv"))
+        print("\n".join(design["bench"]["files"] + design["files"] + models))
         return 0
 
     stale = []
