@@ -105,6 +105,7 @@ module lre_apb_bridge (
   logic core_reset_n;
   logic request_sync;
   logic request_stale;
+  logic access_done;
 
   always_ff @(posedge core_clk)
     core_reset_n <= core_port_reset_n;
@@ -118,24 +119,28 @@ module lre_apb_bridge (
     .sync_out (request_sync)
   );
 
+  // The response is taken one cycle after the access, when the register block's
+  // read data has been registered.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       acknowledge <= 1'b0;
       request_stale <= 1'b1;
       access_valid <= 1'b0;
+      access_done <= 1'b0;
       response_data <= 32'd0;
       response_error <= 1'b1;
     end else begin
       access_valid <= 1'b0;
+      access_done <= access_valid;
       if (!request_sync)
         request_stale <= 1'b0;
-      if (access_valid) begin
+      if (access_done) begin
         acknowledge <= 1'b1;
         response_data <= access_read_data;
         response_error <= access_error;
       end else if (request_sync && !acknowledge && request_stale) begin
         acknowledge <= 1'b1;
-      end else if (request_sync && !acknowledge) begin
+      end else if (request_sync && !acknowledge && !access_valid) begin
         access_valid <= 1'b1;
       end else if (!request_sync && acknowledge) begin
         acknowledge <= 1'b0;
@@ -143,8 +148,10 @@ module lre_apb_bridge (
     end
   end
 
+  // The held fields are stable while the request is up, so they are reloaded
+  // until the acknowledge rises.
   always_ff @(posedge core_clk) begin
-    if (request_sync && !acknowledge && !access_valid) begin
+    if (request_sync && !acknowledge) begin
       access_address <= held_address;
       access_write <= held_write;
       access_write_data <= held_write_data;

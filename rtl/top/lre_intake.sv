@@ -1,10 +1,11 @@
 // Read intake
-// Beats enter a two-entry queue behind a registered tready. The decode stage
-// frames regions and reads, masks bases below the region's quality threshold and
-// turns each beat into one to four groups of eight 4-bit codes. The pack stage
-// claims a free slot at a region's first beat, places the groups at the region's
-// write position in a 256-bit word, writes each completed word to the read store
-// and fills in the slot's descriptor when the region closes.
+// Beats are captured in a plain register and queued two deep behind a registered
+// tready. The decode stage frames regions and reads, masks bases below the region's
+// quality threshold and turns each beat into one to four groups of eight 4-bit
+// codes. The pack stage claims a free slot at a region's first beat, works out
+// where each group goes from the region's write position and fills in the slot's
+// descriptor when the region closes. The place stage behind it moves the groups
+// into a 256-bit word and writes each completed word to the read store.
 module lre_intake (
   input  logic                clk,
   input  logic                port_reset_n,
@@ -56,31 +57,54 @@ module lre_intake (
   always_ff @(posedge clk)
     reset_n <= port_reset_n;
 
-  // Beat queue, head first
+  // Capture register
+  // Every beat lands in a plain register with no logic in front of it, because the intake
+  // pins leave little of the cycle. The queue behind it takes whatever decode doesn't.
 
   logic [318:0] incoming;
+  logic [318:0] capture_beat;
+  logic         capture_valid;
+  logic         accept;
+
+  // The settings are captured with every beat, so a region gets those in force when its first beat is accepted
+  assign incoming = {quality_threshold, prune_count, kmer_length, s_axis_tid, s_axis_tuser, s_axis_tlast,
+                     s_axis_tkeep, s_axis_tdata};
+  assign accept = s_axis_tvalid & s_axis_tready;
+
+  always_ff @(posedge clk) begin
+    capture_beat <= incoming;
+    capture_valid <= accept;
+  end
+
+  // Beat queue, head first
+  // Decode takes the queue's head, or the captured beat straight away when the queue is
+  // empty. With ready registered, a beat accepted now is followed by at most one more before
+  // ready falls, so ready is kept only while the queue and that beat leave room for it.
+
   logic [318:0] head_beat;
   logic [318:0] tail_beat;
   logic         head_valid;
   logic         tail_valid;
+  logic [318:0] source_beat;
+  logic         source_valid;
+  logic         queue_take;
   logic         queue_push;
   logic         queue_pop;
   logic [1:0]   queue_count_next;
 
-  // The settings are queued with every beat, so a region gets those in force when its first beat is accepted
-  assign incoming = {quality_threshold, prune_count, kmer_length, s_axis_tid, s_axis_tuser, s_axis_tlast,
-                     s_axis_tkeep, s_axis_tdata};
-
-  assign queue_push = s_axis_tvalid & s_axis_tready;
+  assign source_beat = head_valid ? head_beat : capture_beat;
+  assign source_valid = head_valid | capture_valid;
+  assign queue_push = capture_valid & ~(queue_take & ~head_valid);
+  assign queue_pop = queue_take & head_valid;
   assign queue_count_next = {1'b0, head_valid} + {1'b0, tail_valid} + {1'b0, queue_push} - {1'b0, queue_pop};
 
   always_ff @(posedge clk) begin
     if (queue_pop && tail_valid)
       head_beat <= tail_beat;
     else if (queue_push && (queue_pop || !head_valid))
-      head_beat <= incoming;
+      head_beat <= capture_beat;
     if (queue_push && (queue_pop ? tail_valid : head_valid))
-      tail_beat <= incoming;
+      tail_beat <= capture_beat;
   end
 
   always_ff @(posedge clk) begin
@@ -97,17 +121,19 @@ module lre_intake (
     if (!port_reset_n)
       s_axis_tready <= 1'b0;
     else
-      s_axis_tready <= enable & (queue_count_next != 2'd2);
+      s_axis_tready <= enable & (queue_count_next == 2'd0 | (queue_count_next == 2'd1 & ~accept));
   end
 
   // Clock gate for the decode and pack stages
 
   logic decode_valid;
   logic pack_closing;
+  logic [7:0] place_in_beat;
+  logic [7:0] close_write;
   logic choice_stale;
 
-  assign gate_enable = ~port_reset_n | ~reset_n | head_valid | decode_valid | pack_closing | store_write_valid
-                     | choice_stale | (|slot_release);
+  assign gate_enable = ~port_reset_n | ~reset_n | source_valid | decode_valid | pack_closing | store_write_valid
+                     | (|place_in_beat) | (|close_write) | choice_stale | (|slot_release);
 
   lre_clock_gate u_clock_gate (
     .clk         (clk),
@@ -155,7 +181,7 @@ module lre_intake (
   logic         pack_consume;
 
   assign {head_threshold, head_prune_count, head_kmer_length, head_id, head_user, head_last, head_keep, head_data}
-    = head_beat;
+    = source_beat;
 
   // Only the run of set keep bits from lane 0 carries bases
   always_comb begin
@@ -203,7 +229,7 @@ module lre_intake (
   end
 
   assign decode_load = ~decode_valid | pack_consume;
-  assign queue_pop = head_valid & decode_load;
+  assign queue_take = source_valid & decode_load;
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
@@ -214,8 +240,8 @@ module lre_intake (
       frame_reading_reference <= 1'b0;
     end else begin
       if (decode_load)
-        decode_valid <= head_valid & beat_forward;
-      if (queue_pop && beat_forward) begin
+        decode_valid <= source_valid & beat_forward;
+      if (queue_take && beat_forward) begin
         frame_inside <= ~head_user[1];
         frame_in_read <= ~beat_read_end;
         frame_reading_reference <= beat_reference;
@@ -228,7 +254,7 @@ module lre_intake (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (queue_pop && beat_forward) begin
+    if (queue_take && beat_forward) begin
       decode_codes <= beat_codes;
       decode_groups <= beat_groups;
       decode_start <= beat_start;
@@ -236,7 +262,7 @@ module lre_intake (
       decode_region_end <= head_user[1];
       decode_reference <= beat_reference;
     end
-    if (queue_pop && beat_forward && beat_start) begin
+    if (queue_take && beat_forward && beat_start) begin
       region_tag <= head_id;
       region_kmer_length <= head_kmer_length;
       region_prune_count <= head_prune_count;
@@ -244,7 +270,9 @@ module lre_intake (
     end
   end
 
-  // Slot choice, one cycle behind the slot states
+  // Slot choice, two cycles behind the slot states
+  // The candidates are registered before the round-robin pick, so a choice is stale for two
+  // cycles after a slot is claimed or released.
 
   logic [7:0][1:0] slot_state;
   logic [3:0]      fill_pointer;
@@ -252,11 +280,14 @@ module lre_intake (
   logic [3:0]      partition_empty;
   logic [3:0]      partition_idle;
   logic [3:0]      candidates;
+  logic [3:0]      candidates_held;
+  logic            available_held;
   logic [1:0]      last_partition;
   logic [1:0]      pick;
   logic            choice_valid;
   logic [1:0]      choice_partition;
   logic [2:0]      choice_slot;
+  logic            slots_changed;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -280,7 +311,7 @@ module lre_intake (
       logic [1:0] index;
 
       index = last_partition + step[1:0];
-      if (!found && candidates[index]) begin
+      if (!found && candidates_held[index]) begin
         found = 1'b1;
         pick = index;
       end
@@ -295,11 +326,15 @@ module lre_intake (
   logic          pack_truncated;
   logic [2:0]    pack_slot;
   logic [10:0]   pack_position;
+  logic          pack_near_end;
   logic [10:0]   pack_read_start;
   logic [9:0]    pack_reference_start;
   logic [10:0]   pack_reference_end;
   logic          pack_reference_complete;
   logic [255:0]  pack_word;
+  logic [7:0][2:0] group_relative;
+  logic [7:0]    open_write;
+  logic          closed_whole;
 
   logic          operation_open;
   logic          operation_data;
@@ -311,8 +346,17 @@ module lre_intake (
   logic          word_complete;
   logic [10:0]   new_position;
   logic [7:0]    in_beat;
-  logic [255:0]  complete_word;
-  logic [255:0]  next_word;
+  logic [7:0]    in_word;
+
+  logic [127:0]    place_codes;
+  logic [7:0][1:0] place_select;
+  logic [7:0]      place_in_word;
+  logic            place_complete;
+  logic            place_close;
+  logic [6:0]      place_word;
+  logic [2:0]      place_slot;
+  logic [255:0]    complete_word;
+  logic [255:0]    next_word;
 
   assign operation_end = pack_closing | (decode_valid & decode_start & pack_open & ~pack_fresh);
   assign operation_open = decode_valid & decode_start & ~pack_open & choice_valid & ~choice_stale;
@@ -320,23 +364,22 @@ module lre_intake (
   assign pack_consume = operation_data;
 
   assign offset = pack_position[2:0];
-  assign fits = ~pack_position[10] & (~&pack_position[9:2] | ({1'b0, pack_position[1:0]} + decode_groups <= 3'd4));
+  // pack_near_end registers that fewer than five groups are left, so that only then the
+  // beat's own groups decide whether it fits
+  assign fits = ~pack_position[10] & (~pack_near_end | ({1'b0, pack_position[1:0]} + decode_groups <= 3'd4));
   assign kept = operation_data & ~pack_overflow & fits;
   assign lost = operation_data & ~pack_overflow & ~fits;
   assign word_complete = kept & ({1'b0, offset} + {1'b0, decode_groups} >= 4'd8);
   assign new_position = pack_position + {8'd0, decode_groups};
 
   // Groups rotate to the write offset; the ones below it spill into the next word
+  // Each group's distance from the offset is registered beside pack_position. Pack decides
+  // which groups of the beat go where, and the place stage moves them into the word in the
+  // next cycle, so that the wide selects there come from flops.
   always_comb begin
     for (int group = 0; group < 8; group++) begin
-      logic [2:0]  relative;
-      logic [31:0] rotated;
-
-      relative = 3'(group) - offset;
-      rotated = decode_codes[32*relative[1:0] +: 32];
-      in_beat[group] = kept & (relative < decode_groups);
-      complete_word[32*group +: 32] = (in_beat[group] && 3'(group) >= offset) ? rotated : pack_word[32*group +: 32];
-      next_word[32*group +: 32] = in_beat[group] ? rotated : pack_word[32*group +: 32];
+      in_beat[group] = kept & (group_relative[group] < decode_groups);
+      in_word[group] = in_beat[group] & (group_relative[group] <= 3'(group));
     end
   end
 
@@ -349,7 +392,10 @@ module lre_intake (
       pack_truncated <= 1'b0;
       pack_reference_complete <= 1'b0;
       pack_position <= '0;
+      pack_near_end <= 1'b0;
       pack_read_start <= '0;
+      for (int group = 0; group < 8; group++)
+        group_relative[group] <= 3'(group);
     end else if (operation_open) begin
       pack_open <= 1'b1;
       pack_fresh <= 1'b1;
@@ -357,7 +403,10 @@ module lre_intake (
       pack_truncated <= 1'b0;
       pack_reference_complete <= 1'b0;
       pack_position <= '0;
+      pack_near_end <= 1'b0;
       pack_read_start <= '0;
+      for (int group = 0; group < 8; group++)
+        group_relative[group] <= 3'(group);
     end else if (operation_end) begin
       pack_open <= 1'b0;
       pack_closing <= 1'b0;
@@ -368,8 +417,12 @@ module lre_intake (
         pack_overflow <= 1'b1;
         pack_truncated <= 1'b1;
       end
-      if (kept)
+      if (kept) begin
         pack_position <= new_position;
+        pack_near_end <= new_position >= 11'd1020;
+        for (int group = 0; group < 8; group++)
+          group_relative[group] <= group_relative[group] - decode_groups;
+      end
       if (kept && decode_read_end) begin
         pack_read_start <= new_position;
         if (decode_reference)
@@ -381,74 +434,127 @@ module lre_intake (
   always_ff @(posedge gated_clk) begin
     if (operation_open)
       pack_slot <= choice_slot;
-    if (kept)
-      pack_word <= next_word;
     if (kept && decode_read_end && decode_reference) begin
       pack_reference_start <= pack_read_start[9:0];
       pack_reference_end <= new_position;
     end
   end
 
+  // Place
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      place_in_beat <= 8'd0;
+      place_in_word <= 8'd0;
+      place_complete <= 1'b0;
+      place_close <= 1'b0;
+    end else begin
+      place_in_beat <= in_beat;
+      place_in_word <= in_word;
+      place_complete <= word_complete;
+      place_close <= operation_end & (offset != 3'd0);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    place_codes <= decode_codes;
+    for (int group = 0; group < 8; group++)
+      place_select[group] <= group_relative[group][1:0];
+    place_word <= pack_position[9:3];
+    place_slot <= pack_slot;
+  end
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      logic [31:0] rotated;
+
+      rotated = place_codes[32*place_select[group] +: 32];
+      complete_word[32*group +: 32] = place_in_word[group] ? rotated : pack_word[32*group +: 32];
+      next_word[32*group +: 32] = place_in_beat[group] ? rotated : pack_word[32*group +: 32];
+    end
+  end
+
+  always_ff @(posedge gated_clk)
+    pack_word <= next_word;
+
   // Read store writes: completed words, then the partial word at the region's close
+  // The write register loads in every cycle and is used only when store_write_valid follows.
+  // A close is placed one cycle after the pack stage sees it, when the last beat is in
+  // pack_word and no groups are placed, so complete_word then equals the partial word.
   always_ff @(posedge gated_clk) begin
     if (!reset_n)
       store_write_valid <= 1'b0;
     else
-      store_write_valid <= word_complete | (operation_end & (offset != 3'd0));
+      store_write_valid <= place_complete | place_close;
   end
 
   always_ff @(posedge gated_clk) begin
-    if (word_complete || operation_end) begin
-      store_write_slot <= pack_slot;
-      store_write_word <= pack_position[9:3];
-      store_write_data <= word_complete ? complete_word : pack_word;
-    end
+    store_write_slot <= place_slot;
+    store_write_word <= place_word;
+    store_write_data <= complete_word;
   end
 
   // Slot states and choice
+  // A slot's descriptor fields are written one cycle after its region opens or closes, by
+  // one-hot enables registered in that cycle, while the pack registers still hold the region.
+  // A closing slot turns complete in the same cycle as its descriptor.
 
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       slot_state <= '0;
       fill_pointer <= '0;
       last_partition <= 2'd3;
+      open_write <= 8'd0;
+      close_write <= 8'd0;
+      candidates_held <= 4'b1111;
+      available_held <= 1'b1;
       choice_valid <= 1'b1;
       choice_partition <= 2'd0;
       choice_slot <= 3'd0;
+      slots_changed <= 1'b0;
       choice_stale <= 1'b0;
     end else begin
       for (int slot = 0; slot < 8; slot++) begin
         if (slot_release[slot])
           slot_state[slot] <= SLOT_FREE;
+        if (close_write[slot])
+          slot_state[slot] <= SLOT_COMPLETE;
+        open_write[slot] <= operation_open & (choice_slot == 3'(slot));
+        close_write[slot] <= operation_end & (pack_slot == 3'(slot));
       end
       if (operation_open) begin
         slot_state[choice_slot] <= SLOT_FILLING;
         fill_pointer[choice_partition] <= ~fill_pointer[choice_partition];
         last_partition <= choice_partition;
       end
-      if (operation_end)
-        slot_state[pack_slot] <= SLOT_COMPLETE;
-      choice_valid <= |partition_available;
+      candidates_held <= candidates;
+      available_held <= |partition_available;
+      choice_valid <= available_held;
       choice_partition <= pick;
       choice_slot <= {pick, fill_pointer[pick]};
-      choice_stale <= operation_open | (|slot_release);
+      slots_changed <= operation_open | (|slot_release);
+      choice_stale <= operation_open | (|slot_release) | slots_changed;
     end
   end
 
   // Descriptors
 
   always_ff @(posedge gated_clk) begin
-    if (operation_open) begin
-      slot_tag[choice_slot] <= region_tag;
-      slot_kmer_length[choice_slot] <= region_kmer_length;
-      slot_prune_count[choice_slot] <= region_prune_count;
-    end
-    if (operation_end) begin
-      slot_end[pack_slot] <= pack_read_start;
-      slot_reference_start[pack_slot] <= pack_reference_start;
-      slot_reference_end[pack_slot] <= pack_reference_end;
-      slot_reference_complete[pack_slot] <= pack_reference_complete;
-      slot_truncated[pack_slot] <= pack_truncated | ~pack_closing;
+    if (operation_end)
+      closed_whole <= pack_closing;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (open_write[slot]) begin
+        slot_tag[slot] <= region_tag;
+        slot_kmer_length[slot] <= region_kmer_length;
+        slot_prune_count[slot] <= region_prune_count;
+      end
+      if (close_write[slot]) begin
+        slot_end[slot] <= pack_read_start;
+        slot_reference_start[slot] <= pack_reference_start;
+        slot_reference_end[slot] <= pack_reference_end;
+        slot_reference_complete[slot] <= pack_reference_complete;
+        slot_truncated[slot] <= pack_truncated | ~closed_whole;
+      end
     end
   end
 

@@ -26,8 +26,7 @@ module lre_regs #(
   input  logic [3:0]  result_taken,
   input  logic        result_sent,
   input  logic        result_flagged,
-  input  logic        header_valid,
-  input  logic [1:0]  header_partition,
+  input  logic [3:0]  header_valid,
   input  logic [31:0] header_insertions,
   input  logic [31:0] header_build_cycles
 );
@@ -51,6 +50,10 @@ module lre_regs #(
   logic [31:0]      regions_accepted;
   logic [31:0]      results_sent;
   logic [31:0]      results_flagged;
+  logic [2:0]       event_step;
+  logic [2:0][15:0] event_low;
+  logic [2:0][15:0] event_high;
+  logic [2:0]       event_low_full;
   logic [3:0][31:0] partition_insertions;
   logic [3:0][31:0] partition_build_cycles;
   logic [3:0][3:0]  outstanding;
@@ -95,7 +98,10 @@ module lre_regs #(
     end
   end
 
-  assign access_read_data = (access_write || access_error) ? 32'd0 : read_value;
+  // Read data is registered here and taken by the bridge in the next cycle, while the address
+  // is still held.
+  always_ff @(posedge clk)
+    access_read_data <= (access_write || access_error) ? 32'd0 : read_value;
 
   // Configuration
 
@@ -120,26 +126,45 @@ module lre_regs #(
     end
   end
 
-  // Counters
+  // Event counters
+  // Each event count is kept in 16-bit halves. A flag registers that the lower half is all
+  // ones, so the upper half steps in the same cycle as the carry without a 32-bit chain. The
+  // events are registered first, which counts each one a cycle later.
+
+  assign regions_accepted = {event_high[0], event_low[0]};
+  assign results_sent = {event_high[1], event_low[1]};
+  assign results_flagged = {event_high[2], event_low[2]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      regions_accepted <= 32'd0;
-      results_sent <= 32'd0;
-      results_flagged <= 32'd0;
+      event_step <= 3'b000;
+      event_low <= '0;
+      event_high <= '0;
+      event_low_full <= 3'b000;
+    end else begin
+      event_step <= {result_sent & result_flagged, result_sent, region_started};
+      for (int counter = 0; counter < 3; counter++) begin
+        if (event_step[counter]) begin
+          event_low[counter] <= event_low[counter] + 16'd1;
+          event_low_full[counter] <= event_low[counter] == 16'hFFFE;
+        end
+        if (event_step[counter] && event_low_full[counter])
+          event_high[counter] <= event_high[counter] + 16'd1;
+      end
+    end
+  end
+
+  // Partition counters
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       partition_insertions <= '0;
       partition_build_cycles <= '0;
       outstanding <= '0;
     end else begin
-      if (region_started)
-        regions_accepted <= regions_accepted + 32'd1;
-      if (result_sent)
-        results_sent <= results_sent + 32'd1;
-      if (result_sent && result_flagged)
-        results_flagged <= results_flagged + 32'd1;
       // One adder for each counter keeps the partition select out of the carry path
       for (int p = 0; p < 4; p++) begin
-        if (header_valid && header_partition == 2'(p)) begin
+        if (header_valid[p]) begin
           partition_insertions[p] <= partition_insertions[p] + header_insertions;
           partition_build_cycles[p] <= partition_build_cycles[p] + header_build_cycles;
         end

@@ -41,12 +41,13 @@ module lre_stream_slice #(
   end
 
   // Data
+  // The main register loads whenever it may advance and the skid register whenever it is
+  // empty, so both enables come from flops. A word loaded with no valid beat behind it is
+  // never shown, because main_valid and skid_valid stay low for it.
   always_ff @(posedge clk) begin
-    if (advance && skid_valid)
-      main_data <= skid_data;
-    else if (advance && accept)
-      main_data <= s_data;
-    if (!advance && accept)
+    if (advance)
+      main_data <= skid_valid ? skid_data : s_data;
+    if (!skid_valid)
       skid_data <= s_data;
   end
 

@@ -83,8 +83,7 @@ module lre_top (
   logic [3:0]  result_taken;
   logic        result_sent;
   logic        result_flagged;
-  logic        header_valid;
-  logic [1:0]  header_partition;
+  logic [3:0]  header_valid;
   logic [31:0] header_insertions;
   logic [31:0] header_build_cycles;
 
@@ -136,7 +135,6 @@ module lre_top (
     .result_sent         (result_sent),
     .result_flagged      (result_flagged),
     .header_valid        (header_valid),
-    .header_partition    (header_partition),
     .header_insertions   (header_insertions),
     .header_build_cycles (header_build_cycles)
   );
@@ -524,7 +522,6 @@ module lre_top (
     .m_axis_tlast        (m_axis_hap_tlast),
     .m_axis_tid          (m_axis_hap_tid),
     .header_valid        (header_valid),
-    .header_partition    (header_partition),
     .header_insertions   (header_insertions),
     .header_build_cycles (header_build_cycles),
     .result_taken        (result_taken),
