@@ -89,6 +89,9 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 if {$mode eq "func"} {
   # In func the scan inputs of the flops are deselected, so scan_in carries nothing that is captured.
   set_false_path -from [get_ports {scan_in[*]}]
+  # A partition's scan_in pins carry nothing that is captured in func either, because its scan flops
+  # take SI only while scan_en is 1. The top's chain segments feed them from their lockup latches.
+  set_false_path -to [get_pins {u_part*/scan_in[*]}]
   # In func scan_out shows the last flop of a chain, which nothing outside captures.
   set_false_path -to [get_ports {scan_out[*]}]
 }

@@ -36,6 +36,8 @@ TARGETS = {
             "south": ["m_axis_hap_*"],
             "west": ["core_clk", "core_rst_n", "apb_clk", "apb_rst_n", "apb_p*", "scan_*"],
         },
+        "aspect": 5.0,
+        "aspect_tolerance": 0.02,
         "partitions": 4,
         "max_channel": 12.0,
         "band_range": (9.0, 11.0),
@@ -405,6 +407,17 @@ def macro_boxes(design, masters):
             if is_block(masters, c["master"]) and c["placed"]]
 
 
+def check_outline(report, design, target):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    ratio = width / height
+    faults = []
+    if abs(ratio / target["aspect"] - 1) > target["aspect_tolerance"]:
+        faults.append(f"{ratio:.3f}:1 is more than {100 * target['aspect_tolerance']:.0f}% "
+                      f"from {target['aspect']:.0f}:1")
+    report.item("outline", faults, f"die {width:.2f} x {height:.2f} um, {ratio:.3f}:1")
+
+
 def check_top_macros(report, design, masters, settings, target):
     faults = []
     die = design["die"]
@@ -586,6 +599,7 @@ def main():
         check_partition_macros(report, design, masters, args.bank_pattern)
         channels = []
     else:
+        check_outline(report, design, target)
         channels = check_top_macros(report, design, masters, settings, target)
     check_keepouts(report, design, masters, settings, target, channels)
     check_chains(report, design, masters, target)

@@ -32,12 +32,27 @@ proc lef_files {} {
   return [concat $files $extra_lefs]
 }
 
-proc liberty_files {} {
-  global platform_dir macro_masters extra_libs
+# Timing corners
+# Setup is repaired at SS and hold at SS and FF, so a stage loads both
+# corners. A session that names LIB_CORNER (a partition's timing view) loads
+# that one alone.
+proc timing_corners {} {
+  set corner [env_value LIB_CORNER ""]
+  if {$corner ne ""} {
+    return [list $corner]
+  }
+  return {SS FF}
+}
+
+proc corner_name {corner} {
+  return [dict get {SS slow TT typical FF fast} $corner]
+}
+
+proc liberty_files {corner} {
+  global platform_dir macro_masters view_libs
   if {[info exists ::env(LIB_FILES)] && $::env(LIB_FILES) ne ""} {
     return $::env(LIB_FILES)
   }
-  set corner [env_value LIB_CORNER SS]
   set files {}
   foreach vt [env_value VTS {RVT LVT}] {
     foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
@@ -48,7 +63,26 @@ proc liberty_files {} {
   foreach master $macro_masters {
     lappend files $platform_dir/lib/NLDM/$master.lib
   }
-  return [concat $files $extra_libs]
+  if {[dict exists $view_libs $corner]} {
+    lappend files [dict get $view_libs $corner]
+  }
+  return $files
+}
+
+proc read_corners {} {
+  set corners [timing_corners]
+  if {[llength $corners] == 1} {
+    foreach lib [liberty_files [lindex $corners 0]] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}[lmap corner $corners {corner_name $corner}]
+  foreach corner $corners {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner [corner_name $corner] $lib
+    }
+  }
 }
 
 # Withdrawn cells, one name or pattern a line
@@ -91,9 +125,7 @@ proc read_constraints {} {
 proc load_design {stage} {
   global design signal_layers clock_layers platform_dir out_dir
   set_thread_count [env_value THREADS 8]
-  foreach lib [liberty_files] {
-    read_liberty $lib
-  }
+  read_corners
   if {$stage eq "netlist"} {
     foreach lef [lef_files] {
       read_lef $lef
@@ -103,21 +135,25 @@ proc load_design {stage} {
   } else {
     read_db $out_dir/$stage.odb
   }
+  source $platform_dir/setRC.tcl
+  # Clock wires are estimated on M5, where the tree is routed, not at the
+  # platform's average of all layers.
+  set_wire_rc -clock -layer M5
+  if {$stage ne "netlist"} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  }
+  # Behind the tree the port delays take the register nearest the mean clock
+  # arrival as their reference, which is only found on estimated wires, and
+  # can't be changed later in the session.
   if {$stage in {cts route eco}} {
     set ::clock_tree_built 1
+    estimate_parasitics -placement
   }
   read_constraints
   if {$stage in {cts route eco}} {
     set_propagated_clock [all_clocks]
   }
-  source $platform_dir/setRC.tcl
-  # Clock wires are estimated on M5, where the tree is routed, not at the
-  # platform's average of all layers.
-  set_wire_rc -clock -layer M5
   set_dont_use [withdrawn_cells]
-  if {$stage ne "netlist"} {
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  }
 }
 
 proc save_stage {stage} {
@@ -135,6 +171,11 @@ proc report_stage_timing {stage} {
   report_worst_slack -max -digits 1
   report_tns -digits 1
   report_worst_slack -min -digits 1
+  foreach corner [timing_corners] {
+    puts "setup and hold at [corner_name $corner]:"
+    report_checks -path_delay max -scenes [corner_name $corner] -format slack_only -digits 1
+    report_checks -path_delay min -scenes [corner_name $corner] -format slack_only -digits 1
+  }
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {input_pins slew cap fanout} -digits 1 > $out_dir/${stage}_setup.rpt
   report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
@@ -457,3 +498,4 @@ proc is_withdrawn {name} {
 }
 
 source $flow_dir/scan.tcl
+source $flow_dir/clock_tree.tcl

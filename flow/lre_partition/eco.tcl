@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 load_design route
 set_propagated_clock [all_clocks]
 
-# Sign-off parasitics of the slow corner
-read_spef [env_required ECO_SPEF]
+# Sign-off parasitics of both corners
+read_spef -corner slow [env_required ECO_SLOW_SPEF]
+read_spef -corner fast [env_required ECO_FAST_SPEF]
 
 # Repair on the routed database
 remove_fillers

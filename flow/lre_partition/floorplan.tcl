@@ -26,7 +26,11 @@ lassign [master_size [$db findMaster $edge_count_master]] count_width count_heig
 set score_height [lindex [master_size [$db findMaster $score_master]] 1]
 set column_height [expr {$node_height + $count_height + $score_height + 2 * $stack_gap}]
 
-# Core height from the bank column, width from the area at the starting utilization
+# Core size from the area at the starting utilization and the strip's ratio
+# The top's outline follows from the partition's, so the core takes the
+# height at which the strip comes out at its ratio with the least top region,
+# and the width that gives the area. What the bank columns leave below them
+# is the south strip, which holds the search and result logic.
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -36,7 +40,6 @@ foreach lib [$db getLibs] {
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 set width_grid [expr {8 * $site_width}]
-set core_height [snap [expr {$column_height + $macro_halo_vertical + $south_strip}] $row_height up]
 
 set west_banks [expr {($bank_count + 1) / 2}]
 set east_banks [expr {$bank_count - $west_banks}]
@@ -55,7 +58,14 @@ foreach inst [macro_instances] {
   lassign [master_size [$inst getMaster]] width height
   set fixed_area [expr {$fixed_area + $width * $height}]
 }
-set core_width [snap [expr {($cell_area + $fixed_area) / ($utilization / 100.0) / $core_height}] $width_grid up]
+set core_area [expr {($cell_area + $fixed_area) / ($utilization / 100.0)}]
+set region_width [top_region_min_width]
+set core_height [snap [partition_core_height $core_area $region_width] $row_height]
+set min_core_height [snap [expr {$column_height + $macro_halo_vertical + $min_south_strip}] $row_height up]
+if {$core_height < $min_core_height} {
+  error "core height $core_height um leaves under $min_south_strip um below the bank columns"
+}
+set core_width [snap [expr {$core_area / $core_height}] $width_grid up]
 if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
   set core_width [snap $::env(CORE_WIDTH) $width_grid up]
 }
@@ -67,6 +77,10 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $fixed_area $core_width $core_height \
   [expr {100 * ($cell_area + $fixed_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: south strip %.2f um; with a %.2f um top region the strip is %.2f x %.2f um" \
+  [expr {$core_height - $column_height - $macro_halo_vertical}] $region_width \
+  [expr {$core_margin + $region_width + $partition_count * $die_width + ($partition_count + 1) * $channel}] \
+  [expr {$die_height + 2 * $band}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,6 +1,7 @@
 # lre_partition layout settings
 
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. strip.tcl]
 
 set design lre_partition
 set node_table_master fakeram_256x128
@@ -8,13 +9,12 @@ set edge_count_master fakeregfile_128x64
 set score_master fakeram_256x64
 set macro_masters [list $node_table_master $edge_count_master $score_master]
 set extra_lefs {}
-set extra_libs {}
+set view_libs {}
 
 # Floorplan
 set utilization [env_value UTILIZATION 62]
-set core_margin 1.08
 set site_name asap7sc7p5t
-set south_strip 7.02
+set min_south_strip 7.02
 set macro_halo 2.16
 set macro_halo_vertical 1.08
 set regfile_gap 2.16

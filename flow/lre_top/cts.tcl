@@ -1,11 +1,142 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_design place
+set block [ord::get_db_block]
 
-# Clock tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+# Partitions west to east and their clock pins
+set partitions {}
+foreach inst [instances_of $partition_master] {
+  lappend partitions [list [name_index $inst $partition_index_pattern] $inst]
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+set pin_x [lmap inst $partitions {microns [lindex [iterm_point [$inst findITerm core_clk]] 0]}]
+lassign [instance_box [lindex $partitions 0]] row_x0 row_y0 row_x1 row_y1
+set pitch [expr {[lindex [instance_box [lindex $partitions 1]] 0] - $row_x0}]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set trunk_y [snap [expr {($row_y1 + $core_y1) / 2}] [row_height] down]
+
+# Sinks, taken off the pin's net
+set clock_net [[$block findBTerm core_clk] getNet]
+set sinks [$clock_net getITerms]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+
+# Trunk
+# The trunk runs from the west pin east along the north band, with a node
+# above each partition's clock pin. The clock thus reaches the partitions one
+# after the other, as the base streams do, and each partition is matched
+# with the registers of the band beside it. The difference between
+# neighbouring partitions falls on the slice hops between them, which are a
+# partition pitch of wire each and have the time to spare.
+set root [clock_buffer clock_root $trunk_cell [expr {$core_x0 + 1}] $trunk_y $clock_net]
+set net $root
+set x [expr {$core_x0 + 1}]
+for {set k 0} {$k < $partition_count} {incr k} {
+  set net [clock_run clock_trunk_$k $x [lindex $pin_x $k] $trunk_y $net $trunk_cell $repeater_distance]
+  set leaf($k) [clock_buffer clock_node_$k $trunk_cell [lindex $pin_x $k] $trunk_y $net]
+  set net $leaf($k)
+  set x [lindex $pin_x $k]
+}
+
+# Top region
+# The top region's registers and its clock gates take their clock from the
+# root, each kind through a node in the middle of the region, and are matched
+# with the first partition.
+set region_x [expr {($core_x0 + $row_x0 - $channel) / 2}]
+set region_y [expr {($core_y0 + $core_y1) / 2}]
+set region_node [clock_buffer clock_region $trunk_cell $region_x $region_y $root]
+set gate_node [clock_buffer clock_gates $trunk_cell $region_x [expr {$region_y + 2 * [row_height]}] $root]
+
+# Taps
+# Each partition's pin has a buffer of its own above it, and each of its
+# stretches of the north and the south band a tap beside it, whose tree
+# reaches the south band over the partition. The top region's registers
+# hang on one tap, and each clock gate on a tap of its own, so that every
+# group can be matched on its own below.
+set taps {}
+for {set k 0} {$k < $partition_count} {incr k} {
+  set x [lindex $pin_x $k]
+  set y [expr {$row_y1 + [row_height]}]
+  set tap_net(partition$k) [clock_tap clock_tap_partition$k $x $y $leaf($k) $tap_buffer $tap_inverter]
+  set tap_net(north$k) [clock_tap clock_tap_north$k $x $trunk_y $leaf($k) $tap_buffer $tap_inverter]
+  set tap_net(south$k) [clock_tap clock_tap_south$k $x $trunk_y $leaf($k) $tap_buffer $tap_inverter]
+  lappend taps partition$k north$k south$k
+}
+set y [expr {$region_y - 2 * [row_height]}]
+set tap_net(region) [clock_tap clock_tap_region $region_x $y $region_node $tap_buffer $tap_inverter]
+lappend taps region
+
+set gates {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set tap gate[llength $gates]
+    lassign [instance_box $inst] x0 y0 x1 y1
+    set tap_net($tap) [clock_tap clock_tap_$tap $x0 $y0 $gate_node $tap_buffer $tap_inverter]
+    lappend gates [list $tap $inst]
+    lappend taps $tap
+  }
+}
+
+# Sinks to taps by place
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq $partition_master} {
+    set tap partition[name_index $inst $partition_index_pattern]
+  } elseif {[string match ICG* $master]} {
+    set tap [lindex [lsearch -inline -index 1 $gates $inst] 0]
+  } else {
+    lassign [instance_box $inst] x0 y0 x1 y1
+    set column [expr {min(int(floor((($x0 + $x1) / 2 - $row_x0 + $channel / 2) / $pitch)), $partition_count - 1)}]
+    if {$column < 0} {
+      set tap region
+    } else {
+      set tap [expr {$y0 > ($row_y0 + $row_y1) / 2 ? "north" : "south"}]$column
+    }
+  }
+  $iterm connect $tap_net($tap)
+}
+global_connect
+
+# Trunk wires
+set layers [join $trunk_layers :]
+create_ndr -name clock_trunk -width [list $layers $trunk_width] -spacing [list $layers $trunk_wide_spacing]
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    lappend trunk_nets [[[$inst findITerm A] getNet] getName]
+  }
+}
+set trunk_nets [lsort -unique $trunk_nets]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+set_net_routing -layers [join $trunk_layers -] $trunk_nets
+legalize_placement
+
+# Local trees
+# The trees below the taps and the clock gates are built by the tree
+# builder. The trunk, the taps and the partition pins' buffers stay as placed.
+set tree_nets [lmap entry $gates {[[[lindex $entry 1] findITerm GCLK] getNet] getName}]
+foreach tap $taps {
+  if {![string match partition* $tap] && ![string match gate* $tap]} {
+    lappend tree_nets [$tap_net($tap) getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm apb_clk] getNet] getName]
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -no_timing
 set_propagated_clock [all_clocks]
-repair_clock_nets
 estimate_parasitics -placement
+
+# Matching
+# Each partition is one group with the taps of its stretches of the bands,
+# and the first one with the top region's taps too.
+match_taps [clock_groups] $delay_buffer $delay_estimate 3
+hold_clock_structure
+
+# Latency of every group at both corners
+report_taps [clock_taps] [lmap corner [timing_corners] {corner_name $corner}]
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

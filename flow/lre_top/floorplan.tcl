@@ -34,27 +34,35 @@ set width_grid [expr {8 * $site_width}]
 set track_grid 0.048
 
 # Outline
-# The strip is the partition row with a band along each long edge. The top
-# region at the west end is sized from the top's own cells and macros, but
-# never narrower than the read-store columns and the spine between them.
+# The strip is the partition row with a band along each long edge and the top
+# region at the west end. The partition was shaped for the strip's ratio with
+# the least top region, the read-store columns and the spine between them.
+# The region takes up what snapping left over to the ratio, and it grows
+# beyond that only if the top's own cells and macros need it.
 set die_height [snap [expr {$partition_height + 2 * $band}] $row_height up]
 set core_height [snap [expr {$die_height - 2 * $core_margin}] $row_height down]
-set spine_width [expr {2 * $spine_channel + 2 * $buffer_width}]
-set min_region_width [expr {$west_strip + 2 * $store_width + $spine_width}]
+set min_region_width [top_region_min_width]
 set top_macro_area [expr {[llength $stores] * $store_width * $store_height + [llength $buffers] * $buffer_width * $buffer_height}]
-set region_width [expr {([placed_cell_area] + $top_macro_area) / ($utilization / 100.0) / $core_height}]
-set region_width [snap [expr {max($region_width, $min_region_width)}] $width_grid up]
+set area_width [expr {([placed_cell_area] + $top_macro_area) / ($utilization / 100.0) / $core_height}]
+set row_width [expr {$partition_count * $partition_width + ($partition_count + 1) * $channel + $core_margin}]
+set ratio_width [expr {$strip_aspect * $die_height - $row_width}]
+set region_width [snap [expr {max($min_region_width, $area_width, $ratio_width)}] $width_grid down]
+if {$region_width < max($min_region_width, $area_width)} {
+  set region_width [snap [expr {max($min_region_width, $area_width)}] $width_grid up]
+}
 if {[info exists ::env(REGION_WIDTH)] && $::env(REGION_WIDTH) ne ""} {
   set region_width [snap $::env(REGION_WIDTH) $width_grid up]
 }
+puts [format "floorplan: top region %.3f um (least %.3f, for the cells %.3f, for the ratio %.3f)" \
+  $region_width $min_region_width $area_width $ratio_width]
 
 set region_x1 [expr {$core_margin + $region_width}]
 set first_partition_x [snap [expr {$region_x1 + $channel}] $track_grid down]
 set partition_pitch [expr {$partition_width + $channel}]
 set last_partition_x1 [expr {$first_partition_x + ($partition_count - 1) * $partition_pitch + $partition_width}]
 set die_width [snap [expr {$last_partition_x1 + $channel}] $width_grid up]
-puts [format "floorplan: die %.3f x %.3f um, top region %.3f um, partition pitch %.3f um" \
-  $die_width $die_height $region_width $partition_pitch]
+puts [format "floorplan: die %.3f x %.3f um (%.3f:1), partition pitch %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $partition_pitch]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -94,10 +102,11 @@ lassign $buffers west_buffer east_buffer
 place_fixed $west_buffer [expr {$spine_middle - $buffer_width}] $store_y0 R0
 place_fixed $east_buffer $spine_middle $store_y0 MY
 
+# Every macro, the partitions included, has a halo. It keeps the rows and
+# their rails off the partitions' edges, and stops the top's M5 and M6 straps
+# short of the partitions' own M6 straps, which end flush with their edges.
 foreach inst [macro_instances] {
-  if {[[$inst getMaster] getName] ne $partition_master} {
-    set_halo $inst $macro_halo $macro_halo_vertical $macro_halo $macro_halo_vertical
-  }
+  set_halo $inst $macro_halo $macro_halo_vertical $macro_halo $macro_halo_vertical
 }
 
 # The cells that serve the given ones alone: their fan-in, up to cells that
@@ -150,14 +159,25 @@ proc drives_only {cell members} {
   return 1
 }
 
-# Stream slices in the bands
-# The slices of partition p's streams are spread evenly from the east edge of
-# the top region to p's pins, base slices in the north band and result slices
-# in the south band. The first one by the top region keeps the dispatcher or
-# merge from being drawn out toward it, and the last one beside the pins
-# keeps the hop into the partition within its port budget. Each slice's
-# registers and the logic that serves them alone are held to a box, which is
-# moved east past any box that it would overlap.
+proc instances_of_prefix {prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Stream slices and reset registers in the bands
+# Slice k of every stream lies beside partition k's stream pins, base slices
+# in the north band and result slices in the south band, so that a stream
+# makes one hop of a partition pitch a cycle. Slice k takes the reset of
+# partition k, whose register sits in the north band by its reset pin. The
+# last slice of a stream, beside its partition's pins, keeps the hop into
+# the partition within its port budget. Each slice's registers and the logic
+# that serves them alone, and each reset register, are held to a box, which
+# is moved east past any box that it would overlap.
 set north_band [list [snap [expr {$partition_y + $partition_height}] $row_height up] $core_y1]
 set south_band [list $core_y0 [snap $partition_y $row_height down]]
 set north_boxes {}
@@ -167,7 +187,6 @@ foreach band {north south} {
   for {set index 0} {$index < $partition_count} {incr index} {
     set partition [lindex $partitions $index]
     set pin [expr {$band eq "north" ? "base_valid" : "hap_valid"}]
-    set pin_x [microns [lindex [iterm_point [$partition findITerm $pin]] 0]]
     set stream [expr {$band eq "north" ? "base" : "hap"}]
     set prefix "u_${stream}_slice_p$index\["
     set slices {}
@@ -177,19 +196,26 @@ foreach band {north south} {
         dict lappend slices [scan [string range $name [string length $prefix] end] %d] $inst
       }
     }
-    set steps [expr {max([dict size $slices] - 1, 1)}]
     dict for {slice insts} $slices {
       set insts [concat $insts [own_logic $insts]]
-      set x [expr {$region_x1 + ($slice + $steps + 1 - [dict size $slices]) * ($pin_x - $region_x1) / $steps}]
-      lappend boxes [list [expr {max($x - $slice_box_width / 2, $region_x1)}] "${stream}_slice_p${index}_$slice" $insts]
+      set x [microns [lindex [iterm_point [[lindex $partitions $slice] findITerm $pin]] 0]]
+      lappend boxes [list [expr {max($x - $slice_box_width / 2, $region_x1)}] "${stream}_slice_p${index}_$slice" \
+        $insts $slice_box_width]
+    }
+    if {$band eq "north"} {
+      set pipe [instances_of_prefix u_reset_pipe_p$index]
+      if {[llength $pipe] > 0} {
+        set x [microns [lindex [iterm_point [$partition findITerm core_rst_n]] 0]]
+        lappend boxes [list [expr {$x - $reset_box_width / 2}] reset_pipe_p$index $pipe $reset_box_width]
+      }
     }
   }
   lassign [set ${band}_band] y0 y1
   set free_x $core_x0
   foreach box [lsort -real -index 0 $boxes] {
-    lassign $box x0 name insts
+    lassign $box x0 name insts width
     set x0 [snap [expr {max($x0, $free_x)}] $site_width up]
-    set x1 [expr {$x0 + $slice_box_width}]
+    set x1 [expr {$x0 + $width}]
     set region [odb::dbRegion_create [ord::get_db_block] $name]
     odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     set group [odb::dbGroup_create $region $name]
@@ -203,8 +229,8 @@ foreach band {north south} {
 
 # Bands outside the slice boxes
 # Soft blockages keep the placer from spreading the top region's logic into
-# the bands, which would then lack room for the streams. Repair and
-# legalizing may still use them.
+# the bands, which would then lack room for the streams. They are lifted
+# after global placement.
 foreach band {north south} {
   lassign [set ${band}_band] y0 y1
   set free_x [snap $region_x1 $site_width down]

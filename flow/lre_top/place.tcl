@@ -4,6 +4,16 @@ load_design pdn
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Band blockages
+# The soft blockages have kept the top region's logic out of the bands. The
+# placer would also push the streams' own buffers out of them, into the top
+# region, so they are lifted before the placement is refined.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Scan chains
 # Chain c (0 to 7) runs from scan_in[c] through its band of the top's core_clk
 # flops and a lockup latch into u_part0, through the partitions to u_part3,

@@ -5,6 +5,14 @@ load_design cts
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
+
+# Clock groups matched again on the routed wires
+hold_clock_structure 0
+match_taps [clock_groups] $delay_buffer $delay_estimate 3 global_routing
+hold_clock_structure
+report_taps [clock_taps] [lmap corner [timing_corners] {corner_name $corner}]
+
+# Repair on the routed wires
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 legalize_placement

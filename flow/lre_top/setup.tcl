@@ -1,31 +1,25 @@
 # lre_top layout settings
 
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. strip.tcl]
 
 set design lre_top
-set read_store_master fakeram7_256x256
-set buffer_master fakeram_256x64
 set partition_master lre_partition
 set macro_masters [list $read_store_master $buffer_master]
 set extra_lefs [list [env_required PARTITION_LEF]]
-set extra_libs [env_value PARTITION_LIB ""]
+set view_libs [dict create SS [env_required PARTITION_SLOW_LIB] FF [env_required PARTITION_FAST_LIB]]
 
 # Floorplan
 set utilization [env_value UTILIZATION 62]
-set core_margin 1.08
 set site_name asap7sc7p5t
-set band 10.0
-set channel 12.0
-set partition_count 4
 set partition_index_pattern {([0-9]+)$}
 set store_index_pattern {\[([0-9]+)\]}
-set west_strip 17.28
-set spine_channel 19.44
 set stack_gap 0.48
 set macro_halo 2.16
 set macro_halo_vertical 1.08
 set min_row_width 14.0
 set slice_box_width 16.2
+set reset_box_width 4.32
 set tap_cell TAPCELL_WITH_FILLER_ASAP7_75t_R
 set tap_distance 25
 
@@ -50,11 +44,24 @@ set mesh_pitch 21.6
 set place_density [env_value PLACE_DENSITY 0.70]
 
 # Clock tree and repair
-# The strongest buffers drive the trunk, which runs the length of the strip
-# to u_part3 and sets the latency of the whole top.
+# The trunk runs in the north band on M6 and M7, 0.16 um wide, which is the
+# next width that the layers allow after the least, with the spacing that
+# wide wires need there. An inverter takes about half a buffer's delay at the
+# slow corner, so the trunk is a chain of inverters, and a tap is an inverter
+# wherever the trunk has inverted the clock. Delay lines match the taps.
+set trunk_cell INVx13_ASAP7_75t_R
+set repeater_distance 120.0
+set trunk_layers {M6 M7}
+set trunk_width 0.16
+set trunk_wide_spacing 0.072
+set tap_buffer BUFx16f_ASAP7_75t_R
+set tap_inverter INVx13_ASAP7_75t_R
+set delay_buffer BUFx4_ASAP7_75t_R
+set delay_estimate 36.0
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set hold_margin 0
+# Hold is repaired with a few ps in hand at both corners.
+set hold_margin 5
 
 # Routing
 set signal_layers {M2 M7}
