@@ -124,11 +124,12 @@ check-cells-cases: $(CELLS)/withdrawn.tcl
 # the stamps.
 LAYOUT_CHAIN := floorplan:synth.v pins:floorplan.odb pdn:pins.odb place:pdn.odb cts:place.odb route:cts.odb
 LAYOUT_KNOBS := UTILIZATION PLACE_DENSITY CORE_WIDTH REGION_WIDTH
-LAYOUT_SCRIPTS := flow/common.tcl flow/scan.tcl flow/path_summary.py
+LAYOUT_SCRIPTS := flow/common.tcl flow/strip.tcl flow/scan.tcl flow/clock_tree.tcl flow/path_summary.py
 layout_env = OUT=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).sdc DONT_USE=$(CELLS)/withdrawn.txt \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PYTHON=$(PYTHON) $($(1)_layout_env)
-lre_top_layout_env = PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(call partition_lib,slow)
-lre_top_layout_inputs = $(PARTITION_LEF) $(call partition_lib,slow)
+lre_top_layout_env = PARTITION_LEF=$(PARTITION_LEF) PARTITION_SLOW_LIB=$(call partition_lib,slow) \
+	PARTITION_FAST_LIB=$(call partition_lib,fast)
+lre_top_layout_inputs = $(PARTITION_LEF) $(call partition_lib,slow) $(call partition_lib,fast)
 
 define layout_stage
 $(BUILD)/$(1)/$(2).sha256: flow/$(1)/$(2).tcl $(BUILD)/$(1)/$(3) $($(1)_layout_inputs) $(CELLS)/withdrawn.txt FORCE
@@ -185,11 +186,53 @@ design-files:
 	$(PYTHON) flow/design_files.py
 
 # Tests
-test:
+# ci is the README's test command. Each sign-off run gets its own folder, because a run empties it.
+CI_OUT := $(BUILD)/ci
+SIGNOFF_JOBS ?= 6
+.PHONY: ci ci-function ci-model ci-layout ci-early check-floorplan
+ci: ci-model ci-function ci-layout ci-early
+
+ci-model:
 	$(PYTHON) flow/design_files.py --check
-	$(SIGNOFF) run signoff/lre_partition.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/lre_top.toml --only lock,design,bench
-	$(MAKE) check-cells
+	$(MAKE) fourstate
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+	tests/macros/run.sh
+	$(MAKE) check-cells-cases
+
+ci-function:
+	$(SIGNOFF) run signoff/lre_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_partition
+	$(SIGNOFF) run signoff/lre_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_top
+
+ci-layout: route-partition views route-top
+	$(MAKE) check-cells check-floorplan
+
+# Four-state runs
+# The reset runs of both benches in four states: no control output may be unknown once reset has acted,
+# which the benches' stream assertions check.
+FOURSTATE_RUNS := "+test=resets +seed=9" "+test=registers +seed=10"
+.PHONY: fourstate
+fourstate:
+	@mkdir -p $(BUILD)/fourstate
+	$(PYTHON) flow/design_files.py --bench designs/lre_partition.json > $(BUILD)/fourstate/lre_partition.f
+	$(PYTHON) flow/design_files.py --bench design.json > $(BUILD)/fourstate/lre_top.f
+	for run in $(FOURSTATE_RUNS); do \
+	  $(call FOURSTATE,$(BUILD)/fourstate/lre_partition.f,lre_partition_tb) $$run +period_ns=0.87 | tail -n 1 | grep -qx "BENCH PASS"; \
+	  $(call FOURSTATE,$(BUILD)/fourstate/lre_top.f,lre_top_tb) $$run +period_ns=0.87 | tail -n 1 | grep -qx "BENCH PASS"; \
+	done
+
+check-floorplan:
+	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_partition/place.def
+	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_partition/route.def
+	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_top/place.def --lef $(PARTITION_LEF)
+	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_top/route.def --lef $(PARTITION_LEF)
+	$(PYTHON) tests/cases/floorplan/faults.py $(BUILD)/lre_partition/place.def
+
+ci-early: ci-layout
+	$(SIGNOFF) run signoff/lre_partition.toml --early $(BUILD)/lre_partition/place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_lre_partition
+	$(SIGNOFF) run signoff/lre_top.toml --early $(BUILD)/lre_top/place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_lre_top
+
+test: ci
 
 tool-versions:
 	@$(SYNTH_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION); $(SIGNOFF) --version
