@@ -210,6 +210,17 @@ partition's entry and at the top's units before it fans out, while the ready and
 cleared straight from the synchronizer output. They close one cycle before the logic behind them enters reset and
 open in the first cycle after it leaves, so no port accepts a transfer in any cycle of its unit's reset.
 
+The synchronized core reset reaches the partitions through ``u_reset_pipe_p0`` to ``p3``, one register beside
+each partition in the band, since u_part3 lies about 850 um from the synchronizer. Each partition and the band
+slices beside it therefore enter and leave reset one edge after the top's own ports, whose window is unchanged.
+
+The core clock enters at the west edge and runs east as a trunk of inverters in the north band, on M6 and M7 with
+a repeater at most every 120 um and a node above each partition's clock pin. Each node drives that partition's
+pin and the stretches of both bands beside it, and delay lines match each group to its anchor. The partitions are
+not clocked at one latency: each one is 90 to 110 ps later than its west neighbour, and that difference falls on
+the slice hops between them, which have slack to spare. The top region and its ports then sit at about 610 ps at
+SS, where a single tree across the strip gave 950 ps and cost about 100 ps of derate on every port path.
+
 The only crossings are the APB bridge and the reset synchronizers. A short core reset can fall between two
 ``apb_clk`` edges, so the APB side never sees it. We keep the core side's request synchronizer running through
 reset, and after reset a request that is already high is answered with an error and no register access, which
@@ -243,25 +254,34 @@ Floorplan
 The outline is a 5:1 strip between the active-region finder on the north long edge and the read-likelihood array
 on the south long edge.
 
-**Partition.** Each bank's four macros form one column 16.72 um wide: the 256x128 node table (84 um), the 256x64
-score table (42 um) and the two register files side by side (33.6 um), 159.6 um in all. Banks 0 and 1 stand along
-the west edge, mirrored (MY) so their pins face inward, and banks 2 and 3 along the east edge at R0. Four banks
-take 4 x 2,668 = 10,674 um2 of macros. At the planned 60,000 cells and about 0.156 um2 a cell, the standard cells
-take about 9,360 um2, and at the 62% starting utilization the core needs (10,674 + 9,360) / 0.62 = 32,300 um2,
-about 190 x 170 um. The base receiver and lanes lie along the north edge under the base pins, the crossbar and bank
-pipelines in the centre, and the search and result logic toward the south edge by the result pins. The clock pin
-is at the middle of the north edge. The final size follows the synthesized cell area and is recorded in
-``runs/``.
+**Partition.** Each bank's four macros form one column 16.72 um wide: the 256x128 node table (84 um), the two
+register files side by side (33.6 um) and the 256x64 score table (42 um), with 0.48 um between stacked macros so
+that no pin on a lower edge runs into the macro below, 160.56 um in all. Banks 0 and 1 stand along the west edge,
+mirrored (MY) so that their pins face inward, and banks 2 and 3 along the east edge at R0, bank 0 and bank 3 flush
+with the core edge because rows under 14 um beside a macro get no tap. Between the two columns of a side a 21.6 um
+channel holds the outer bank's pin access and rows. An M5 keep-out 0.15 um either side of each register file's
+pin edge makes the router reach those pins on M4. The base receiver and lanes lie along the north edge under the
+base pins, the crossbar and bank pipelines in the centre, and the search and result logic in the south strip
+below the bank columns, by the result pins. The clock pin is at the middle of the north edge.
 
-**Top.** The top region sits at the west end, about 150 um wide, beside the west pins. The four read-store SRAMs
-stand in two columns of two facing a central logic spine (the west column MY), which carries the intake write bus
-and the four dispatchers. The haplotype buffers sit near the south edge by the output pins, and the APB slave,
-the bridge and the reset synchronizers at the west edge. The four partitions follow eastward in one row at R0 with
-12 um channels, which carry only routing (the scan connections and the clock drops), because rows there would be
-too short for taps. A band about 10 um high runs along each long edge outside the partitions. The partitions
+**Top.** The top region sits at the west end beside the west pins. The four read-store SRAMs stand in two columns
+of two facing a central logic spine (the west column MY), which carries the intake write bus and the four
+dispatchers. The two haplotype buffers sit back to back at the south end of the spine, by the output pins, and the
+APB slave, the bridge and the reset synchronizers in a strip along the west edge. The region is
+17.28 + 2 x 33.25 + 2 x 19.44 + 2 x 16.72 = 156.1 um wide. The four partitions follow eastward in one row at R0
+with 12 um channels, which carry only routing (the scan connections between partitions), because rows there
+would be too short for taps. A band 10 um high runs along each long edge outside the partitions. The partitions
 occupy M1 to M6 and M7 is vertical, so the top's horizontal wires travel only in the bands: the base streams run
-east in the north band and the results west in the south band, each through a register slice about every 200 um.
-The first estimate of the outline is 150 + 12 + 4 x 190 + 3 x 12 = 958 um by 170 + 2 x 10 = 190 um.
+east in the north band and the results west in the south band. Slice k of each stream and the reset register
+``u_reset_pipe_pk`` sit in the band beside partition k, so each hop is one partition pitch (about 234 um).
+
+**Outline.** The partition's shape is solved for a 5:1 strip from the synthesized cells. The partition core needs
+A = (cells + macros) / 0.62, where every plain flop counts at its scan twin's size. The strip is
+m + R + n(w + 2m) + (n + 1)c wide and h + 2m + 2b high for a core of w x h = A, with margins m = 1.08 um, n = 4
+partitions, channels c = 12 um, bands b = 10 um and the top region R. Setting the width to five times the height
+gives 5h^2 - Kh - nA = 0 with K = 115.32 um. For the netlist of commit e499d83 (13,793 um2 of cells and
+10,674 um2 of macros, A = 39,463 um2) the partition core is 208.2 x 189.5 um, its die 210.4 x 191.7 um, and the
+top die 1059.7 x 212.0 um, exactly 5:1, or 224,600 um2. The outline will be frozen with the RTL.
 
 **Pins.** Read intake on the north edge above the spine, haplotype output on the south edge below the merge, and
 clocks, resets, APB and scan on the west edge.

@@ -1,0 +1,109 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is setup at SS in ps (TNS in ns), hold is the worst hold slack
+in ps at the corners that the run loaded, and the stage is the last one the run reached. Figures before
+sign-off come from the flow's own timer. The macros have typical-only views, so every figure is an estimate
+until sign-off. The records beside this file give the causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 10 14 16 10 10 8 6 18
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS / TNS
+     - Hold
+     - Overflow
+     - Router DRC
+     - Cells
+     - Size
+   * - first synthesis (``r01``)
+     - 73b32f4
+     - partition
+     - synthesis
+     - -151 / -72.4, ideal clocks
+     - --
+     - --
+     - --
+     - 53,582
+     - 20,345 um2 of cells and macros
+   * - first synthesis (``r01``)
+     - 73b32f4
+     - top
+     - synthesis
+     - -98 / -18.6, ideal clocks
+     - --
+     - --
+     - --
+     - 25,844
+     - 16,332 um2
+   * - first layout (``r03``)
+     - 5dd44c4
+     - partition
+     - detailed route
+     - -45 at global route
+     - --
+     - 0
+     - 0
+     - 39,045 before scan
+     - 183.2 x 170.9 um
+   * - first layout (``r03``)
+     - 5dd44c4
+     - top
+     - detailed route
+     - -158 at global route
+     - about 14,000 hold buffers
+     - 0
+     - 0
+     - 25,384 before scan
+     - 950.4 x 191.2 um
+   * - scan and views (``r03``)
+     - 6f49666
+     - partition
+     - detailed route
+     - +22.7 after the tree, +23.4 / 0 at global route
+     - +5.1 (SS only)
+     - 0
+     - 0
+     - 63,919 synthesized
+     - 236.3 x 170.9 um
+   * - scan and views (``r03``)
+     - 6f49666
+     - top
+     - detailed route
+     - -156.6 / -17.7 after the tree, -6.1 at global route
+     - +5.9 (SS only), 5,178 hold buffers
+     - 0
+     - 0
+     - 26,143 synthesized
+     - 1162.9 x 191.2 um (6.08:1)
+   * - 5:1 outline and trunk clock (``r03``)
+     - e499d83
+     - partition
+     - detailed route
+     - -47.1 / -0.06 placed, +6.3 after the tree, +9.3 / 0 at global route
+     - +9.2 SS, +3.0 FF
+     - 0
+     - 0
+     - 76,723 routed
+     - 210.4 x 191.7 um, 65.4% utilization
+   * - 5:1 outline and trunk clock (``r03``)
+     - e499d83
+     - top
+     - detailed route
+     - +28.4 placed, +16.1 after the tree, +56.9 / 0 at global route
+     - +31.5 SS, +12.6 FF
+     - 0
+     - 0
+     - 39,530 routed
+     - 1059.7 x 212.0 um (5.000:1)
+
+Records
+-------
+
+- ``r01_first_synthesis.rst``: cell counts of the first synthesis and the choice of ``LANES``.
+- ``r02_build_rate.rst``: the build rate, from 586 to 662 permille in the lowest partition.
+- ``r03_layout.rst``: the layout runs, from the first netlists to the 5:1 outline.
