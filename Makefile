@@ -166,6 +166,61 @@ $(BUILD)/lre_partition/views_%.sha256: flow/lre_partition/views.tcl $(BUILD)/lre
 $(BUILD)/lre_partition/lre_partition_%.lib: $(BUILD)/lre_partition/views_%.sha256
 	env $(call view_env,$*) $(LAYOUT) -log $(BUILD)/lre_partition/views_$*.log flow/lre_partition/views.tcl
 
+# GDS
+# The routed DEF is streamed with the kit's cell layouts of the Vt flavours in use. The kit
+# ships the fakeram and fakeregfile macros as a LEF alone, so they stay empty cells. The top
+# takes the partition's own GDS.
+KIT_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_LEFS = $(TECH_LEF) $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ABSTRACT_MACROS := fake(ram7?|regfile)_[0-9x]+
+PARTITION_GDS := $(BUILD)/lre_partition/lre_partition.gds
+lre_top_gds_options = --lef $(PARTITION_LEF) --block lre_partition=$(PARTITION_GDS)
+gds_merge = $(PYTHON) flow/gds_merge.py --design $(1) --def $(BUILD)/$(1)/route.def \
+	--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS) $(call macro_lefs,$(1))) \
+	$(addprefix --gds ,$(KIT_GDS)) $($(1)_gds_options) --abstract '$(ABSTRACT_MACROS)' --out $(2)
+
+.PHONY: gds
+gds: $(PARTITION_GDS) $(BUILD)/lre_top/lre_top.gds
+
+$(PARTITION_GDS): $(BUILD)/lre_partition/route.odb flow/gds_merge.py
+	$(call gds_merge,lre_partition,$@) 2>&1 | tee $(BUILD)/lre_partition/gds.log
+
+$(BUILD)/lre_top/lre_top.gds: $(BUILD)/lre_top/route.odb $(PARTITION_GDS) $(PARTITION_LEF) flow/gds_merge.py
+	$(call gds_merge,lre_top,$@) 2>&1 | tee $(BUILD)/lre_top/gds.log
+
+# Hand-off views
+# The partition's abstract comes from its route stage and its timing views and parasitics
+# from the views stage. flow/handoff.tcl writes the rest: the routed netlists, the constraints
+# of each mode, and the top's abstract, timing views and parasitics, each corner in a session
+# of its own.
+HANDOFF_MODES := func shift
+handoff_env = $(call layout_env,$(1)) LEVEL=$(1)
+lre_top_handoff_env = PARTITION_TYPICAL_LIB=$(call partition_lib,typical)
+lre_top_handoff_outputs = $(BUILD)/lre_top/lre_top.lef
+lre_top_handoff_switches = ABSTRACT=1
+
+define handoff_level
+$(BUILD)/$(1)/$(1).v $(BUILD)/$(1)/$(1).pg.v $($(1)_handoff_outputs) &: $(BUILD)/$(1)/route.odb flow/handoff.tcl
+	env $$(call handoff_env,$(1)) $($(1)_handoff_switches) $$(LAYOUT) -log $(BUILD)/$(1)/handoff.log flow/handoff.tcl
+
+$(BUILD)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/route.odb flow/handoff.tcl constraints/$(1).sdc
+	env $$(call handoff_env,$(1)) MODE=$$* $$(LAYOUT) -log $(BUILD)/$(1)/handoff_$$*.log flow/handoff.tcl
+endef
+$(foreach level,lre_partition lre_top,$(eval $(call handoff_level,$(level))))
+
+$(BUILD)/lre_partition/lre_partition_%.spef: $(BUILD)/lre_partition/lre_partition_%.lib ;
+
+$(BUILD)/lre_top/lre_top_%.lib $(BUILD)/lre_top/lre_top_%.spef &: $(BUILD)/lre_top/route.odb flow/handoff.tcl \
+		$(lre_top_layout_inputs) $(call partition_lib,typical)
+	env $(call handoff_env,lre_top) $(lre_top_handoff_env) VIEW=$* LIB_CORNER=$(call view_corner,$*) \
+		$(LAYOUT) -log $(BUILD)/lre_top/handoff_$*.log flow/handoff.tcl
+
+handoff_views = $(addprefix $(BUILD)/$(1)/$(1),.gds .lef .v .pg.v $(foreach view,$(PARTITION_VIEWS),_$(view).lib _$(view).spef) \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+.PHONY: handoff
+handoff: $(call handoff_views,lre_partition) $(call handoff_views,lre_top)
+
 # Pictures of the placed and routed levels, drawn by OpenROAD without a display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 .PHONY: images-partition images-top
