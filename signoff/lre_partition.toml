@@ -59,3 +59,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in and stitched during layout; until then the RTL leaves scan_in unread and ties scan_out low"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch that passes data on the falling edge, so that the next segment, clocked later, takes it a half cycle on; they are transparent only in shift"

@@ -37,7 +37,14 @@ module lre_base_rx #(
   output logic [61:0]            sink_key,
   output logic                   reference_has_kmer,
   output logic [31:0]            insertions,
-  output logic                   region_input_done
+  output logic                   region_input_done,
+
+  // Taps for the partition's latency assertions; synthesis drops them
+  output logic                   check_beat_accepted,
+  output logic                   check_beat_take,
+  output logic                   check_stall,
+  output logic [LANES-1:0]       check_carry_valid,
+  output logic [2:0]             check_next_lane
 );
 
   // Look-ahead depth
@@ -543,5 +550,12 @@ module lre_base_rx #(
   always_ff @(posedge sink_clk) begin
     sink_key <= last_reference_key;
   end
+
+  // Latency check taps
+  assign check_beat_accepted = port_free && (skid_valid || transfer);
+  assign check_beat_take = beat_take;
+  assign check_stall = stall;
+  assign check_carry_valid = LANES'(carry_valid);
+  assign check_next_lane = 3'(next_lane);
 
 endmodule

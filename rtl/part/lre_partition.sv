@@ -53,6 +53,11 @@ module lre_partition #(
   logic                   reference_has_kmer;
   logic [31:0]            insertions;
   logic                   region_input_done;
+  logic                   check_beat_accepted;
+  logic                   check_beat_take;
+  logic                   check_stall;
+  logic [LANES-1:0]       check_carry_valid;
+  logic [2:0]             check_next_lane;
 
   lre_base_rx #(
     .LANES (LANES)
@@ -82,7 +87,12 @@ module lre_partition #(
     .sink_key                 (sink_key),
     .reference_has_kmer       (reference_has_kmer),
     .insertions               (insertions),
-    .region_input_done        (region_input_done)
+    .region_input_done        (region_input_done),
+    .check_beat_accepted      (check_beat_accepted),
+    .check_beat_take          (check_beat_take),
+    .check_stall              (check_stall),
+    .check_carry_valid        (check_carry_valid),
+    .check_next_lane          (check_next_lane)
   );
 
   // Hash lanes
@@ -130,6 +140,7 @@ module lre_partition #(
   logic [LANES-1:0]       grant_has_pred;
   logic [LANES-1:0]       grant_is_ref;
   logic [LANES-1:0]       queue_pending;
+  logic [LANES-1:0][LANES-1:0] check_pop;
 
   lre_xbar #(
     .LANES       (LANES),
@@ -153,7 +164,8 @@ module lre_partition #(
     .grant_pred_base (grant_pred_base),
     .grant_has_pred  (grant_has_pred),
     .grant_is_ref    (grant_is_ref),
-    .queue_pending   (queue_pending)
+    .queue_pending   (queue_pending),
+    .check_pop       (check_pop)
   );
 
   // Node banks
@@ -338,10 +350,10 @@ module lre_partition #(
       beat_clean <= 1'b0;
     end else begin
       check_time <= check_time + 16'd1;
-      if (u_base_rx.port_free && (u_base_rx.skid_valid || u_base_rx.transfer)) begin
+      if (check_beat_accepted) begin
         beat_stamp <= check_time + 16'd1;
         beat_clean <= 1'b1;
-      end else if (u_base_rx.stall) begin
+      end else if (check_stall) begin
         beat_clean <= 1'b0;
       end
     end
@@ -358,10 +370,10 @@ module lre_partition #(
 
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < LOOKAHEAD; j++) begin
-      if (u_base_rx.beat_take && !(u_base_rx.stall && u_base_rx.carry_valid[j])) begin
+      if (check_beat_take && !(check_stall && check_carry_valid[j])) begin
         carry_stamp[j] <= beat_stamp;
-        carry_clean[j] <= beat_clean && !u_base_rx.stall;
-      end else if (u_base_rx.stall) begin
+        carry_clean[j] <= beat_clean && !check_stall;
+      end else if (check_stall) begin
         carry_clean[j] <= 1'b0;
       end
     end
@@ -370,11 +382,11 @@ module lre_partition #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       int slot;
-      slot = (l + LANES - int'(u_base_rx.next_lane)) % LANES;
+      slot = (l + LANES - int'(check_next_lane)) % LANES;
       issue_stamp[l] = beat_stamp;
       issue_clean[l] = beat_clean;
       for (int j = 0; j < LOOKAHEAD; j++) begin
-        if (slot == j && u_base_rx.carry_valid[j]) begin
+        if (slot == j && check_carry_valid[j]) begin
           issue_stamp[l] = carry_stamp[j];
           issue_clean[l] = carry_clean[j];
         end
@@ -430,7 +442,7 @@ module lre_partition #(
 
   always_comb begin
     for (int b = 0; b < LANES; b++) begin
-      granted_lane[b] = u_xbar.pop[b];
+      granted_lane[b] = check_pop[b];
       granted_stamp[b] = '0;
       granted_clean[b] = 1'b0;
       for (int l = 0; l < LANES; l++) begin

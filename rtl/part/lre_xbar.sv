@@ -27,7 +27,10 @@ module lre_xbar #(
   output logic [LANES-1:0][1:0]  grant_pred_base,
   output logic [LANES-1:0]       grant_has_pred,
   output logic [LANES-1:0]       grant_is_ref,
-  output logic [LANES-1:0]       queue_pending
+  output logic [LANES-1:0]       queue_pending,
+
+  // Grants taken, for the partition's latency assertions; synthesis drops them
+  output logic [LANES-1:0][LANES-1:0] check_pop
 );
 
   localparam int BANKS = LANES;
@@ -211,6 +214,12 @@ module lre_xbar #(
       grant_has_pred[b] = selected[72];
       grant_is_ref[b] = selected[73];
     end
+  end
+
+  // Latency check taps
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      check_pop[b] = pop[b];
   end
 
 endmodule
