@@ -245,7 +245,7 @@ design-files:
 CI_OUT := $(BUILD)/ci
 SIGNOFF_JOBS ?= 6
 .PHONY: ci ci-function ci-model ci-layout ci-early check-floorplan
-ci: ci-model ci-function ci-layout ci-early
+ci: ci-model ci-function ci-layout equiv ci-early
 
 ci-model:
 	$(PYTHON) flow/design_files.py --check
@@ -275,6 +275,34 @@ fourstate:
 	  $(call FOURSTATE,$(BUILD)/fourstate/lre_partition.f,lre_partition_tb) $$run +period_ns=0.87 | tail -n 1 | grep -qx "BENCH PASS"; \
 	  $(call FOURSTATE,$(BUILD)/fourstate/lre_top.f,lre_top_tb) $$run +period_ns=0.87 | tail -n 1 | grep -qx "BENCH PASS"; \
 	done
+
+# Equivalence
+# The routed netlist of each level against its RTL, with scan_en held at 0 and the scan outputs
+# taken off both sides. The SRAMs, and at the top the partitions, are compared at their pins.
+# equiv-fault changes one gate in a copy of the partition's netlist, which the check must find.
+EQUIV := tools/equiv.sh
+EQUIV_STAGE := route
+lre_partition_clocks := core_clk
+lre_top_clocks := core_clk apb_clk
+lre_top_equiv_views = $(call partition_lib,slow)
+equiv_words = level=$(1) "files=$(call rtl_files,$(1))" \
+	"libs=$(call cell_libs,SS) $(call macro_libs,$(1)) $($(1)_equiv_views)" "blackbox=$($(1)_blackbox)" \
+	database=$(BUILD)/$(1)/$(EQUIV_STAGE).odb stages=$(BUILD)/$(1)/synth_stages "clocks=$($(1)_clocks)" \
+	scan_enable=scan_en scan_outputs=scan_out threads=$(THREADS)
+
+.PHONY: equiv equiv-partition equiv-top equiv-fault
+equiv: equiv-partition equiv-top equiv-fault
+
+equiv-partition: $(BUILD)/lre_partition/$(EQUIV_STAGE).odb
+	$(EQUIV) $(call equiv_words,lre_partition) out=$(BUILD)/lre_partition/equiv
+
+# The RTL feeds u_part0's scan_in pins from the ports, the layout from the top's own chain.
+equiv-top: $(BUILD)/lre_top/$(EQUIV_STAGE).odb $(lre_top_equiv_views)
+	$(EQUIV) $(call equiv_words,lre_top) scan_entry=u_part0 out=$(BUILD)/lre_top/equiv
+
+equiv-fault: $(BUILD)/lre_partition/$(EQUIV_STAGE).odb
+	status=0; $(EQUIV) $(call equiv_words,lre_partition) fault=1 out=$(BUILD)/lre_partition/equiv_fault || status=$$?; \
+	test $$status -eq 1
 
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_partition/place.def

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 threads=${BENCH_THREADS:-4}
 period_ns=0.87
 run_timeout=120
