@@ -73,6 +73,8 @@ set_input_delay {*}$outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 if {$mode eq "func"} {
   # In func the scan inputs of the flops are deselected, so scan_in carries nothing that is captured.
+  # make equiv proves the routed netlist equal to the RTL with scan_en at 0, and there scan_in reaches
+  # no register, output or SRAM pin.
   set_false_path -from [get_ports {scan_in[*]}]
   # In func scan_out shows the last flop of a chain, which nothing outside captures.
   set_false_path -to [get_ports {scan_out[*]}]

@@ -88,6 +88,8 @@ set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 if {$mode eq "func"} {
   # In func the scan inputs of the flops are deselected, so scan_in carries nothing that is captured.
+  # make equiv proves the routed netlist equal to the RTL with scan_en at 0, and there scan_in reaches
+  # no register, output or SRAM pin.
   set_false_path -from [get_ports {scan_in[*]}]
   # A partition's scan_in pins carry nothing that is captured in func either, because its scan flops
   # take SI only while scan_en is 1. The top's chain segments feed them from their lockup latches.
