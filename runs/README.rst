@@ -100,6 +100,16 @@ until sign-off. The records beside this file give the causes and fixes.
      - 0
      - 39,530 routed
      - 1059.7 x 212.0 um (5.000:1)
+   * - whole sign-off (``r04``)
+     - 1add37a
+     - partition
+     - sign-off
+     - +24.6 / 0 (SS, func), sign-off's extraction
+     - -4.8 func FF, -41.8 shift SS
+     - 0
+     - 0
+     - 76,723 placed
+     - IR drop 0.97%, DRC 0 beyond stock, LVS clean
 
 Records
 -------
@@ -107,3 +117,4 @@ Records
 - ``r01_first_synthesis.rst``: cell counts of the first synthesis and the choice of ``LANES``.
 - ``r02_build_rate.rst``: the build rate, from 586 to 662 permille in the lowest partition.
 - ``r03_layout.rst``: the layout runs, from the first netlists to the 5:1 outline.
+- ``r04_partition_signoff.rst``: the first whole sign-off of the partition, its failures and their fixes.
