@@ -317,6 +317,14 @@ ci-early: ci-layout
 
 test: ci
 
+# Whole sign-off of both levels from the routed layouts, with the project's own checks. The partition
+# goes first, because the top's levels check reads the partition's verdict on the same GDS.
+.PHONY: signoff
+signoff: gds handoff
+	$(MAKE) fourstate equiv check-cells check-floorplan
+	$(SIGNOFF) run signoff/lre_partition.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/lre_top.toml -j $(SIGNOFF_JOBS)
+
 tool-versions:
 	@$(SYNTH_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION); $(SIGNOFF) --version
 
