@@ -339,6 +339,17 @@ module lre_partition #(
   // registers, so synthesis removes them.
   localparam int POINTER_WIDTH = $clog2(QUEUE_DEPTH);
 
+  // Check arming
+  // The checks wait for a reset. A 32-bit pattern arms them rather than a flag, because gate-level runs that
+  // start from random register values could otherwise find a flag already set.
+  localparam logic [31:0] CHECK_ARMED = 32'h5a3c_96e1;
+  logic [31:0] check_armed;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n)
+      check_armed <= CHECK_ARMED;
+  end
+
   // Beat stamps
   logic [15:0] check_time;
   logic [15:0] beat_stamp;
@@ -509,16 +520,16 @@ module lre_partition #(
 
   // Latency and tracking assertions
   for (genvar b = 0; b < LANES; b++) begin : g_latency
-    latency_tracked : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+    latency_tracked : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || check_armed != CHECK_ARMED)
       bank_retire[b] |-> stage_valid[3][b]);
-    latency_probe_alone : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+    latency_probe_alone : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || check_armed != CHECK_ARMED)
       probed[b] |-> !stage_valid[0][b]);
-    latency_bound : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+    latency_bound : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || check_armed != CHECK_ARMED)
       bank_retire[b] && stage_clean[3][b] |-> (check_time - stage_stamp[3][b]) <= 16'd10);
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_check
-    lane_tracked : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+    lane_tracked : assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || check_armed != CHECK_ARMED)
       lane_output_valid[l] == lane_valid[l]);
   end
 

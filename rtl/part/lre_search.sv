@@ -1038,7 +1038,18 @@ module lre_search #(
     end
   end
 
-  closed_score : assert property (@(posedge engine_clk) disable iff (reset_n !== 1'b1)
+  // Check arming
+  // The check waits for a reset. A 32-bit pattern arms it rather than a flag, because gate-level runs that
+  // start from random register values could otherwise find a flag already set.
+  localparam logic [31:0] CHECK_ARMED = 32'h5a3c_96e1;
+  logic [31:0] check_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      check_armed <= CHECK_ARMED;
+  end
+
+  closed_score : assert property (@(posedge engine_clk) disable iff (reset_n !== 1'b1 || check_armed != CHECK_ARMED)
     state == FINISH && !current_is_sink && best_any |-> best_score[15] == (best_score[14:0] != 15'd0));
 
 endmodule
