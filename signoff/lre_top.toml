@@ -40,6 +40,24 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 reason = "asynchronous reset pins, each met by a two-flop reset synchronizer in its own domain"
 
+# APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason = "the four-phase handshake's request and acknowledge, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_write_data", "u_apb_bridge.held_strobe"]
+to = ["u_apb_bridge.access_address", "u_apb_bridge.access_write", "u_apb_bridge.access_write_data", "u_apb_bridge.access_strobe"]
+reason = "held in apb_clk from the request's rise until the acknowledge returns, and taken in core_clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
+reason = "held in core_clk while the acknowledge is high, and taken in apb_clk only on the synchronized acknowledge"
+
 # Memories, with the project's models; the partition's are listed here too
 [[macro]]
 name = "fakeram7_256x256"
@@ -76,3 +94,14 @@ reason = "the chains are swapped in and stitched during layout; until then the R
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch that passes data on the falling edge, so that the next segment, clocked later, takes it a half cycle on; they are transparent only in shift"
+
+# Ports that the logic does not read or that carry a constant
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers sit on word addresses, every writable field lies in byte 0, and the slave starts its handshake in the setup phase and answers no earlier than the third apb_clk edge, so the access phase has always begun"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_hap_tkeep[0]", "m_axis_hap_tkeep[1]", "m_axis_hap_tkeep[2]", "m_axis_hap_tkeep[3]"]
+reason = "every result beat carries at least its first word, so that word's four bytes are always kept"
