@@ -104,18 +104,95 @@ proc withdrawn_cells {} {
 }
 
 # Constraints
+# The constraints take their mode from ::SIGNOFF_MODE, and func without it.
 # scan_en is left free, so that repair sees the scan paths beside the
 # functional ones and mends hold on both. It changes only between modes, so
 # its own paths are cut. Scan data only shifts at the slow shift clock, so
-# setup into the scan inputs of flops and partitions is cut too, except in
-# the timing views, which the level above times in shift at its own period.
+# in func setup into the scan inputs of flops and partitions is cut too,
+# except in the timing views, which the level above times in shift at its
+# own period.
 proc read_constraints {} {
   read_sdc [env_required SDC]
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
+  if {[info exists ::block_views]} {
+    return
+  }
   set scan_inputs [concat [get_pins -quiet */SI] [get_pins -quiet */scan_in*]]
-  if {[llength $scan_inputs] > 0 && ![info exists ::block_views]} {
+  if {[llength $scan_inputs] > 0 && ![info exists ::SIGNOFF_MODE]} {
     set_false_path -setup -to $scan_inputs
+  }
+
+  # Scan ports in func
+  # func cuts the paths from scan_in and to scan_out, which shift times. A
+  # hold check does not depend on the period, so the cuts are taken back for
+  # hold, and each repair mends the shift paths' hold under func's setup.
+  # Repair in shift itself would pad functional paths up to the slow shift
+  # clock's setup, which func then misses.
+  unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+  unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+  set block_scan_inputs [get_pins -quiet */scan_in*]
+  if {[llength $block_scan_inputs] > 0} {
+    unset_path_exceptions -hold -to $block_scan_inputs
+  }
+}
+
+# Hold repair
+# Hold on a path from an input rests on the gap between the latency of the
+# register that the port delays count from and that of the capturing one.
+# Both move with extraction, and sign-off may take another register as the
+# reference, so a second pass takes the inputs to arrive input_hold_margin
+# earlier than the constraints give. It runs apart from the first, because
+# the repair takes back all it did for ends whose fix costs setup that it
+# can't win back, which the reset input's ends do. The constraints are read
+# again at the end, so that reports show them as given.
+proc repair_hold {margin} {
+  global input_hold_margin
+  repair_timing -hold -hold_margin $margin
+  add_input_hold_margin $input_hold_margin
+  repair_timing -hold -hold_margin $margin
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# The reference register is found again here, on the same wires as when the
+# constraints were read, so it is the same one. Inputs whose paths are all
+# cut are left as they are.
+proc add_input_hold_margin {margin} {
+  set ports_of {}
+  foreach port [all_inputs] {
+    set paths [sta::find_timing_paths -from $port -path_delay min -group_path_count 1]
+    if {[llength $paths] > 0} {
+      dict lappend ports_of [get_name [sta::get_property [lindex $paths 0] startpoint_clock]] $port
+    }
+  }
+  dict for {clock ports} $ports_of {
+    set_input_delay {*}[at_mean_arrival $clock] -min -add_delay [expr {-$margin}] $ports
+    puts "input hold margin: [llength $ports] inputs on $clock, $margin ps"
+  }
+}
+
+proc report_mode_timing {mode} {
+  foreach corner [timing_corners] {
+    puts "$mode setup and hold at [corner_name $corner]:"
+    report_checks -path_delay max -scenes [corner_name $corner] -format slack_only -digits 1
+    report_checks -path_delay min -scenes [corner_name $corner] -format slack_only -digits 1
+  }
+}
+
+# Timing in shift, with func's constraints read back after it
+proc report_shift_timing {} {
+  set ::SIGNOFF_MODE shift
+  read_constraints
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
+  report_mode_timing shift
+
+  unset ::SIGNOFF_MODE
+  read_constraints
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
   }
 }
 
@@ -143,8 +220,8 @@ proc load_design {stage} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   }
   # Behind the tree the port delays take the register nearest the mean clock
-  # arrival as their reference, which is only found on estimated wires, and
-  # can't be changed later in the session.
+  # arrival as their reference, which is only found on estimated wires. A
+  # stage that changes the wires reads the constraints again.
   if {$stage in {cts route eco}} {
     set ::clock_tree_built 1
     estimate_parasitics -placement
@@ -171,11 +248,7 @@ proc report_stage_timing {stage} {
   report_worst_slack -max -digits 1
   report_tns -digits 1
   report_worst_slack -min -digits 1
-  foreach corner [timing_corners] {
-    puts "setup and hold at [corner_name $corner]:"
-    report_checks -path_delay max -scenes [corner_name $corner] -format slack_only -digits 1
-    report_checks -path_delay min -scenes [corner_name $corner] -format slack_only -digits 1
-  }
+  report_mode_timing func
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {input_pins slew cap fanout} -digits 1 > $out_dir/${stage}_setup.rpt
   report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
@@ -183,6 +256,7 @@ proc report_stage_timing {stage} {
   report_checks -path_delay max -group_path_count 100 -slack_max 0 -format json > $out_dir/${stage}_setup.json
   exec [env_value PYTHON python3] $flow_dir/path_summary.py \
     $out_dir/${stage}_setup.json > $out_dir/${stage}_paths.txt
+  report_shift_timing
 }
 
 # Centre of an instance pin, in database units

@@ -6,11 +6,15 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow [env_required ECO_SLOW_SPEF]
 read_spef -corner fast [env_required ECO_FAST_SPEF]
 
+# Port budgets from the register nearest the mean arrival on these parasitics
+read_constraints
+set_propagated_clock [all_clocks]
+
 # Repair on the routed database
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 legalize_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \

@@ -5,8 +5,14 @@ load_design cts
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
+
+# Port budgets from the register nearest the mean arrival on the global routes
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Repair on the routed wires
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 legalize_placement
 report_stage_timing global_route
 global_route -start_incremental

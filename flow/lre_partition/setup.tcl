@@ -53,6 +53,9 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16
 # Hold inside the partition reads a few ps worse in flat timing than alone,
 # so the partition keeps that much hold slack (ps).
 set hold_margin 6
+# Inputs keep 8 ps more, as their hold read up to 7 ps worse on extracted
+# wires than in the flow.
+set input_hold_margin 8
 
 # Routing
 set signal_layers {M2 M6}

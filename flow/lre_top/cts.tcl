@@ -147,7 +147,7 @@ report_worst_slack -min -digits 1
 
 # Timing repair
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 legalize_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -12,9 +12,13 @@ match_taps [clock_groups] $delay_buffer $delay_estimate 3 global_routing
 hold_clock_structure
 report_taps [clock_taps] [lmap corner [timing_corners] {corner_name $corner}]
 
+# Port budgets from the register nearest the mean arrival on the global routes
+read_constraints
+set_propagated_clock [all_clocks]
+
 # Repair on the routed wires
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 legalize_placement
 report_stage_timing global_route
 global_route -start_incremental

@@ -62,6 +62,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 # Hold is repaired with a few ps in hand at both corners.
 set hold_margin 5
+# Inputs keep 8 ps more, as the partition's did on extracted wires.
+set input_hold_margin 8
 
 # Routing
 set signal_layers {M2 M7}
