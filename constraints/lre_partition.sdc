@@ -39,8 +39,7 @@ set_load 5 [all_outputs]
 # At SS that hop takes about 240 ps (a slice's clock to output 107 ps, a buffer and 100 um of wire
 # 120 ps, 5% derate), so the top gets 400 ps, with room for skew between the levels, and the
 # partition keeps 470 ps for pin-to-register paths that need about 200. The reset comes from the
-# synchronizer at the west edge, some 850 um from u_part3, and is registered at the partition's pin,
-# so the top gets 650 ps for it. In shift a chain leaves each partition through a lockup latch that
+# partition's own reset register in the band beside it, so it gets the same 400 ps. In shift a chain leaves each partition through a lockup latch that
 # passes on the falling edge (5.0 ns), so scan_in is due at 7.0 ns and scan_out 3.2 ns before the
 # next edge, which leaves 0.2 ns for the 12 um channel.
 source /opt/signoff/sdc.tcl
@@ -61,7 +60,7 @@ set_input_delay {*}$outside -max 400 [get_ports hap_ready]
 set_input_delay {*}$outside -min 0 [get_ports hap_ready]
 
 # Reset, north edge
-set_input_delay {*}$outside -max 650 [get_ports core_rst_n]
+set_input_delay {*}$outside -max 400 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # Scan, west and east edges

@@ -28,7 +28,7 @@ output_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = "scan_in*"
