@@ -110,6 +110,16 @@ until sign-off. The records beside this file give the causes and fixes.
      - 0
      - 76,723 placed
      - IR drop 0.97%, DRC 0 beyond stock, LVS clean
+   * - whole sign-off (``r05``)
+     - 93f50c1
+     - top
+     - sign-off
+     - setup met in func; -783 ps on the scan return in shift
+     - -82 shift SS (fixed since), -6.9 func FF
+     - 0
+     - 0
+     - 39,530 placed
+     - IR drop 4.1% against 2.0%, LVS clean
 
 Records
 -------
@@ -118,3 +128,4 @@ Records
 - ``r02_build_rate.rst``: the build rate, from 586 to 662 permille in the lowest partition.
 - ``r03_layout.rst``: the layout runs, from the first netlists to the 5:1 outline.
 - ``r04_partition_signoff.rst``: the first whole sign-off of the partition, its failures and their fixes.
+- ``r05_top_signoff.rst``: the first whole sign-off of the top.
