@@ -59,3 +59,12 @@ cells placed, die                        76,723, 210.4 x 191.7 um
 The SRAM views are typical only, so every timing figure through them, and power and IR drop, are estimates.
 The IR drop of 0.97% leaves little of the 1.0% partition share. The DRC deck ran on 88 of the die's 440 windows,
 and 114,647 markers lie in the 13 rules that stock blocks break too.
+
+Rerun of the slack check
+------------------------
+
+After the flow repaired hold on the scan ports with an 8 ps margin on input ports (commit 144e271) and the reset
+input got the 400 ps of the other band ports (commit 27804c6), the partition was rebuilt from the committed
+files and ``signoff run --only slack`` passed all 36 items: setup +24.0 ps at SS and hold +8.9 ps at FF, in func
+and in shift.
+

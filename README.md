@@ -22,20 +22,23 @@ them; layout figures are the flow's own timer on typical-only SRAM views, so the
 | Outline | 5:1 | 1059.7 x 212.0 um, 5.000:1 | [layout](runs/r03_layout.rst), commit e499d83 |
 | Withdrawn cells | 0 in every netlist | 0 in every netlist and DEF built | `make check-cells` |
 | SLVT share | at most 35% a level | 0% | `make check-cells` |
-| Setup at SS, 870 ps | met at sign-off | partition -47.1 ps placed, +9.3 ps at global route; top +28.4 ps placed, +56.9 ps at global route | [layout](runs/r03_layout.rst), commit e499d83 |
-| Hold at SS and FF | met at sign-off | partition +3.0 ps, top +12.6 ps at FF, global route | [layout](runs/r03_layout.rst) |
+| Setup at SS, 870 ps | met at sign-off | partition +24.0 ps (sign-off's slack check); top met in func, -783 ps on the scan return in shift | [partition](runs/r04_partition_signoff.rst), [top](runs/r05_top_signoff.rst) |
+| Hold at SS and FF | met at sign-off | partition +8.9 ps at FF (sign-off's slack check); top -8.2 ps at FF on one slice hop | same |
 | Router violations | 0 | 0 at both levels | [layout](runs/r03_layout.rst) |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17, top 28 and 16 | `signoff run --only mutants` |
-| Static IR drop | 1.0% partition, 2.0% top | not measured yet | |
-| Sign-off | SIGNOFF PASS at both levels | not run whole yet | |
+| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 4.1% | same |
+| Line and branch coverage | 90% | partition 99.6% and 98.4% | [partition](runs/r04_partition_signoff.rst) |
+| Sign-off | SIGNOFF PASS at both levels | FAIL at both; the open items are in `signoff/pending` | same |
 
 ## Status
 
 Done: the specification and reference model, the RTL of both levels at full size (`LANES` = 4), both benches
 passing every run with the mutant check's bars met, both levels through detailed routing on the 5:1 floorplan
-with scan stitched and the partition's timing views. Open: whole sign-off runs at both levels, the GDS merge,
-static IR drop, flat timing across the levels, equivalence checks, coverage, a scan shift simulation through every
-chain, and the RTL freeze. What fails in the checks that run is listed in `signoff/pending`.
+with scan stitched, the partition's timing views, the GDS of both levels, equivalence of both routed netlists to
+the RTL, and a first whole sign-off of each level. The partition's last run failed on four checks, three of which
+are fixed since; the top's open items are IR drop, the scan chains' return path in shift, one hold hop and the
+scan_in pins of `u_part0` in equivalence. Every open item stands in `signoff/pending` with its figure. The RTL is
+not frozen yet.
 
 ## Building and testing
 
