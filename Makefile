@@ -96,6 +96,10 @@ $(BUILD)/%/synth.sha256: $(CELLS)/withdrawn.tcl FORCE
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sha256
 	$(SYNTH) $(call synth_words,$*) 2>&1 | tee $(BUILD)/$*/synth.log
 
+# The top is synthesized against the partition's slow view and abstract, so they are built first,
+# and a clean build gives the same top netlist as a later one.
+$(BUILD)/lre_top/synth.sha256: $(PARTITION_LEF) $(call partition_lib,slow)
+
 # Withdrawn cells and SLVT share of every netlist and layout built
 MACROS := fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_128x64 lre_partition
 count_cells = $(PYTHON) flow/count_withdrawn.py --approved $(CELLS)/approved.txt --withdrawn $(CELLS)/withdrawn.txt \
