@@ -300,9 +300,8 @@ equiv: equiv-partition equiv-top equiv-fault
 equiv-partition: $(BUILD)/lre_partition/$(EQUIV_STAGE).odb
 	$(EQUIV) $(call equiv_words,lre_partition) out=$(BUILD)/lre_partition/equiv
 
-# The RTL feeds u_part0's scan_in pins from the ports, the layout from the top's own chain.
 equiv-top: $(BUILD)/lre_top/$(EQUIV_STAGE).odb $(lre_top_equiv_views)
-	$(EQUIV) $(call equiv_words,lre_top) scan_entry=u_part0 out=$(BUILD)/lre_top/equiv
+	$(EQUIV) $(call equiv_words,lre_top) out=$(BUILD)/lre_top/equiv
 
 equiv-fault: $(BUILD)/lre_partition/$(EQUIV_STAGE).odb
 	status=0; $(EQUIV) $(call equiv_words,lre_partition) fault=1 out=$(BUILD)/lre_partition/equiv_fault || status=$$?; \

@@ -92,8 +92,12 @@ if {$mode eq "func"} {
   # no register, output or SRAM pin.
   set_false_path -from [get_ports {scan_in[*]}]
   # A partition's scan_in pins carry nothing that is captured in func either, because its scan flops
-  # take SI only while scan_en is 1. The top's chain segments feed them from their lockup latches.
+  # take SI only while scan_en is 1. The scan_in ports and the lockup latches of the partition before
+  # feed them.
   set_false_path -to [get_pins {u_part*/scan_in[*]}]
+  # The chains return from u_part3's east edge through the top's flops, whose SI is deselected in func
+  # too. make equiv proves with scan_en at 0 that no partition scan_out reaches a register or output.
+  set_false_path -from [get_pins {u_part*/scan_out[*]}]
   # In func scan_out shows the last flop of a chain, which nothing outside captures.
   set_false_path -to [get_ports {scan_out[*]}]
 }

@@ -231,9 +231,11 @@ Scan and clock gating
 
 Every flop is on a scan chain. The x1 scan flop is withdrawn, so scan flops are SDFH x2 and larger, and their QN
 output inverts along the chain. A partition has eight chains, each ending in a lockup latch, with ``scan_in`` on
-its west edge and ``scan_out`` on its east edge at matching heights. At the top, chain c (0 to 7) runs through the
-top's own ``core_clk`` segment and then chain c of ``u_part0`` to ``u_part3``, and returns west in the south band.
-Chain 8 holds the ``apb_clk`` registers alone. Integrated clock gates, with their test pin on ``scan_en``, stop idle
+its west edge and ``scan_out`` on its east edge at matching heights. At the top, chain c (0 to 7) runs from
+``scan_in[c]`` through chain c of ``u_part0`` to ``u_part3`` and returns west through its share of the top's own
+``core_clk`` flops, walked from east to west, to a lockup latch and ``scan_out[c]``. The partitions' ``scan_in``
+pins then keep the drivers that the RTL gives them, and the long return from the east end runs from ``u_part3``'s
+falling-edge latch to a flop, with half a shift period to cross the strip. Chain 8 holds the ``apb_clk`` registers alone. Integrated clock gates, with their test pin on ``scan_en``, stop idle
 lanes, banks and the search engine in the partition and idle units at the top. Clock gates, synchronizers and
 SRAMs are instantiated only through the wrappers in ``rtl/common/``.
 

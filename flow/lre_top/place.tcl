@@ -15,9 +15,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # Scan chains
-# Chain c (0 to 7) runs from scan_in[c] through its band of the top's core_clk
-# flops and a lockup latch into u_part0, through the partitions to u_part3,
-# and from there back west to scan_out[c]. Chain 8 holds the apb_clk flops.
+# Chain c (0 to 7) runs from scan_in[c] straight into u_part0, through the
+# partitions to u_part3, and comes back west through its band of the top's
+# core_clk flops, walked east to west, and a lockup latch to scan_out[c]. The
+# partitions' scan_in pins then keep their RTL drivers, and the long return
+# from the east end starts at u_part3's falling-edge latch and ends at a flop,
+# with half a shift period to cross the strip. Chain 8 holds the apb_clk flops.
 set core_flops {}
 set apb_flops {}
 foreach inst [scan_flops] {
@@ -27,7 +30,8 @@ foreach inst [scan_flops] {
     default  { error "[$inst getName] is clocked by neither core_clk nor apb_clk" }
   }
 }
-set order [concat [chain_order $core_flops $scan_chains] [chain_order $apb_flops 1]]
+set order [lmap walk [chain_order $core_flops $scan_chains] {lreverse $walk}]
+lappend order {*}[chain_order $apb_flops 1]
 set order [keep_synchronizers_together $order {*}$synchronizer_stages]
 set partitions {}
 foreach inst [instances_of $partition_master] {
@@ -38,28 +42,28 @@ set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 
 set chains {}
 for {set chain 0} {$chain <= $scan_chains} {incr chain} {
   set flops [lindex $order $chain]
-  set elements [concat [chain_elements $flops] [list [list latch scan_lockup_$chain]]]
+  set flop_elements [concat [chain_elements $flops] [list [list latch scan_lockup_$chain]]]
   if {$chain == $scan_chains} {
     set net [connect_chain [port_net "scan_in\[$chain\]"] $flops]
     add_lockup_latch scan_lockup_$chain $net [lindex $flops end] [free_port_net "scan_out\[$chain\]"]
-    lappend chains $chain $elements
+    lappend chains $chain $flop_elements
     continue
   }
-  set entry [[lindex $partitions 0] findITerm "scan_in\[$chain\]"]
-  $entry disconnect
-  set net [connect_chain [port_net "scan_in\[$chain\]"] $flops]
-  $entry connect [add_lockup_latch scan_lockup_$chain $net [lindex $flops end]]
   set exit [[lindex $partitions end] findITerm "scan_out\[$chain\]"]
   set old_net [$exit getNet]
   $exit disconnect
-  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0} {
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
     odb::dbNet_destroy $old_net
   }
-  $exit connect [free_port_net "scan_out\[$chain\]"]
+  set net [odb::dbNet_create [ord::get_db_block] scan_return_$chain]
+  $exit connect $net
+  set net [connect_chain $net $flops]
+  add_lockup_latch scan_lockup_$chain $net [lindex $flops end] [free_port_net "scan_out\[$chain\]"]
+  set elements {}
   foreach partition $partitions {
     lappend elements [list partition [$partition getName]]
   }
-  lappend chains $chain $elements
+  lappend chains $chain [concat $elements $flop_elements]
 }
 write_scan_chains $out_dir/scan_chains.tsv $chains
 
