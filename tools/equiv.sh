@@ -10,7 +10,7 @@ fail() {
 }
 
 # Settings
-declare -A setting=([blackbox]= [scan_entry]= [fault]= [threads]=8 [budget]=1200)
+declare -A setting=([blackbox]= [fault]= [threads]=8 [budget]=1200)
 for word in "$@"; do
   [[ $word =~ ^([a-z_]+)=(.*)$ ]] || fail "'$word' is not a key=value word"
   setting[${BASH_REMATCH[1]}]=${BASH_REMATCH[2]}
@@ -43,7 +43,7 @@ gatesyn ref --top "$top" $(printf -- '--lib %s ' $libs) "${boxes[@]}" \
 
 # Netlist copy from the routed database
 DATABASE=$(realpath "${setting[database]}") NETLIST=$out/in/net.v SCAN_OUTPUTS=${setting[scan_outputs]} \
-  SCAN_ENTRY=${setting[scan_entry]} FAULT=${setting[fault]} \
+  FAULT=${setting[fault]} \
   laypnr -exit -no_init -no_splash -threads "${setting[threads]}" -log "$out/netlist.log" \
   "$(dirname "$0")/equiv.tcl" > /dev/null 2>&1 || fail "no netlist, see $out/netlist.log"
 grep -h '^equiv:' "$out/netlist.log"

@@ -25,36 +25,6 @@ if {$removed == 0} {
 }
 puts "equiv: $removed scan outputs removed"
 
-# Chain entry
-# The RTL feeds the first partition's scan_in pins from the scan_in ports, while the routed
-# top feeds them from the last flop of its own chain segment. We give the copy the RTL's
-# wiring, because the partition's own check shows that these pins reach nothing while
-# scan_en is 0.
-if {[info exists ::env(SCAN_ENTRY)] && $::env(SCAN_ENTRY) ne ""} {
-  set entry [$block findInst $::env(SCAN_ENTRY)]
-  if {$entry eq "NULL"} {
-    error "equiv.tcl: no instance $::env(SCAN_ENTRY)"
-  }
-  set moved 0
-  foreach iterm [$entry getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {![string match {scan_in\[*} $pin]} {
-      continue
-    }
-    set port [$block findBTerm $pin]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-      error "equiv.tcl: no connected port $pin for $::env(SCAN_ENTRY)/$pin"
-    }
-    $iterm disconnect
-    $iterm connect [$port getNet]
-    incr moved
-  }
-  if {$moved == 0} {
-    error "equiv.tcl: $::env(SCAN_ENTRY) has no scan_in pins"
-  }
-  puts "equiv: $moved scan_in pins of $::env(SCAN_ENTRY) take the scan_in ports"
-}
-
 # Seeded fault
 # For the check's own test, one two-input gate becomes its dual (AND2 and OR2, NAND2 and NOR2).
 # We take the first by name of those that drive macro pins alone, so that the registers still
