@@ -97,7 +97,7 @@ if {$mode eq "func"} {
   set_false_path -to [get_pins {u_part*/scan_in[*]}]
   # The chains return from u_part3's east edge through the top's flops, whose SI is deselected in func
   # too. make equiv proves with scan_en at 0 that no partition scan_out reaches a register or output.
-  set_false_path -from [get_pins {u_part*/scan_out[*]}]
+  set_false_path -through [get_pins {u_part*/scan_out[*]}]
   # In func scan_out shows the last flop of a chain, which nothing outside captures.
   set_false_path -to [get_ports {scan_out[*]}]
 }
