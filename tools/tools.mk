@@ -16,3 +16,6 @@ EQUIVALENCE_VERSION = eqcheck --version
 
 # Four-state run of a bench: FILES is a file list, TOP the bench module
 FOURSTATE = poppy sim --seed 1 -f $(1) --top $(2)
+
+# Netlist run of a bench on the kit's cell models, without their timing: FILES is a file list, TOP the bench module
+NETLIST_SIMULATE = poppy sim --threads 4 -nospecify --seed 1 -f $(1) --top $(2)
