@@ -249,7 +249,7 @@ design-files:
 CI_OUT := $(BUILD)/ci
 SIGNOFF_JOBS ?= 6
 .PHONY: ci ci-function ci-model ci-layout ci-early check-floorplan
-ci: ci-model ci-function ci-layout equiv ci-early
+ci: ci-model ci-function ci-layout equiv ci-early scan-shift scan-shift-fault
 
 ci-model:
 	$(PYTHON) flow/design_files.py --check
@@ -324,7 +324,7 @@ test: ci
 # goes first, because the top's levels check reads the partition's verdict on the same GDS.
 .PHONY: signoff
 signoff: gds handoff
-	$(MAKE) fourstate equiv check-cells check-floorplan
+	$(MAKE) fourstate equiv check-cells check-floorplan scan-shift scan-shift-fault
 	$(SIGNOFF) run signoff/lre_partition.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/lre_top.toml -j $(SIGNOFF_JOBS)
 
@@ -333,3 +333,6 @@ tool-versions:
 
 clean:
 	rm -rf $(BUILD)/lre_partition $(BUILD)/lre_top $(CELLS) $(CASES)
+
+# Project's own checks beside sign-off
+include flow/scan_shift.mk
