@@ -103,13 +103,12 @@ if {$session eq "flat"} {
     set_timing_derate -cell_delay -late 1.10 $partition_memories
   }
 
-  # A partition's pins are hierarchical in the flat design, so no path starts
-  # or ends at them, and the func cuts on its scan pins match nothing there.
-  # The same cuts are made through the pins instead.
+  # A partition's pins are hierarchical in the flat design, so no path ends
+  # at them, and the func cut to its scan_in pins matches nothing there. The
+  # same cut is made through the pins instead.
   if {$mode eq "func"} {
     foreach partition $partitions {
       set_false_path -through [get_pins $partition/scan_in*]
-      set_false_path -through [get_pins $partition/scan_out*]
     }
   }
 }
