@@ -249,7 +249,7 @@ design-files:
 CI_OUT := $(BUILD)/ci
 SIGNOFF_JOBS ?= 6
 .PHONY: ci ci-function ci-model ci-layout ci-early check-floorplan
-ci: ci-model ci-function ci-layout equiv ci-early scan-shift scan-shift-fault
+ci: ci-model ci-function ci-layout equiv ci-early scan-shift scan-shift-fault flat-timing clock-report flat-timing-cases
 
 ci-model:
 	$(PYTHON) flow/design_files.py --check
@@ -260,11 +260,11 @@ ci-model:
 	$(MAKE) check-cells-cases
 
 ci-function:
-	$(SIGNOFF) run signoff/lre_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_partition
-	$(SIGNOFF) run signoff/lre_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_top
+	$(SIGNOFF) run signoff/lre_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_partition
+	$(SIGNOFF) run signoff/lre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_top
 
 ci-layout: route-partition views route-top
-	$(MAKE) check-cells check-floorplan
+	$(MAKE) check-cells check-floorplan check-route check-route-cases
 
 # Four-state runs
 # The reset runs of both benches in four states: no control output may be unknown once reset has acted,
@@ -324,7 +324,7 @@ test: ci
 # goes first, because the top's levels check reads the partition's verdict on the same GDS.
 .PHONY: signoff
 signoff: gds handoff
-	$(MAKE) fourstate equiv check-cells check-floorplan scan-shift scan-shift-fault
+	$(MAKE) fourstate equiv check-cells check-floorplan check-route scan-shift scan-shift-fault flat-timing clock-report
 	$(SIGNOFF) run signoff/lre_partition.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/lre_top.toml -j $(SIGNOFF_JOBS)
 
@@ -336,3 +336,5 @@ clean:
 
 # Project's own checks beside sign-off
 include flow/scan_shift.mk
+include flow/check_route.mk
+include flow/flat_timing.mk
