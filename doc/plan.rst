@@ -291,9 +291,15 @@ clocks, resets, APB and scan on the west edge.
 **Power grid.** Partitions route signals on M1 to M6 and the top on M1 to M7, while M8 and M9 carry the chip's
 grid. A partition's grid has M1 and M2 followpins on the rows, M5 straps over the whole core (which also cross the
 macros' M4 rails), and M6 straps that are its supply pins, with vias from M2 to M5 and from M5 to M6. The top adds
-M7 straps over the partitions and an M8 and M9 mesh. The 3% static IR budget is split as 1.0% inside a partition and
-2.0% from the M9 feed points to the partition pins and the top's cells, because the drops of the two levels add.
-The IR analysis uses the requirements' SRAM powers (256x256 4.0 mW, 256x128 2.4 mW, 256x64 1.4 mW, 128x64 register
+M7 straps over the partitions and an M8 and M9 mesh. The M7 straps are 0.544 um wide at a pitch of 9.266 um, which
+is the partition pitch of 222.384 um divided by 24, so every partition sees the same straps, and one VDD and VSS
+pair straddles the centre line of each partition. The partitions take their supply on their M6 pins from every
+M7 strap that crosses them. The drop analysis draws a partition's current at the middle of its M6 pins, and with
+the nearest strap 4 um from that point the current ran along the 0.288 um pins and read 4.1% at the top. The M8
+and M9 straps are 1.6 um wide at a pitch of 21.6 um. The chip's grid feeds the block at its M9 straps, which are
+the top's supply pins over their whole length (49 shapes across the strip), and the analysis takes its sources
+there. The 3% static IR budget is split as 1.0% inside a partition and 2.0% from the M9 feed points to the
+partition pins and the top's cells, because the drops of the two levels add. The IR analysis uses the requirements' SRAM powers (256x256 4.0 mW, 256x128 2.4 mW, 256x64 1.4 mW, 128x64 register
 file 1.2 mW).
 
 Verification

@@ -37,8 +37,9 @@ set west_pins {core_clk core_rst_n apb_clk apb_rst_n apb_p* scan_*}
 
 # Power grid
 set strap_pitch 5.4
-set m7_pitch 10.8
-set mesh_pitch 21.6
+set m7_straps_per_partition 24
+set m8_pitch 10.8
+set m9_straps_per_partition 12
 
 # Placement
 set place_density [env_value PLACE_DENSITY 0.70]
