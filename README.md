@@ -22,23 +22,25 @@ them; layout figures are the flow's own timer on typical-only SRAM views, so the
 | Outline | 5:1 | 1059.7 x 212.0 um, 5.000:1 | [layout](runs/r03_layout.rst), commit e499d83 |
 | Withdrawn cells | 0 in every netlist | 0 in every netlist and DEF built | `make check-cells` |
 | SLVT share | at most 35% a level | 0% | `make check-cells` |
-| Setup at SS, 870 ps | met at sign-off | partition +24.0 ps (sign-off's slack check); top met in func, -783 ps on the scan return in shift | [partition](runs/r04_partition_signoff.rst), [top](runs/r05_top_signoff.rst) |
+| Setup at SS, 870 ps | met at sign-off | partition +24.0 ps (whole sign-off, commit 59f5f8a); top met in func, -783 ps on the scan return in shift at commit 93f50c1, since restitched (+582 ps on the flow's own extraction, not yet in sign-off) | [partition](runs/r06_partition_pass_top_ir.rst), [top](runs/r05_top_signoff.rst) |
 | Hold at SS and FF | met at sign-off | partition +8.9 ps at FF (sign-off's slack check); top -8.2 ps at FF on one slice hop | same |
 | Router violations | 0 | 0 at both levels | [layout](runs/r03_layout.rst) |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17, top 28 and 16 | `signoff run --only mutants` |
-| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 4.1% | same |
+| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% (commit 78dcfd1) | [IR runs](runs/r06_partition_pass_top_ir.rst) |
 | Line and branch coverage | 90% | partition 99.6% and 98.4% | [partition](runs/r04_partition_signoff.rst) |
-| Sign-off | SIGNOFF PASS at both levels | FAIL at both; the open items are in `signoff/pending` | same |
+| Sign-off | SIGNOFF PASS at both levels | partition: every check but record passed at commit 59f5f8a, and record's row is removed; top FAIL, open items in `signoff/pending` | [partition](runs/r06_partition_pass_top_ir.rst) |
 
 ## Status
 
 Done: the specification and reference model, the RTL of both levels at full size (`LANES` = 4), both benches
 passing every run with the mutant check's bars met, both levels through detailed routing on the 5:1 floorplan
-with scan stitched, the partition's timing views, the GDS of both levels, equivalence of both routed netlists to
-the RTL, and a first whole sign-off of each level. The partition's last run failed on four checks, three of which
-are fixed since; the top's open items are IR drop, the scan chains' return path in shift, one hold hop and the
-scan_in pins of `u_part0` in equivalence. Every open item stands in `signoff/pending` with its figure. The RTL is
-not frozen yet.
+with scan stitched, the partition's timing views, the GDS and hand-off views of both levels, and equivalence of both
+routed netlists to the RTL. The partition's whole sign-off passed every check but record, whose pending row is
+now removed; a run to confirm PASS has not finished. The top's chains now return west through its own flops, its
+hold is repaired with 15 ps in hand, and its grid brings the IR drop to 1.47%, but no whole sign-off of the top
+has run on this layout, so its open items stay in `signoff/pending`. The project's own scan shift run, flat timing
+and clock report pass on the hand-off views of this session's build. The RTL is not frozen yet: the outline is
+derived in the plan, and the freeze waits for a whole sign-off of the top.
 
 ## Building and testing
 
@@ -51,9 +53,11 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's tests, the macro model test, the approved-cell checks, `signoff run --only
-lock,design,bench,mutants` at both levels, synthesis and layout of both levels at full size as far as they go,
+lock,design,bench,coverage,mutants` at both levels, synthesis and layout of both levels at full size as far as they go,
 `signoff run --early` on each placed layout, and the project's own checks of withdrawn cells, SLVT share,
-floorplan and scan. `make synth-partition`, `make synth-top` and the layout stages (`make place-partition`,
+floorplan and scan, the routed-level check (`make check-route`), the scan shift run through every chain
+(`make scan-shift`), flat timing across the levels (`make flat-timing`) and the clock report (`make clock-report`),
+each with failing cases of its own. `make synth-partition`, `make synth-top` and the layout stages (`make place-partition`,
 `make route-top` and so on) build single steps into `build/`.
 
 ## Where things are
