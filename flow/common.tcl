@@ -573,3 +573,23 @@ proc is_withdrawn {name} {
 
 source $flow_dir/scan.tcl
 source $flow_dir/clock_tree.tcl
+
+# Frozen outline
+# The outline was frozen with the RTL. A knob on make's command line may move it
+# for an experiment, and then only a warning is given.
+proc check_frozen_outline {frozen width height} {
+  lassign $frozen frozen_width frozen_height
+  if {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001} {
+    puts [format "floorplan: outline %.3f x %.3f um as frozen" $width $height]
+    return
+  }
+  set message [format "outline %.3f x %.3f um differs from the frozen %.3f x %.3f um" \
+    $width $height $frozen_width $frozen_height]
+  foreach knob {UTILIZATION CORE_WIDTH REGION_WIDTH} {
+    if {[info exists ::env($knob)] && $::env($knob) ne ""} {
+      puts "floorplan: WARNING $message ($knob is set)"
+      return
+    }
+  }
+  error $message
+}

@@ -72,6 +72,7 @@ if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
 if {$core_width < $min_core_width} {
   error "core width $core_width um leaves no centre between the bank columns ($min_core_width um at least)"
 }
+check_frozen_outline $frozen_core_size $core_width $core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \

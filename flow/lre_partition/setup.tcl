@@ -13,6 +13,7 @@ set view_libs {}
 
 # Floorplan
 set utilization [env_value UTILIZATION 62]
+set frozen_core_size {208.224 189.540}
 set site_name asap7sc7p5t
 set min_south_strip 7.02
 set macro_halo 2.16

@@ -63,6 +63,7 @@ set last_partition_x1 [expr {$first_partition_x + ($partition_count - 1) * $part
 set die_width [snap [expr {$last_partition_x1 + $channel}] $width_grid up]
 puts [format "floorplan: die %.3f x %.3f um (%.3f:1), partition pitch %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $partition_pitch]
+check_frozen_outline $frozen_die_size $die_width $die_height
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

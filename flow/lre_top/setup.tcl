@@ -11,6 +11,7 @@ set view_libs [dict create SS [env_required PARTITION_SLOW_LIB] FF [env_required
 
 # Floorplan
 set utilization [env_value UTILIZATION 62]
+set frozen_die_size {1059.696 211.950}
 set site_name asap7sc7p5t
 set partition_index_pattern {([0-9]+)$}
 set store_index_pattern {\[([0-9]+)\]}
