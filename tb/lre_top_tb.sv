@@ -150,13 +150,16 @@ module lre_top_tb;
   // clocks
   // The APB clock starts at an odd offset and runs at 10 ns against the
   // 0.87 ns core clock, so the two drift through every phase.
-  real core_period_ns = 0.87;
+  // Both clocks use constant delays. A delay computed at run time might be
+  // zero, and to allow for that the simulator schedules the whole design in
+  // its active region, which makes every run about 12% slower. A +period_ns
+  // other than CORE_PERIOD_NS therefore fails the run.
+  localparam real CORE_PERIOD_NS = 0.87;
 
-  initial begin
-    if (!$value$plusargs("period_ns=%f", core_period_ns))
-      core_period_ns = 0.87;
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
-  end
+  real core_period_ns = CORE_PERIOD_NS;
+
+  initial
+    forever #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
 
   initial begin
     #2.71;
@@ -1069,6 +1072,9 @@ module lre_top_tb;
       fail("no +test= given");
     void'($value$plusargs("cases=%s", cases_root));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if (core_period_ns < CORE_PERIOD_NS - 0.0005 || core_period_ns > CORE_PERIOD_NS + 0.0005)
+      fail($sformatf("+period_ns=%0.3f asked for, but core_clk runs at %0.3f ns", core_period_ns, CORE_PERIOD_NS));
     case_folder = {cases_root, "/", test_name};
     random_state = (seed * 32'd2654435761) | 32'h1;
     workload_run = test_name == "workload";
