@@ -58,6 +58,14 @@ from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
 to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
 reason = "held in core_clk while the acknowledge is high, and taken in apb_clk only on the synchronized acknowledge"
 
+# Scan inputs
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part0.scan_in"]
+modes = ["func"]
+reason = "the core chains enter u_part0 straight from the scan_in ports, which func leaves untimed; with scan_en held at 0 the partition's scan flops take D, so nothing from scan_in is captured, and shift times these pins against core_clk"
+
 # Memories, with the project's models; the partition's are listed here too
 [[macro]]
 name = "fakeram7_256x256"
