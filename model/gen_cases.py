@@ -2,6 +2,7 @@
 """Writes the test cases in tests/cases from the reference model."""
 
 import argparse
+import copy
 import difflib
 import math
 import random
@@ -353,7 +354,15 @@ apart) give 2, 4 and 8 haplotypes, and the path with every variant is among them
 have branches of equal count, so the smaller base wins the back-pointer and equal candidates leave
 in order of creation. The fourth region returns eight haplotypes of 1,050 bases, whose bases alone
 are more than one 256x64 buffer of the top's merge holds. Its search is by far the longest of the
-case, so it is sent before the ties, while the top still has a partition without a region.
+case, so it is sent before the ties, while the top still has a partition without a region. The
+last region branches at the source, so one of its candidates deviates at the first node of the
+best path. It follows regions that returned several haplotypes, in the partition bench and, since
+every partition has had one of them by then, in the top bench as well, so it also shows state left
+over from the last path of a partition's previous search. Four regions (k = 15) then branch at the
+source between a deletion, with one path to the sink, and three bubbles, with eight. The bubble
+branch starts with a different base in each, so a path count of eight or more is summed from each
+of the four successors of a node. They are sent back to back, so the top is likely to give one to
+each partition.
 """)
     rng = case.rng
     settings = (25, 10, 2)
@@ -437,6 +446,44 @@ case, so it is sent before the ties, while the top still has a partition without
     case.add(reads, "Tie at position 50 between reference G and alternate C, count 2 each. "
              "The alternate is the best path because C is the smaller base.")
     assert [h.bases[50] for h in case.result(tag).haplotypes] == [1, 2]
+
+    # Branch at the source
+    reference = unique_sequence(rng, 120, 25)
+    first = {25: other(reference[25], rng.randrange(1, 4))}
+    second = {70: other(reference[70], rng.randrange(1, 4))}
+    reads = [reference_read(reference), plain(reference)]
+    reads += [plain(substitute(reference, first))] * 3 + [plain(substitute(reference, second))] * 2
+    tag = case.next_tag
+    case.add(reads, "SNVs at 25, the base after the source k-mer, and at 70, each with fewer reads "
+             "than the reference: the reference is the best path, and the SNV at 25 deviates at "
+             "its first node.")
+    result = case.result(tag)
+    assert result.status == m.STATUS_OK and len(result.haplotypes) == 4
+    assert result.haplotypes[0].bases == reference
+    assert [0, 45] == sorted(h.deviations[0][0] for h in result.haplotypes[1:] if len(h.deviations) == 1)
+
+    # Branch at the source between one path and eight, once for each base of the eight
+    for base in range(4):
+        while True:
+            reference = unique_sequence(rng, 80, 15)
+            reference[15] = base
+            if reference[62] != base and distinct_kmers(reference, 15):
+                break
+        sites = [20, 37, 54]
+        alternate = {s: other(reference[s], rng.randrange(1, 4)) for s in sites}
+        deletion = reference[:15] + reference[62:]
+        reads = [reference_read(reference), plain(reference)]
+        reads += [plain(substitute(reference, alternate))] * 2 + [plain(deletion)] * 3
+        tag = case.next_tag
+        case.add(reads, f"Branch at the source (k 15, prune 2): three reads delete bases 15 to 61, "
+                 f"and the other branch, which starts with {m.BASES[base]}, holds three SNV "
+                 f"bubbles, so one successor of the source has one path to the sink and the other "
+                 f"eight. The deletion is the best path, and the bubble paths leave as candidates "
+                 f"created at the source.", write=(15, 10, 2) if base == 0 else None)
+        result = case.result(tag)
+        assert result.status == m.STATUS_OK and len(result.haplotypes) == 8
+        assert result.haplotypes[0].bases == deletion
+        assert all(h.deviations[0] == (0, base) for h in result.haplotypes[1:])
     return case
 
 
@@ -757,6 +804,177 @@ tested by the case bank_limit.
     return case
 
 
+# Keys placed by the node table hash
+# The hash is linear over XOR, so a change of bases that maps every hash bit it touches to zero keeps each
+# k-mer's bank and bucket. At k = 31 the complement of every base (code XOR 3) changes only hash bits 9 and 10,
+# which neither the bucket nor the bank at LANES = 4 reads, so a complemented reference has the same placement.
+
+def null_space(rows, size):
+    """Basis of the vectors of size bits that every row (a bit mask over them) maps to zero."""
+    pivots = {}
+    for row in rows:
+        for bit, pivot in pivots.items():
+            if row >> bit & 1:
+                row ^= pivot
+        if row:
+            bit = row.bit_length() - 1
+            for known in pivots:
+                if pivots[known] >> bit & 1:
+                    pivots[known] ^= row
+            pivots[bit] = row
+    basis = []
+    for free in range(size):
+        if free not in pivots:
+            vector = 1 << free
+            for bit, pivot in pivots.items():
+                if pivot >> free & 1:
+                    vector |= 1 << bit
+            basis.append(vector)
+    return basis
+
+
+def home_kernel(k, count):
+    """Basis of the changes to count + k - 1 bases that keep the hash of each of their count k-mers, as
+    integers with bit b of base t at bit 2t + b."""
+    rows = []
+    for i in range(count):
+        for bit in range(16):
+            row = 0
+            for t in range(k):
+                for b in range(2):
+                    if m.kmer_hash(1 << (2 * (k - 1 - t) + b)) >> bit & 1:
+                        row |= 1 << (2 * (i + t) + b)
+            rows.append(row)
+    return null_space(rows, 2 * (count + k - 1))
+
+
+def complement(bases):
+    return [base ^ 3 for base in bases]
+
+
+def bank_lead(k):
+    """Bases at the end of a k-mer that don't take part in its bank."""
+    assert m.LANES == 4
+    return min(bit // 2 for bit in range(2 * k) if m.kmer_hash(1 << bit) >> 14)
+
+
+def bank_scheduled(rng, seed, allowed, k):
+    """Extends seed by one base for each entry of allowed, so that the k-mer ending at that base falls in
+    one of the entry's banks, or returns None."""
+    lead = bank_lead(k)
+    bases = list(seed)
+    for i in range(len(allowed)):
+        if i + lead >= len(allowed):
+            bases.append(rng.randrange(4))
+            continue
+        order = [0, 1, 2, 3]
+        rng.shuffle(order)
+        for base in order:
+            window = (bases + [base])[len(bases) + 1 + lead - k:] + [0] * lead
+            if m.home(key_of(window))[0] in allowed[i + lead]:
+                bases.append(base)
+                break
+        else:
+            return None
+    return bases
+
+
+BURST = 16
+BURST_GAP = 48
+BURST_PAIRED = range(8, 15)
+BURST_SHARED = 1
+BURST_FOLLOWERS = range(3, 8)
+
+
+def burst_reference(rng, k=31):
+    """A reference whose k-mers come in a burst of 16 new keys into each bank in turn, each burst after 48
+    keys of the other banks. Keys 8 to 14 of a burst go to slot 1 behind partners placed before the gap,
+    and one of keys 3 to 7 goes to slot 1 behind key 1 of its burst."""
+    paired = len(BURST_PAIRED)
+    kernel = home_kernel(k, paired)
+    assert len(kernel) == 1
+    change = [kernel[0] >> (2 * t) & 3 for t in range(paired + k - 1)]
+    table = m.NodeTable()
+    reference = random_bases(rng, 20 + k)
+    seen = set()
+    for end in range(k, len(reference) + 1):
+        seen.add(key_of(reference[end - k:end]))
+        table.lookup(key_of(reference[end - k:end]))
+    every = set(range(m.LANES))
+    lead = bank_lead(k)
+    for bank in range(m.LANES):
+        while True:
+            allowed = [every] * lead + [every - {bank}] * BURST_GAP + [{bank}] * BURST
+            body = bank_scheduled(rng, random_bases(rng, k), allowed, k)
+            if body is None:
+                continue
+            first = k + lead + BURST_GAP + 1
+            keys = [key_of(body[end - k:end]) for end in range(first, first + BURST)]
+            homes = [m.home(key) for key in keys]
+            if any(home_bank != bank for home_bank, _ in homes):
+                continue
+            if any(homes[i][1] == homes[j][1] for i in BURST_PAIRED for j in range(BURST) if i != j):
+                continue
+            sharing = [j for j in range(BURST) if j != BURST_SHARED and homes[j] == homes[BURST_SHARED]]
+            if len(sharing) != 1 or sharing[0] not in BURST_FOLLOWERS:
+                continue
+
+            # partners of the paired keys, ahead of the gap
+            start = first + BURST_PAIRED[0] - k
+            partners = [b ^ c for b, c in zip(body[start:start + len(change)], change)]
+            candidate = reference + partners + body
+
+            # The n-th k-mer of a region goes to lane n mod LANES, and the bank's round-robin
+            # arbiter serves the lane after that of its last grant first, so key 0 is put in the
+            # lane after that of the bank's last key before the gap.
+            burst_index = len(reference) + len(partners) + first - k
+            last = max(i for i in range(burst_index)
+                       if m.home(key_of(candidate[i:i + k]))[0] == bank)
+            if burst_index % m.LANES != (last + 1) % m.LANES:
+                continue
+            saved = copy.deepcopy(table.banks)
+            placed = {}
+            for end in range(len(reference) + 1, len(candidate) + 1):
+                key = key_of(candidate[end - k:end])
+                if key in seen or key in placed:
+                    break
+                placed[key] = table.lookup(key)
+            else:
+                early = sum(placed[key][3] != 0 for key in keys[:BURST_PAIRED[0]])
+                if (early <= 1 and all(placed[keys[i]][2:4] == (1, 0) for i in BURST_PAIRED)
+                        and placed[keys[BURST_SHARED]][2:4] == (0, 0)
+                        and placed[keys[sharing[0]]][2:4] == (1, 0)):
+                    seen.update(placed)
+                    reference = candidate
+                    break
+            table.banks = saved
+    return reference
+
+
+def cyclic_keys(unit, k):
+    ring = unit + unit[:k - 1]
+    return [key_of(ring[j:j + k]) for j in range(len(unit))]
+
+
+def loop_bytes(filler, unit, k):
+    """Count bytes that a loop read of unit reaches after filler is built: bank, bucket parity, slot and
+    predecessor base of each of its k-mers."""
+    table = m.NodeTable()
+    for end in range(k, len(filler) + 1):
+        table.lookup(key_of(filler[end - k:end]))
+    reached = set()
+    for j, key in enumerate(cyclic_keys(unit, k)):
+        bank, bucket, slot, _, _ = table.lookup(key)
+        reached.add((bank, bucket & 1, slot, unit[j - 1]))
+    return reached
+
+
+LOOP_UNIT = 56
+LOOP_TURNS = 130
+LOOP_FILLER = 880
+LOOP_TRIALS = 200
+
+
 def bank_limit():
     case = Case("bank_limit", 111, """
 Exact limit of one node-table bank at LANES = 4 (256 buckets of two slots, k = 25, prune count 1).
@@ -765,6 +983,27 @@ than 512 distinct keys fall into one bank. The two regions differ by one base of
 which is sent alone. The first puts exactly 512 keys into one bank and fills it, so its last keys
 probe far and it still returns its haplotype. The second adds a 513th key to that bank and
 reports table full.
+
+Six regions at k = 31 then fill the insert write buffer of each bank in turn. Each bank gets a
+burst of 16 new keys after 48 keys of the other banks, and keys 8 to 14 of a burst go to slot 1
+behind partners that were placed before the gap, so the buffer takes images that hold both slots.
+One of keys 3 to 7 takes slot 1 behind key 1 while key 1 still waits in the buffer, so it takes the
+buffered image. Which entry each key takes depends on the drains before the burst (a busy bank
+drains its lowest entries first, and the higher ones wait for an idle spell), so the regions are
+drawn with different bursts. Every second region is the one before it with every base
+complemented, which at k = 31 keeps every key's bank and bucket and so the same timing, while
+every key bit takes its other value. A bit lost in a buffered or forwarded image loses a key, and
+the walk from the source then breaks.
+
+The last regions (k = 15, prune count 129) count every edge of a loop up to 129 or 130. Each sends a
+reference of 880 bases, whose edges have count 1 and are pruned, and one read that runs 130 times
+round a unit of 56 bases, so the pruned graph is that loop alone and the status is cycle. An edge
+count read wrong from a register file in any bit falls below the prune count, the loop breaks and
+the status turns ok. The reference fills about half the buckets first, so many loop keys take
+slot 1, and the units are drawn so that loop counts sit in every byte of the count words: every
+bank, both register files (even and odd buckets), both slots and all four predecessor bases. The
+same edge comes round every 56 k-mers, so its count is read from the register file and not
+forwarded.
 """)
     full, over, bank = bank_boundary(case.rng, 2300, 25)
     tag = case.next_tag
@@ -780,6 +1019,62 @@ reports table full.
              f"the 513th key of bank {bank}, so table full.")
     result = case.result(tag)
     assert result.status == m.STATUS_TABLE_FULL and result.bank_peak == 513
+
+    # Write buffer bursts, each also complemented
+    for number in range(3):
+        drawn = burst_reference(case.rng)
+        for reference, form in ((drawn, "drawn"), (complement(drawn), "complemented")):
+            tag = case.next_tag
+            case.add([reference_read(reference)], f"Reference alone, {len(reference)} bases at k 31 "
+                     f"({form}): a burst of {BURST} new keys into each bank in turn, each after "
+                     f"{BURST_GAP} keys of the other banks, with keys {BURST_PAIRED[0]} to "
+                     f"{BURST_PAIRED[-1]} into slot 1 behind partners placed before the gap and one "
+                     f"of keys {BURST_FOLLOWERS[0]} to {BURST_FOLLOWERS[-1]} into slot 1 behind key "
+                     f"{BURST_SHARED}.", write=(31, 10, 1) if tag == 3 else None)
+            result = case.result(tag)
+            assert result.status == m.STATUS_OK and [h.bases for h in result.haplotypes] == [reference]
+            assert result.load() < 0.5
+
+    # Loops counted through every byte of the count words
+    k = 15
+    prune = LOOP_TURNS - 1
+    every = {(bank, parity, slot, pred) for bank in range(m.LANES) for parity in range(2)
+             for slot in range(2) for pred in range(4)}
+    covered = set()
+    first = True
+    while covered != every:
+        filler = unique_sequence(case.rng, LOOP_FILLER, k)
+        filler_keys = {key_of(filler[end - k:end]) for end in range(k, len(filler) + 1)}
+        best = None
+        for _ in range(LOOP_TRIALS):
+            unit = random_bases(case.rng, LOOP_UNIT)
+            keys = cyclic_keys(unit, k)
+            if len(set(keys)) != len(keys) or filler_keys & set(keys):
+                continue
+            gain = loop_bytes(filler, unit, k) - covered
+            if best is None or len(gain) > len(best[1]):
+                best = (unit, gain)
+        unit, gain = best
+        assert gain
+        loop_read = plain(unit * LOOP_TURNS + unit[:k - 1])
+        tag = case.next_tag
+        case.add([reference_read(filler), loop_read], f"Reference of {LOOP_FILLER} bases and one "
+                 f"read of {LOOP_TURNS} turns round a {LOOP_UNIT}-base unit (k {k}, prune {prune}): "
+                 f"a loop of {LOOP_UNIT} edges of count {prune} or {LOOP_TURNS}, status cycle. It "
+                 f"adds {len(gain)} count bytes to those of the earlier loops.",
+                 write=(k, 10, prune) if first else None)
+        first = False
+        result = case.result(tag)
+        assert result.status == m.STATUS_CYCLE and not case.region(tag).truncated
+        loop_keys = set(cyclic_keys(unit, k))
+        reached = set()
+        for kmer, (bank, bucket, slot, _, _) in result.trace:
+            if kmer.key in loop_keys and kmer.in_edge:
+                assert result.counts[kmer.key][kmer.pred] >= prune
+                reached.add((bank, bucket & 1, slot, kmer.pred))
+        assert reached == loop_bytes(filler, unit, k)
+        covered |= reached
+        assert case.next_tag < 16
     return case
 
 
