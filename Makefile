@@ -146,8 +146,15 @@ endef
 $(foreach level,lre_partition lre_top,$(foreach link,$(LAYOUT_CHAIN),\
 	$(eval $(call layout_stage,$(level),$(firstword $(subst :, ,$(link))),$(lastword $(subst :, ,$(link)))))))
 
+# The top's last stage is an ECO on the routed database, which mends the hold misses that sign-off's
+# parasitics show and the router's do not. final_stage names the database that every later step reads.
+$(eval $(call layout_stage,lre_top,eco,route.odb))
+final_stage = $(if $(filter lre_top,$(1)),eco,route)
+final_db = $(BUILD)/$(1)/$(call final_stage,$(1))
+
 layout_stages := $(foreach link,$(LAYOUT_CHAIN),$(firstword $(subst :, ,$(link))))
-.PHONY: $(foreach stage,$(layout_stages),$(stage)-partition $(stage)-top)
+.PHONY: $(foreach stage,$(layout_stages),$(stage)-partition $(stage)-top) eco-top
+eco-top: $(BUILD)/lre_top/eco.odb
 $(foreach stage,$(layout_stages),$(eval $(stage)-partition: $(BUILD)/lre_partition/$(stage).odb))
 $(foreach stage,$(layout_stages),$(eval $(stage)-top: $(BUILD)/lre_top/$(stage).odb))
 
@@ -179,7 +186,7 @@ GDS_LEFS = $(TECH_LEF) $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_22
 ABSTRACT_MACROS := fake(ram7?|regfile)_[0-9x]+
 PARTITION_GDS := $(BUILD)/lre_partition/lre_partition.gds
 lre_top_gds_options = --lef $(PARTITION_LEF) --block lre_partition=$(PARTITION_GDS)
-gds_merge = $(PYTHON) flow/gds_merge.py --design $(1) --def $(BUILD)/$(1)/route.def \
+gds_merge = $(PYTHON) flow/gds_merge.py --design $(1) --def $(call final_db,$(1)).def \
 	--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS) $(call macro_lefs,$(1))) \
 	$(addprefix --gds ,$(KIT_GDS)) $($(1)_gds_options) --abstract '$(ABSTRACT_MACROS)' --out $(2)
 
@@ -189,7 +196,7 @@ gds: $(PARTITION_GDS) $(BUILD)/lre_top/lre_top.gds
 $(PARTITION_GDS): $(BUILD)/lre_partition/route.odb flow/gds_merge.py
 	$(call gds_merge,lre_partition,$@) 2>&1 | tee $(BUILD)/lre_partition/gds.log
 
-$(BUILD)/lre_top/lre_top.gds: $(BUILD)/lre_top/route.odb $(PARTITION_GDS) $(PARTITION_LEF) flow/gds_merge.py
+$(BUILD)/lre_top/lre_top.gds: $(call final_db,lre_top).odb $(PARTITION_GDS) $(PARTITION_LEF) flow/gds_merge.py
 	$(call gds_merge,lre_top,$@) 2>&1 | tee $(BUILD)/lre_top/gds.log
 
 # Hand-off views
@@ -198,23 +205,23 @@ $(BUILD)/lre_top/lre_top.gds: $(BUILD)/lre_top/route.odb $(PARTITION_GDS) $(PART
 # of each mode, and the top's abstract, timing views and parasitics, each corner in a session
 # of its own.
 HANDOFF_MODES := func shift
-handoff_env = $(call layout_env,$(1)) LEVEL=$(1)
+handoff_env = $(call layout_env,$(1)) LEVEL=$(1) FINAL_STAGE=$(call final_stage,$(1))
 lre_top_handoff_env = PARTITION_TYPICAL_LIB=$(call partition_lib,typical)
 lre_top_handoff_outputs = $(BUILD)/lre_top/lre_top.lef
 lre_top_handoff_switches = ABSTRACT=1
 
 define handoff_level
-$(BUILD)/$(1)/$(1).v $(BUILD)/$(1)/$(1).pg.v $($(1)_handoff_outputs) &: $(BUILD)/$(1)/route.odb flow/handoff.tcl
+$(BUILD)/$(1)/$(1).v $(BUILD)/$(1)/$(1).pg.v $($(1)_handoff_outputs) &: $(call final_db,$(1)).odb flow/handoff.tcl
 	env $$(call handoff_env,$(1)) $($(1)_handoff_switches) $$(LAYOUT) -log $(BUILD)/$(1)/handoff.log flow/handoff.tcl
 
-$(BUILD)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/route.odb flow/handoff.tcl constraints/$(1).sdc
+$(BUILD)/$(1)/$(1)_%.sdc: $(call final_db,$(1)).odb flow/handoff.tcl constraints/$(1).sdc
 	env $$(call handoff_env,$(1)) MODE=$$* $$(LAYOUT) -log $(BUILD)/$(1)/handoff_$$*.log flow/handoff.tcl
 endef
 $(foreach level,lre_partition lre_top,$(eval $(call handoff_level,$(level))))
 
 $(BUILD)/lre_partition/lre_partition_%.spef: $(BUILD)/lre_partition/lre_partition_%.lib ;
 
-$(BUILD)/lre_top/lre_top_%.lib $(BUILD)/lre_top/lre_top_%.spef &: $(BUILD)/lre_top/route.odb flow/handoff.tcl \
+$(BUILD)/lre_top/lre_top_%.lib $(BUILD)/lre_top/lre_top_%.spef &: $(call final_db,lre_top).odb flow/handoff.tcl \
 		$(lre_top_layout_inputs) $(call partition_lib,typical)
 	env $(call handoff_env,lre_top) $(lre_top_handoff_env) VIEW=$* LIB_CORNER=$(call view_corner,$*) \
 		$(LAYOUT) -log $(BUILD)/lre_top/handoff_$*.log flow/handoff.tcl
@@ -229,13 +236,16 @@ handoff: $(call handoff_views,lre_partition) $(call handoff_views,lre_top)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 .PHONY: images-partition images-top
 images-partition: $(BUILD)/lre_partition/place.png $(BUILD)/lre_partition/route.png
-images-top: $(BUILD)/lre_top/place.png $(BUILD)/lre_top/route.png
+images-top: $(BUILD)/lre_top/place.png $(BUILD)/lre_top/eco.png
 
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/%/image.tcl
 	env $(call layout_env,$*) STAGE=place $(PICTURE) flow/$*/image.tcl > $(BUILD)/$*/place_image.log 2>&1
 
 $(BUILD)/%/route.png: $(BUILD)/%/route.odb flow/%/image.tcl
 	env $(call layout_env,$*) STAGE=route $(PICTURE) flow/$*/image.tcl > $(BUILD)/$*/route_image.log 2>&1
+
+$(BUILD)/%/eco.png: $(BUILD)/%/eco.odb flow/%/image.tcl
+	env $(call layout_env,$*) STAGE=eco $(PICTURE) flow/$*/image.tcl > $(BUILD)/$*/eco_image.log 2>&1
 
 flow/%.tcl:
 	@echo "flow/$*.tcl is not written yet" >&2; exit 1
@@ -263,7 +273,7 @@ ci-function:
 	$(SIGNOFF) run signoff/lre_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_partition
 	$(SIGNOFF) run signoff/lre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_top
 
-ci-layout: route-partition views route-top
+ci-layout: route-partition views eco-top
 	$(MAKE) check-cells check-floorplan check-route check-route-cases
 
 # Four-state runs
@@ -285,25 +295,24 @@ fourstate:
 # taken off both sides. The SRAMs, and at the top the partitions, are compared at their pins.
 # equiv-fault changes one gate in a copy of the partition's netlist, which the check must find.
 EQUIV := tools/equiv.sh
-EQUIV_STAGE := route
 lre_partition_clocks := core_clk
 lre_top_clocks := core_clk apb_clk
 lre_top_equiv_views = $(call partition_lib,slow)
 equiv_words = level=$(1) "files=$(call rtl_files,$(1))" \
 	"libs=$(call cell_libs,SS) $(call macro_libs,$(1)) $($(1)_equiv_views)" "blackbox=$($(1)_blackbox)" \
-	database=$(BUILD)/$(1)/$(EQUIV_STAGE).odb stages=$(BUILD)/$(1)/synth_stages "clocks=$($(1)_clocks)" \
+	database=$(call final_db,$(1)).odb stages=$(BUILD)/$(1)/synth_stages "clocks=$($(1)_clocks)" \
 	scan_enable=scan_en scan_outputs=scan_out threads=$(THREADS)
 
 .PHONY: equiv equiv-partition equiv-top equiv-fault
 equiv: equiv-partition equiv-top equiv-fault
 
-equiv-partition: $(BUILD)/lre_partition/$(EQUIV_STAGE).odb
+equiv-partition: $(call final_db,lre_partition).odb
 	$(EQUIV) $(call equiv_words,lre_partition) out=$(BUILD)/lre_partition/equiv
 
-equiv-top: $(BUILD)/lre_top/$(EQUIV_STAGE).odb $(lre_top_equiv_views)
+equiv-top: $(call final_db,lre_top).odb $(lre_top_equiv_views)
 	$(EQUIV) $(call equiv_words,lre_top) out=$(BUILD)/lre_top/equiv
 
-equiv-fault: $(BUILD)/lre_partition/$(EQUIV_STAGE).odb
+equiv-fault: $(call final_db,lre_partition).odb
 	status=0; $(EQUIV) $(call equiv_words,lre_partition) fault=1 out=$(BUILD)/lre_partition/equiv_fault || status=$$?; \
 	test $$status -eq 1
 
@@ -311,7 +320,7 @@ check-floorplan:
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_partition/place.def
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_partition/route.def
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_top/place.def --lef $(PARTITION_LEF)
-	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_top/route.def --lef $(PARTITION_LEF)
+	$(PYTHON) flow/check_floorplan.py $(call final_db,lre_top).def --lef $(PARTITION_LEF)
 	$(PYTHON) tests/cases/floorplan/faults.py $(BUILD)/lre_partition/place.def
 
 ci-early: ci-layout

@@ -10,6 +10,7 @@ if {[env_value PARTITION_TYPICAL_LIB ""] ne ""} {
   dict set view_libs TT $::env(PARTITION_TYPICAL_LIB)
 }
 
+set final_stage [env_value FINAL_STAGE route]
 set view [env_value VIEW ""]
 set mode [env_value MODE ""]
 
@@ -19,7 +20,7 @@ if {$view ne ""} {
   # the slow corner's clock to output. The constraints leave out the driving
   # cell of the inputs, which the view would otherwise count into every arc.
   set ::block_views 1
-  load_design route
+  load_design $final_stage
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/${design}_$view.spef
   read_spef $out_dir/${design}_$view.spef
@@ -35,7 +36,7 @@ if {$view ne ""} {
   # which the written file names, so it needs no helper at integration.
   set_thread_count [env_value THREADS 8]
   read_corners
-  read_db $out_dir/route.odb
+  read_db $out_dir/$final_stage.odb
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set ::clock_tree_built 1
@@ -58,7 +59,7 @@ if {$view ne ""} {
 } else {
   # Routed netlist
   # Fill and tap cells have no signal pin and stay out of the netlist.
-  load_design route
+  load_design $final_stage
   set physical {}
   foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {$inst getMaster}]] {
     if {[llength [lsearch -all -inline -not -regexp [lmap term [$master getMTerms] {$term getSigType}] {POWER|GROUND}]] == 0} {

@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/lre_top/synth.v"
-def = "build/lre_top/route.def"
+def = "build/lre_top/eco.def"
 gds = "build/lre_top/lre_top.gds"
 
 [[mode]]

@@ -62,11 +62,10 @@ set delay_buffer BUFx4_ASAP7_75t_R
 set delay_estimate 36.0
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-# Hold is repaired with 30 ps in hand at both corners. Sign-off's parasitics
-# read 15 ps less hold than the router's estimate and extraction do on the
-# slice hops between clock taps: with 15 ps in hand the routed top missed by
-# 0.1 ps at FF from u_base_slice_p3[2] to u_base_slice_p3[3].
-set hold_margin 30
+# Hold is repaired with 15 ps in hand at both corners. With 30 ps, sign-off
+# still found a 1.4 ps hold miss at an SRAM pin and a 1 ps setup miss, so the
+# last misses are left to the ECO stage.
+set hold_margin 15
 # Inputs keep 8 ps more, as the partition's did on extracted wires.
 set input_hold_margin 8
 
