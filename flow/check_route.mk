@@ -7,7 +7,7 @@ ROUTE_CHECK_CASES := tests/cases/route_check
 
 # One session judges one level in one mode: LEVEL, MODE, the folder under
 # ROUTE_CHECK_OUT, and settings that replace the level's own.
-route_check = env $(call layout_env,$(1)) LEVEL=$(1) MODE=$(2) DATABASE=$(call final_db,$(1)).odb DRC_REPORT=$(call final_db,$(1))_drc.rpt \
+route_check = env $(call layout_env,$(1)) LEVEL=$(1) MODE=$(2) DATABASE=$(call final_db,$(1)).odb \
 	REPORT_DIR=$(ROUTE_CHECK_OUT)/$(3) WIRING_CHECK=tools/wiring_check.tcl $(4) \
 	$(LAYOUT) -log $(ROUTE_CHECK_OUT)/$(3)/session.log flow/check_route.tcl
 
