@@ -626,7 +626,8 @@ def test_table_full_case_is_one_full_region_and_one_well_under():
 
 
 def test_bank_limit_case_differs_by_one_key_at_the_limit():
-    below, above = case_results("bank_limit")
+    # The two limit regions come first, ahead of the write-buffer and count regions
+    below, above = case_results("bank_limit")[:2]
     assert (below.status, below.bank_peak) == (m.STATUS_OK, 512)
     assert (above.status, above.bank_peak) == (m.STATUS_TABLE_FULL, 513)
     assert above.distinct == below.distinct + 1
