@@ -283,7 +283,8 @@ m + R + n(w + 2m) + (n + 1)c wide and h + 2m + 2b high for a core of w x h = A, 
 partitions, channels c = 12 um, bands b = 10 um and the top region R. Setting the width to five times the height
 gives 5h^2 - Kh - nA = 0 with K = 115.32 um. For the netlist of commit e499d83 (13,793 um2 of cells and
 10,674 um2 of macros, A = 39,463 um2) the partition core is 208.2 x 189.5 um, its die 210.4 x 191.7 um, and the
-top die 1059.7 x 212.0 um, exactly 5:1, or 224,600 um2. The outline will be frozen with the RTL.
+top die 1059.7 x 212.0 um, exactly 5:1, or 224,600 um2. The outline was frozen with the RTL at commit e60991d (partition core 208.224 x 189.540 um, top die
+1059.696 x 211.950 um), and the floorplan scripts stop if a later netlist moves it.
 
 **Pins.** Read intake on the north edge above the spine, haplotype output on the south edge below the merge, and
 clocks, resets, APB and scan on the west edge.

@@ -121,6 +121,47 @@ until sign-off. The records beside this file give the causes and fixes.
      - 39,530 placed
      - IR drop 4.1% against 2.0%, LVS clean
 
+   * - whole sign-off (``r07``)
+     - e60991d
+     - partition
+     - sign-off
+     - +24.0 / 0 (SS, func)
+     - +8.9 FF
+     - 0
+     - 0
+     - 63,427 synthesized
+     - SIGNOFF PASS, IR drop 0.97%
+   * - whole sign-off (``r07``)
+     - e60991d
+     - top
+     - sign-off
+     - +38.6 / 0 (SS, func)
+     - -0.14 FF on one slice hop
+     - 0
+     - 0
+     - 40,373 placed
+     - IR drop 1.47%, DRC and LVS clean
+   * - margin 30 ps (``r07``)
+     - 92b10b5
+     - top
+     - sign-off slack only
+     - -1.0
+     - -1.4 FF at an SRAM pin
+     - 0
+     - 0
+     - about 3,800 more hold buffers
+     - --
+   * - ECO by Vt swap (``r07``)
+     - 8581a5c
+     - top
+     - sign-off without DRC
+     - +38.6 / 0 (SS, func)
+     - +5.8 FF
+     - 0
+     - 0
+     - 40,373 placed
+     - every check run passed
+
 Records
 -------
 
@@ -129,3 +170,4 @@ Records
 - ``r03_layout.rst``: the layout runs, from the first netlists to the 5:1 outline.
 - ``r04_partition_signoff.rst``: the first whole sign-off of the partition, its failures and their fixes.
 - ``r05_top_signoff.rst``: the first whole sign-off of the top.
+- ``r07_both_levels_signoff.rst``: whole sign-off of both levels, the top's hold ECO, and the checks after it.

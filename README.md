@@ -10,37 +10,40 @@ hardened partition `lre_partition`, with 70 SRAMs in all.
 
 ## Targets and results
 
-The design is not signed off, and no whole sign-off run has been made yet. Figures come from the runs named beside
-them; layout figures are the flow's own timer on typical-only SRAM views, so they are estimates.
+The design is not signed off yet. The partition passed its whole sign-off, and the top's whole run failed only
+on one hold path of 0.14 ps, which an ECO stage now mends, and on an undeclared scan crossing, now listed. The
+top's DRC has not run on the ECO database. Figures come from the runs named beside them. The SRAMs have
+typical-only views, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| k-mer insertions per lane and build cycle, lowest partition | at least 650 permille | 662 (top bench), 694 (partition bench), commit 1e60979 | `signoff run --only bench`, [build rate](runs/r02_build_rate.rst) |
+| k-mer insertions per lane and build cycle, lowest partition | at least 650 permille | 662 (top bench), 694 (partition bench) | whole runs at commit e60991d |
 | 11-cycle k-mer latency | every k-mer without conflict or probe | within 10 cycles on the benches' traffic | latency assertion in every bench run |
 | SRAMs | 70 | 70 (16 a partition, 6 at the top) | synthesis |
-| Cells | about 60,000 a partition, 32,000 at the top, 272,000 in all | 63,919 and 26,248 synthesized, 282,000 in all; 76,723 and 39,530 routed | [first synthesis](runs/r01_first_synthesis.rst), [layout](runs/r03_layout.rst) |
-| Outline | 5:1 | 1059.7 x 212.0 um, 5.000:1 | [layout](runs/r03_layout.rst), commit e499d83 |
+| Cells | about 60,000 a partition, 32,000 at the top, 272,000 in all | 63,427 and 26,324 synthesized, about 280,000 in all | whole runs at commit e60991d |
+| Outline (frozen) | 5:1 | top die 1059.696 x 211.950 um (5.000:1), partition core 208.224 x 189.540 um | pinned in the floorplan scripts, commit e60991d |
 | Withdrawn cells | 0 in every netlist | 0 in every netlist and DEF built | `make check-cells` |
 | SLVT share | at most 35% a level | 0% | `make check-cells` |
-| Setup at SS, 870 ps | met at sign-off | partition +24.0 ps (whole sign-off, commit 59f5f8a); top met in func, -783 ps on the scan return in shift at commit 93f50c1, since restitched (+582 ps on the flow's own extraction, not yet in sign-off) | [partition](runs/r06_partition_pass_top_ir.rst), [top](runs/r05_top_signoff.rst) |
-| Hold at SS and FF | met at sign-off | partition +8.9 ps at FF (sign-off's slack check); top -8.2 ps at FF on one slice hop | same |
-| Router violations | 0 | 0 at both levels | [layout](runs/r03_layout.rst) |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 26 and 17, top 28 and 16 | `signoff run --only mutants` |
-| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% (commit 78dcfd1) | [IR runs](runs/r06_partition_pass_top_ir.rst) |
-| Line and branch coverage | 90% | partition 99.6% and 98.4% | [partition](runs/r04_partition_signoff.rst) |
-| Sign-off | SIGNOFF PASS at both levels | partition: every check but record passed at commit 59f5f8a, and record's row is removed; top FAIL, open items in `signoff/pending` | [partition](runs/r06_partition_pass_top_ir.rst) |
+| Setup at SS, 870 ps | met at sign-off | partition +24.0 ps, top +38.6 ps | [both levels](runs/r07_both_levels_signoff.rst) |
+| Hold at SS and FF | met at sign-off | partition +8.9 ps, top +5.8 ps after the ECO (-0.14 ps before it) | same |
+| Router violations | 0 | 0 at both levels | route stage reports, `make check-route` |
+| DRC beyond a stock block | none | partition none; top none before the ECO (467 of 2332 windows) | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 17, top 28 and 19 | same |
+| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% | same |
+| Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.7% | same |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS at commit e60991d; top open, see `signoff/pending` | same |
 
 ## Status
 
-Done: the specification and reference model, the RTL of both levels at full size (`LANES` = 4), both benches
-passing every run with the mutant check's bars met, both levels through detailed routing on the 5:1 floorplan
-with scan stitched, the partition's timing views, the GDS and hand-off views of both levels, and equivalence of both
-routed netlists to the RTL. The partition's whole sign-off passed every check but record, whose pending row is
-now removed; a run to confirm PASS has not finished. The top's chains now return west through its own flops, its
-hold is repaired with 15 ps in hand, and its grid brings the IR drop to 1.47%, but no whole sign-off of the top
-has run on this layout, so its open items stay in `signoff/pending`. The project's own scan shift run, flat timing
-and clock report pass on the hand-off views of this session's build. The RTL is not frozen yet: the outline is
-derived in the plan, and the freeze waits for a whole sign-off of the top.
+The RTL is frozen at commit e60991d, and the floorplan scripts stop if the derived outline moves. Both levels
+are built from a clean checkout to GDS and hand-off views in about ten minutes (`make gds handoff`). The
+partition's whole sign-off passed. The top's whole run passed DRC, LVS, IR, power, equivalence, gatesim, levels
+and the rest, and missed hold by 0.14 ps on one slice hop, where sign-off's parasitics read about 15 ps less
+hold than the router's. The top's ECO stage swaps that path's launching flop to RVT, and sign-off's checks
+other than DRC pass on the ECO database. A whole run of the top with DRC and `--record` is still to be made.
+New bench cases catch every partition mutant in the draw, and the three control-logic survivors are explained
+in [tb/README.rst](tb/README.rst). The top bench's ten runs take over the 40 s that sign-off asks for, which
+`signoff/pending` lists.
 
 ## Building and testing
 
