@@ -31,7 +31,7 @@ typical-only views, so timing, power and IR figures are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 17, top 28 and 19 | same |
 | Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% | same |
 | Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.7% | same |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS at commit e60991d; top open, see `signoff/pending` | same |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS at commit e60991d; top not yet, since every check but DRC passed on the ECO database at commit 8581a5c and DRC passed on the layout before the ECO | same |
 
 ## Status
 
@@ -41,8 +41,8 @@ partition's whole sign-off passed. The top's whole run passed DRC, LVS, IR, powe
 and the rest, and missed hold by 0.14 ps on one slice hop, where sign-off's parasitics read about 15 ps less
 hold than the router's. The top's ECO stage swaps that path's launching flop to RVT, and sign-off's checks
 other than DRC pass on the ECO database. A whole run of the top with DRC and `--record` is still to be made.
-New bench cases catch every partition mutant in the draw, and the three control-logic survivors are explained
-in [tb/README.rst](tb/README.rst). The top bench's ten runs take over the 40 s that sign-off asks for, which
+New bench cases catch all 30 of the partition's general mutants, and the survivors of both levels are listed with
+their reasons in [tb/README.rst](tb/README.rst). The top bench's ten runs take over the 40 s that sign-off asks for, which
 `signoff/pending` lists.
 
 ## Building and testing
@@ -61,7 +61,8 @@ lock,design,bench,coverage,mutants` at both levels, synthesis and layout of both
 floorplan and scan, the routed-level check (`make check-route`), the scan shift run through every chain
 (`make scan-shift`), flat timing across the levels (`make flat-timing`) and the clock report (`make clock-report`),
 each with failing cases of its own. `make synth-partition`, `make synth-top` and the layout stages (`make place-partition`,
-`make route-top` and so on) build single steps into `build/`.
+`make route-top`, `make eco-top` and so on) build single steps into `build/`. The top's last stage is an ECO on its routed
+database (`flow/lre_top/eco.tcl`), which the GDS, hand-off views and checks read.
 
 ## Where things are
 
