@@ -90,13 +90,16 @@ module lre_partition_tb;
   endfunction
 
   // clock
-  real core_period_ns = 0.87;
+  // The clock uses a constant delay. A delay computed at run time might be
+  // zero, and to allow for that the simulator schedules the whole design in
+  // its active region, which makes every run about 40% slower. A +period_ns
+  // other than CORE_PERIOD_NS therefore fails the run.
+  localparam real CORE_PERIOD_NS = 0.87;
 
-  initial begin
-    if (!$value$plusargs("period_ns=%f", core_period_ns))
-      core_period_ns = 0.87;
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
-  end
+  real core_period_ns = CORE_PERIOD_NS;
+
+  initial
+    forever #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
 
   // case files
   logic [35:0] beat_records [BEAT_LIMIT];
@@ -507,6 +510,9 @@ module lre_partition_tb;
     void'($value$plusargs("cases=%s", cases_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lanes=%d", lane_count));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if (core_period_ns < CORE_PERIOD_NS - 0.0005 || core_period_ns > CORE_PERIOD_NS + 0.0005)
+      fail($sformatf("+period_ns=%0.3f asked for, but core_clk runs at %0.3f ns", core_period_ns, CORE_PERIOD_NS));
     case_folder = {cases_root, "/", test_name};
     random_state = (seed * 32'd2654435761) | 32'h1;
     workload_run = test_name == "workload";
