@@ -358,11 +358,15 @@ case, so it is sent before the ties, while the top still has a partition without
 last region branches at the source, so one of its candidates deviates at the first node of the
 best path. It follows regions that returned several haplotypes, in the partition bench and, since
 every partition has had one of them by then, in the top bench as well, so it also shows state left
-over from the last path of a partition's previous search. Four regions (k = 15) then branch at the
-source between a deletion, with one path to the sink, and three bubbles, with eight. The bubble
-branch starts with a different base in each, so a path count of eight or more is summed from each
-of the four successors of a node. They are sent back to back, so the top is likely to give one to
-each partition.
+over from the last path of a partition's previous search. Four regions (k = 15) then nest four
+branches. At the source and at three nodes just after it, the path either goes on along the
+reference or takes a deletion with one path to the sink, and three SNV bubbles follow the last
+branch, so the branch nodes have 12, 11, 10 and 9 paths. Each branch goes on with its own base, so
+every node's path count of eight or more is summed from a successor of each base. If one base's
+count of eight or more were summed as zero, the source would count 1 to 4 paths and the result
+would hold as many haplotypes. Each region covers all four bases, in a different order, so the
+check holds in every partition that gets one of them. They are sent back to back, so the top is
+likely to give one to each partition.
 """)
     rng = case.rng
     settings = (25, 10, 2)
@@ -462,29 +466,69 @@ each partition.
     assert result.haplotypes[0].bases == reference
     assert [0, 45] == sorted(h.deviations[0][0] for h in result.haplotypes[1:] if len(h.deviations) == 1)
 
-    # Branch at the source between one path and eight, once for each base of the eight
-    for base in range(4):
+    # Four nested branches, each between the next branch and a deletion
+    levels = 4
+    sites = [28, 45, 62]
+    for turn in range(4):
+        order = [(turn + level) % 4 for level in range(levels)]
+        branches = [15 + 3 * level for level in range(levels)]
+        rejoins = [64 + 2 * level for level in range(levels)]
         while True:
-            reference = unique_sequence(rng, 80, 15)
-            reference[15] = base
-            if reference[62] != base and distinct_kmers(reference, 15):
+            reference = unique_sequence(rng, 90, 15)
+            for position, base in zip(branches, order):
+                reference[position] = base
+            if (all(reference[r] != b for r, b in zip(rejoins, order))
+                    and distinct_kmers(reference, 15)):
                 break
-        sites = [20, 37, 54]
         alternate = {s: other(reference[s], rng.randrange(1, 4)) for s in sites}
-        deletion = reference[:15] + reference[62:]
+        deletions = [reference[:b] + reference[r:] for b, r in zip(branches, rejoins)]
         reads = [reference_read(reference), plain(reference)]
-        reads += [plain(substitute(reference, alternate))] * 2 + [plain(deletion)] * 3
+        reads += [plain(substitute(reference, alternate))] * 2
+        for deletion in deletions:
+            reads += [plain(deletion)] * 2
         tag = case.next_tag
-        case.add(reads, f"Branch at the source (k 15, prune 2): three reads delete bases 15 to 61, "
-                 f"and the other branch, which starts with {m.BASES[base]}, holds three SNV "
-                 f"bubbles, so one successor of the source has one path to the sink and the other "
-                 f"eight. The deletion is the best path, and the bubble paths leave as candidates "
-                 f"created at the source.", write=(15, 10, 2) if base == 0 else None)
+        case.add(reads, f"Nested branches (k 15, prune 2): at bases {', '.join(map(str, branches))} "
+                 f"the path either goes on along the reference with "
+                 f"{', '.join(m.BASES[b] for b in order)}, or deletes up to base "
+                 f"{', '.join(map(str, rejoins))} in turn. Three SNV bubbles follow the last "
+                 f"branch, so the branch nodes have 12, 11, 10 and 9 paths to the sink.",
+                 write=(15, 10, 2) if turn == 0 else None)
         result = case.result(tag)
         assert result.status == m.STATUS_OK and len(result.haplotypes) == 8
-        assert result.haplotypes[0].bases == deletion
-        assert all(h.deviations[0] == (0, base) for h in result.haplotypes[1:])
+        assert any(h.deviations[:1] and h.deviations[0][0] == 0 for h in result.haplotypes)
+        graph = m.Graph(result.counts, 15, 2)
+        source = key_of(reference[:15])
+        sink = key_of(reference[-15:])
+        assert path_code(graph, source, sink) == 0
+
+        # A lost count of eight or more at branch n leaves the source n paths
+        for level, base in enumerate(order):
+            assert path_code(graph, source, sink, lost=base) == level + 1, (turn, base)
     return case
+
+
+def path_code(graph, source, sink, lost=None):
+    """A node's path count as its score entry holds it (eight or more as 0), or None without a path
+    to the sink. With lost, a successor through that base with eight or more paths adds zero."""
+    codes = {sink: 1}
+
+    def code(node):
+        if node not in codes:
+            total = 0
+            reached = False
+            for base, successor, _ in graph.out[node]:
+                value = code(successor)
+                if value is None:
+                    continue
+                reached = True
+                if value == 0:
+                    total += 0 if base == lost else 8
+                else:
+                    total += value
+            codes[node] = (0 if total >= 8 else total) if reached else None
+        return codes[node]
+
+    return code(source)
 
 
 def find_pair(rng, length, k):
