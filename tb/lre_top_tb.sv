@@ -294,7 +294,6 @@ module lre_top_tb;
   int unsigned flagged_since_reset = 0;
   longint unsigned insertions_since_reset = 0;
   longint unsigned cycles_since_reset = 0;
-  int          required_missing = 0;
 
   function automatic int collected_length();
     int position;
