@@ -161,6 +161,16 @@ until sign-off. The records beside this file give the causes and fixes.
      - 0
      - 40,373 placed
      - every check run passed
+   * - make signoff, clean clone (``r08``)
+     - cb4cda9
+     - both
+     - whole sign-off
+     - +24.0 partition, +38.6 top (SS, func)
+     - +8.9, +5.8 FF
+     - 0
+     - 0
+     - 40,373 placed at the top
+     - SIGNOFF PASS at both levels
 
 Records
 -------
@@ -171,3 +181,5 @@ Records
 - ``r04_partition_signoff.rst``: the first whole sign-off of the partition, its failures and their fixes.
 - ``r05_top_signoff.rst``: the first whole sign-off of the top.
 - ``r07_both_levels_signoff.rst``: whole sign-off of both levels, the top's hold ECO, and the checks after it.
+- ``r08_clean_signoff.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels, and the bench
+  and case changes after it.

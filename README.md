@@ -10,40 +10,42 @@ hardened partition `lre_partition`, with 70 SRAMs in all.
 
 ## Targets and results
 
-The design is not signed off yet. The partition passed its whole sign-off, and the top's whole run failed only
-on one hold path of 0.14 ps, which an ECO stage now mends, and on an undeclared scan crossing, now listed. The
-top's DRC has not run on the ECO database. Figures come from the runs named beside them. The SRAMs have
-typical-only views, so timing, power and IR figures are estimates.
+Both levels are signed off: `make signoff`, run from a clean checkout of commit cb4cda9, rebuilt them to GDS,
+passed the project's own checks and gave SIGNOFF PASS for the partition and for the top. Figures come from the
+runs named beside them. The SRAMs have typical-only views, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| k-mer insertions per lane and build cycle, lowest partition | at least 650 permille | 662 (top bench), 694 (partition bench) | whole runs at commit e60991d |
+| k-mer insertions per lane and build cycle, lowest partition | at least 650 permille | 662 (top bench), 694 (partition bench) | make signoff at cb4cda9 |
 | 11-cycle k-mer latency | every k-mer without conflict or probe | within 10 cycles on the benches' traffic | latency assertion in every bench run |
 | SRAMs | 70 | 70 (16 a partition, 6 at the top) | synthesis |
-| Cells | about 60,000 a partition, 32,000 at the top, 272,000 in all | 63,427 and 26,324 synthesized, about 280,000 in all | whole runs at commit e60991d |
+| Cells | about 60,000 a partition, 32,000 at the top, 272,000 in all | 63,427 and 26,324 synthesized, 279,284 in all levels at sign-off | make signoff at cb4cda9 |
 | Outline (frozen) | 5:1 | top die 1059.696 x 211.950 um (5.000:1), partition core 208.224 x 189.540 um | pinned in the floorplan scripts, commit e60991d |
 | Withdrawn cells | 0 in every netlist | 0 in every netlist and DEF built | `make check-cells` |
 | SLVT share | at most 35% a level | 0% | `make check-cells` |
-| Setup at SS, 870 ps | met at sign-off | partition +24.0 ps, top +38.6 ps | [both levels](runs/r07_both_levels_signoff.rst) |
-| Hold at SS and FF | met at sign-off | partition +8.9 ps, top +5.8 ps after the ECO (-0.14 ps before it) | same |
+| Setup at SS, 870 ps | met at sign-off | partition +24.0 ps, top +38.6 ps | [make signoff at cb4cda9](runs/r08_clean_signoff.rst) |
+| Hold at SS and FF | met at sign-off | partition +8.9 ps, top +5.8 ps after the ECO (-0.14 ps before it, [r07](runs/r07_both_levels_signoff.rst)) | same |
 | Router violations | 0 | 0 at both levels | route stage reports, `make check-route` |
-| DRC beyond a stock block | none | partition none; top none before the ECO (467 of 2332 windows) | same |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 17, top 28 and 19 | same |
-| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% | same |
-| Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.7% | same |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS at commit e60991d; top not yet, since every check but DRC passed on the ECO database at commit 8581a5c and DRC passed on the layout before the ECO | same |
+| DRC beyond a stock block | none | none at either level (88 of 440 and 467 of 2332 windows) | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 17, top 29 and 19 | function checks at commit e3ce0d7 |
+| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% | make signoff at cb4cda9 |
+| Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.7% | function checks at commit e3ce0d7 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | make signoff at cb4cda9 |
 
 ## Status
 
 The RTL is frozen at commit e60991d, and the floorplan scripts stop if the derived outline moves. Both levels
-are built from a clean checkout to GDS and hand-off views in about ten minutes (`make gds handoff`). The
-partition's whole sign-off passed. The top's whole run passed DRC, LVS, IR, power, equivalence, gatesim, levels
-and the rest, and missed hold by 0.14 ps on one slice hop, where sign-off's parasitics read about 15 ps less
-hold than the router's. The top's ECO stage swaps that path's launching flop to RVT, and sign-off's checks
-other than DRC pass on the ECO database. A whole run of the top with DRC and `--record` is still to be made.
-New bench cases catch all 30 of the partition's general mutants, and the survivors of both levels are listed with
-their reasons in [tb/README.rst](tb/README.rst). The top bench's ten runs take over the 40 s that sign-off asks for, which
-`signoff/pending` lists.
+are built from a clean checkout to GDS and hand-off views in about ten minutes (`make gds handoff`). The top's
+layout ends in an ECO stage that swaps one launching flop to RVT, which mends a 0.14 ps hold miss that sign-off's
+parasitics found. `make signoff` in a clean clone of commit cb4cda9 gave SIGNOFF PASS at both levels, with the
+project's own checks passing, in 3 h 25 min. Since then only benches and cases changed, and their checks passed
+again at commit e3ce0d7. The mutant survivors of both levels are listed with their reasons in
+[tb/README.rst](tb/README.rst).
+
+`signoff/pending` keeps two of the project's own items open. The top bench's ten runs take 58 to 71 s on a busy
+machine, over the 40 s that sign-off advises, and a profile puts most of that in the design's per-entry clock
+gates, so the aim needs an RTL change after the freeze. A dispatcher once lost two beats in an early unit run
+and has not done so since.
 
 ## Building and testing
 
