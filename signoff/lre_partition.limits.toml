@@ -35,3 +35,8 @@ fakeram_256x64 = 1.4
 [[goal]]
 figure = "bench_kmer_rate_permille"
 min = 650
+
+# Outline at RTL freeze: the partition core at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 40400

@@ -67,3 +67,8 @@ fakeram_256x64 = 1.4
 [[goal]]
 figure = "bench_kmer_rate_permille"
 min = 650
+
+# Outline at RTL freeze: four partition cores at 62% starting utilization in a 5:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 224700
