@@ -82,9 +82,9 @@ $(CELLS)/approved.txt $(CELLS)/withdrawn.txt $(CELLS)/withdrawn.tcl &: $(CELLS)/
 
 # Synthesis
 synth_words = level=$(1) design=$($(1)_design) sdc=constraints/$(1).sdc sdc_dir=$(SIGNOFF_HOME) \
-	cells=$(CELLS)/withdrawn.tcl "libs=$(call cell_libs,SS)" "macros=$(call macro_libs,$(1)) $(call $(1)_view_libs,slow)" \
+	cells=$(or $(2),$(CELLS)/withdrawn.tcl) "libs=$(call cell_libs,SS)" "macros=$(call macro_libs,$(1)) $(call $(1)_view_libs,slow)" \
 	tech_lef=$(TECH_LEF) "lefs=$(CELL_LEFS) $(call macro_lefs,$(1)) $($(1)_view_lef)" rc=$(RC_FILE) \
-	"blackbox=$($(1)_blackbox)" out=$(BUILD)/$(1) threads=$(THREADS)
+	"blackbox=$($(1)_blackbox)" out=$(or $(3),$(BUILD)/$(1)) threads=$(THREADS)
 
 synth-partition: $(BUILD)/lre_partition/synth.v
 synth-top: $(BUILD)/lre_top/synth.v
@@ -99,6 +99,31 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sha256
 # The top is synthesized against the partition's slow view and abstract, so they are built first,
 # and a clean build gives the same top netlist as a later one.
 $(BUILD)/lre_top/synth.sha256: $(PARTITION_LEF) $(call partition_lib,slow)
+
+# Cost of the approved list
+# Both levels are synthesized once more with the same script, constraints and Vt flavours but an
+# empty withdrawn list, and compared with the approved-list netlists. No layout follows. The top
+# reads the partition's slow view of the approved-list layout in both.
+WHOLE_KIT := $(BUILD)/whole_kit
+.PHONY: approved-cost
+approved-cost: $(WHOLE_KIT)/approved_cost.txt
+
+$(WHOLE_KIT)/cells/withdrawn.tcl:
+	@mkdir -p $(@D)
+	printf '# Nothing withdrawn: the whole kit\nset withdrawn_cells {}\n' > $@
+
+$(WHOLE_KIT)/%/synth.v: $(WHOLE_KIT)/cells/withdrawn.tcl $(BUILD)/%/synth.v
+	@mkdir -p $(@D)
+	$(SYNTH) $(call synth_words,$*,$(WHOLE_KIT)/cells/withdrawn.tcl,$(WHOLE_KIT)/$*) 2>&1 | tee $(WHOLE_KIT)/$*/synth.log
+
+$(WHOLE_KIT)/approved_cost.txt: $(foreach level,lre_partition lre_top,$(BUILD)/$(level)/synth.v $(WHOLE_KIT)/$(level)/synth.v) \
+		flow/synth_cost.py $(CELLS)/withdrawn.txt
+	$(foreach folder,$(foreach level,lre_partition lre_top,$(BUILD)/$(level) $(WHOLE_KIT)/$(level)),\
+		$(call SYNTH_FIGURES,$(folder)) > $(folder)/synth_figures.tsv;)
+	$(PYTHON) flow/synth_cost.py --withdrawn $(CELLS)/withdrawn.txt $(addprefix --lib ,$(call cell_libs,SS)) \
+		$(foreach level,lre_partition lre_top,--level $(level) $(BUILD)/$(level) $(WHOLE_KIT)/$(level)) > $@.next
+	mv $@.next $@
+	cat $@
 
 # Withdrawn cells and SLVT share of every netlist and layout built
 MACROS := fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_128x64 lre_partition
