@@ -362,6 +362,28 @@ signoff: gds handoff
 	$(SIGNOFF) run signoff/lre_partition.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/lre_top.toml -j $(SIGNOFF_JOBS)
 
+# Integration figures
+# Cells by origin, Vt split, utilization, clock gating, scan share, channels and pins of each level,
+# from its floorplan and last DEF, its synthesized netlist and its scan chains. The case's flop has
+# a clock that nothing drives, which must stop the script.
+FIGURES_OUT := $(BUILD)/figures
+FIGURES_CASE := tests/cases/figures/undriven_clock
+figure_lefs = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(call macro_lefs,$(1)) $($(1)_view_lef)
+.PHONY: block-figures block-figures-cases
+block-figures: $(FIGURES_OUT)/lre_partition.txt $(FIGURES_OUT)/lre_top.txt
+
+$(FIGURES_OUT)/%.txt: $(BUILD)/%/floorplan.def $(BUILD)/%/synth.v flow/block_figures.py FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) flow/block_figures.py --level $* --final $(call final_db,$*).def --start $(BUILD)/$*/floorplan.def \
+		--synth $(BUILD)/$*/synth.v --chains $(BUILD)/$*/scan_chains.tsv $(addprefix --lef ,$(call figure_lefs,$*)) > $@.next
+	mv $@.next $@
+
+block-figures-cases:
+	! $(PYTHON) flow/block_figures.py --level case --final $(FIGURES_CASE).def --start $(FIGURES_CASE).def \
+		--synth $(FIGURES_CASE).v --chains $(FIGURES_CASE)_chains.tsv --lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+		2> $(BUILD)/figures_case.txt
+	grep -q "clock net floating_clock has no driver and no port" $(BUILD)/figures_case.txt
+
 tool-versions:
 	@$(SYNTH_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION); $(SIGNOFF) --version
 
