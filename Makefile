@@ -394,3 +394,20 @@ clean:
 include flow/scan_shift.mk
 include flow/check_route.mk
 include flow/flat_timing.mk
+
+# Strip hops
+# Worst setup and hold slack of every hop of the base and result streams and their readies, between
+# the spine, the slices and each partition, at the slow and fast corners in func. The views sessions
+# time the partitions by their timing views, as sign-off does, and the flat sessions by their netlists.
+STRIP_OUT := $(BUILD)/strip_timing
+STRIP_VIEWS := slow fast
+define strip_session
+$(STRIP_OUT)/$(1)_$(2).tsv: flow/strip_timing.tcl flow/common.tcl flow/strip.tcl $(call timing_inputs_$(1),$(2),func)
+	@mkdir -p $(STRIP_OUT)
+	env $(call flat_env,$(1),$(2),func) OUT=$(STRIP_OUT) SDC=$(call timing_sdc_$(1),func) \
+		$$(LAYOUT) -log $(STRIP_OUT)/$(1)_$(2).log flow/strip_timing.tcl
+endef
+$(foreach session,views flat,$(foreach view,$(STRIP_VIEWS),$(eval $(call strip_session,$(session),$(view)))))
+
+.PHONY: strip-timing
+strip-timing: $(foreach session,views flat,$(foreach view,$(STRIP_VIEWS),$(STRIP_OUT)/$(session)_$(view).tsv))
