@@ -47,6 +47,86 @@ machine, over the 40 s that sign-off advises, and a profile puts most of that in
 gates, so the aim needs an RTL change after the freeze. A dispatcher once lost two beats in an early unit run
 and has not done so since.
 
+## Integration figures
+
+These figures serve the chip team, whose notes are in [doc/integration.rst](doc/integration.rst). Each comes
+from the layouts of commit cb4cda9 (the clean `make signoff` run of [r08](runs/r08_clean_signoff.rst)), and the
+commands named below refresh them from the build folder. The top's timing rests on the partitions' timing views
+and every figure that passes an SRAM on its typical-only view, so all timing and IR figures are estimates.
+
+**Cost of the approved list** (`make approved-cost`, synthesis only, no layout). Both levels were synthesized
+again with the same script, constraints and Vt flavours and an empty withdrawn list. The estimated slack is the
+synthesis tool's estimate of the layout. Worst slack on ideal clocks before repair is worse with the whole kit
+(-340 against -146 ps at the partition), because it picks weak fractional drives that repair would size up.
+
+| Level | Build | Standard cells | Area (um2) | Estimated slack (ps) | Withdrawn cells chosen |
+|---|---|---|---|---|---|
+| partition | approved list | 63,427 | 12,014 | +2.1 | 0 |
+| partition | whole kit | 67,050 | 11,079 | +4.6 | 38,721 |
+| top | approved list | 26,324 | 4,098 | +2.6 | 0 |
+| top | whole kit | 23,583 | 3,588 | +3.1 | 15,241 |
+
+The list costs 8.4% of cell area at the partition and 14.2% at the top, and about 2.5 ps and 0.5 ps of estimated
+slack. Fractional drives make up nearly all of the withdrawn cells that the whole kit chose (38,572 and 15,047),
+then complex AOI and OAI forms (4,412 and 1,727) and adder and majority cells (171 and 204). In their place the
+approved netlists use AO32, OA332 and OA22 where the whole kit used OAI22xp5.
+
+**Per level** (`make block-figures` on the routed DEF, the top's after its ECO, and sign-off's figures at
+cb4cda9). Utilization counts cells and macros over the core, and the top counts its partitions as macros.
+
+| Figure | Partition | Top | Source |
+|---|---|---|---|
+| IR drop VDD, VSS (estimate) | 0.95%, 0.97% | 1.16%, 1.47% | sign-off |
+| IR drop summed over both levels | VDD 2.11%, VSS 2.44% against 3% | | sign-off |
+| SLVT share | 0% (LVT 3.6%) | 0% (LVT 1.6%) | block-figures, check-cells |
+| Utilization at the floorplan | 62.0% | 80.5% (rows 14.0%) | block-figures |
+| Utilization after routing | 65.3% (rows 57.6%) | 81.1% (rows 18.0%) | block-figures |
+| Channels | 19.45 and 19.46 um between bank columns, 93.75 um centre | 12.00 um between partitions, 11.99 um to the top region, bands 10.27 and 9.98 um | block-figures |
+| Flops behind a clock gate | 23,856 of 24,407 (97.7%) | 4,557 of 7,458 (61.1%) | block-figures |
+| Flops on a scan chain | 24,407 of 24,407 | 7,458 of 7,458 | block-figures |
+
+**Strip hops** (`make strip-timing`, top with the partitions' timing views on the router's extraction). Each cell
+gives the worst hop of that stream, its ready included, between the spine, the band slices and the partition.
+
+| Partition | Stream | Setup SS (ps) | Setup FF (ps) | Hold SS (ps) | Hold FF (ps) | Worst hold hop |
+|---|---|---|---|---|---|---|
+| u_part0 | base | +157.2 | +488.8 | +103.9 | +58.3 | slice 0 ready into dispatch |
+| u_part0 | result | +114.9 | +493.3 | +59.7 | +27.9 | slice 0 into merge |
+| u_part1 | base | +146.0 | +472.7 | +113.6 | +44.7 | slice 0 into slice 1 |
+| u_part1 | result | +165.5 | +483.5 | +72.8 | +34.4 | slice 0 into merge |
+| u_part2 | base | +168.6 | +485.3 | +105.3 | +48.0 | slice 1 into slice 2 |
+| u_part2 | result | +168.1 | +463.3 | +120.6 | +46.4 | u_part2 into slice 2 |
+| u_part3 | base | +171.6 | +482.1 | +77.7 | +29.2 | slice 2 into slice 3 |
+| u_part3 | result | +182.7 | +489.7 | +120.7 | +41.6 | u_part3 into slice 3 |
+
+Setup has at least 114.9 ps on every hop. Hold is the risk. Sign-off's parasitics read the two tightest hops
+about 21 ps shorter than the router's: +7.9 ps at FF from `u_base_slice_p3[2]` into `u_base_slice_p3[3]` and
++6.6 ps from `u_hap_slice_p0[0]` into `u_merge` (the worst path into each of those endpoints in sign-off's timing
+report at cb4cda9). The flat sessions, with the partitions' routed netlists, agree with the views to 2 ps.
+
+**Cells by origin** (`make block-figures`, placed cells of the routed DEF, the top's after its ECO).
+
+| Origin | Partition | Top |
+|---|---|---|
+| logic from synthesis | 62,927 | 26,035 |
+| scan lockup latches | 8 | 9 |
+| clock tree | 1,408 | 513 |
+| hold buffers | 6,133 | 9,938 |
+| other repair (rebuffering, port buffers, tie cells, remapping) | 5,605 | 3,878 |
+| placed logic | 76,081 | 40,373 |
+| estimate of the requirements | 60,000 | 32,000 |
+| deviation | +26.8% | +26.2% |
+| physical only: taps, fill | 5,123, 260,988 | 5,186, 620,419 |
+
+Synthesis alone comes close to the estimates: 63,427 cells at the partition (+5.7%) and 26,324 at the top
+(-17.7%), and 500 of the partition's synthesized cells no longer appear under their names after layout.
+Synthesis keeps every register under its own name and polarity, which equivalence and sign-off's register
+matching need, at a cost in cells that we have not measured. The approved list adds 2,741 cells at the top and
+saves 3,623 at the partition, but adds area at both (above). The rest of the deviation is layout repair, chiefly
+hold buffers. At the top they are a quarter of the placed logic, because the partitions and their band slices are
+clocked 47 to 78 ps apart and hold is repaired with 15 ps in hand at SS and FF. The hold buffers have not been
+broken down by path. All levels together place 279,284 cells against the 272,000 of the requirements.
+
 ## Building and testing
 
 The project needs the installed ASAP7 platform (`FLOW_HOME`), the synthesis, layout, simulation and equivalence
