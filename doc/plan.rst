@@ -297,9 +297,10 @@ is the partition pitch of 222.384 um divided by 24, so every partition sees the 
 pair straddles the centre line of each partition. The partitions take their supply on their M6 pins from every
 M7 strap that crosses them. The drop analysis draws a partition's current at the middle of its M6 pins, and with
 the nearest strap 4 um from that point the current ran along the 0.288 um pins and read 4.1% at the top. The M8
-and M9 straps are 1.6 um wide at a pitch of 21.6 um. The chip's grid feeds the block at its M9 straps, which are
-the top's supply pins over their whole length (49 shapes across the strip), and the analysis takes its sources
-there. The 3% static IR budget is split as 1.0% inside a partition and 2.0% from the M9 feed points to the
+and M9 straps are 1.6 um wide. M8 runs at a pitch of 10.8 um, and M9 at 18.532 um, which is the partition pitch
+divided by 12, so that the M9 straps also fall alike on every partition. The chip's grid feeds the block at its M9
+straps, which are the top's supply pins over their whole length (57 VDD and 57 VSS shapes across the strip), and
+the analysis takes its sources there. The 3% static IR budget is split as 1.0% inside a partition and 2.0% from the M9 feed points to the
 partition pins and the top's cells, because the drops of the two levels add. The IR analysis uses the requirements' SRAM powers (256x256 4.0 mW, 256x128 2.4 mW, 256x64 1.4 mW, 128x64 register
 file 1.2 mW).
 
