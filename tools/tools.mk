@@ -24,3 +24,7 @@ NETLIST_SIMULATE = poppy sim --threads 4 -nospecify --seed 1 -f $(1) --top $(2)
 # the slack on ideal clocks before repair, and the slack of each path that the layout estimate lists
 SYNTH_FIGURES = { sed -nE 's/^(cells|area|worst slack|total negative slack) (-?[0-9.]+)$$/\1\t\2/p' $(1)/synth_results.txt; \
 	sed -nE 's/^Path from .*, slack (-?[0-9.]+)$$/estimated slack\t\1/p' $(1)/synth_estimate.txt; }
+
+# The layout tool heads every file it writes with a line that names it and its build. Committed
+# copies of its views leave that line out.
+LAYOUT_STAMP = generated-by: laypnr
