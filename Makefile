@@ -251,11 +251,57 @@ $(BUILD)/lre_top/lre_top_%.lib $(BUILD)/lre_top/lre_top_%.spef &: $(call final_d
 	env $(call handoff_env,lre_top) $(lre_top_handoff_env) VIEW=$* LIB_CORNER=$(call view_corner,$*) \
 		$(LAYOUT) -log $(BUILD)/lre_top/handoff_$*.log flow/handoff.tcl
 
-handoff_views = $(addprefix $(BUILD)/$(1)/$(1),.gds .lef .v .pg.v $(foreach view,$(PARTITION_VIEWS),_$(view).lib _$(view).spef) \
+# Routed layout and scan description
+# The scan description traces each chain's clock in the routed netlist, as the scan shift run does,
+# and at the top it takes the partition's chains too.
+lre_top_scan_inputs = $(BUILD)/lre_partition/lre_partition.v
+
+define handoff_layout
+$(BUILD)/$(1)/$(1).def: $(call final_db,$(1)).odb
+	cp $(call final_db,$(1)).def $$@
+
+$(BUILD)/$(1)/$(1).scan: $(BUILD)/$(1)/$(1).v $($(1)_scan_inputs) flow/scan_description.py flow/scan_shift.py
+	$(PYTHON) flow/scan_description.py $$(call scan_words,$(1),$(BUILD)/$(1)/$(1).v,$(BUILD)/$(1)/scan_chains.tsv) --out $$@
+endef
+$(foreach level,lre_partition lre_top,$(eval $(call handoff_layout,$(level))))
+
+handoff_views = $(addprefix $(BUILD)/$(1)/$(1),.gds .lef .def .v .pg.v .scan \
+	$(foreach view,$(PARTITION_VIEWS),_$(view).lib _$(view).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+# Committed views
+# views/lre_top holds the top's abstract, timing views, constraints and scan description for the
+# chip's integration. build/views/lre_top holds the same files as this build makes them, each
+# headed by a line that names its generator in place of the layout tool's own, and sign-off's
+# rebuilt check holds the two folders equal. refresh-views copies the build's into views/lre_top.
+COMMITTED_VIEWS := $(addprefix lre_top,.lef .scan $(foreach view,$(PARTITION_VIEWS),_$(view).lib) \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+committed_view_copies := $(addprefix $(BUILD)/views/lre_top/,$(COMMITTED_VIEWS))
+view_generator = $(if $(filter %.scan,$(1)),flow/scan_description.py,flow/handoff.tcl)
+
+$(BUILD)/views/lre_top/%: $(BUILD)/lre_top/% flow/committed_view.py
+	$(PYTHON) flow/committed_view.py --generator $(call view_generator,$*) --drop '$(LAYOUT_STAMP)' $< $@
+
+.PHONY: refresh-views
+refresh-views: $(committed_view_copies)
+	@mkdir -p views/lre_top
+	cp $(committed_view_copies) views/lre_top/
+
+# Manifest
+# The sha256 of every hand-off file, for sha256sum -c in the build folder, and the commit checked
+# out when it was written. The stamps hold the content of every input, so the files that make
+# leaves up to date are what that commit builds, unless the tree is dirty.
+HANDOFF_MANIFEST := $(BUILD)/handoff.sha256
+handoff_files = $(call handoff_views,lre_partition) $(call handoff_views,lre_top)
+
+$(HANDOFF_MANIFEST): $(handoff_files) FORCE
+	commit=$$(git rev-parse HEAD); changes=$$(git status --porcelain); \
+	{ echo "# Arno-LRE hand-off views, sha256sum -c in $(BUILD)"; \
+	  echo "# commit $$commit$${changes:+ dirty}"; \
+	  cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(handoff_files)); } > $@.next
+	mv $@.next $@
 
 .PHONY: handoff
-handoff: $(call handoff_views,lre_partition) $(call handoff_views,lre_top)
+handoff: $(handoff_files) $(committed_view_copies) $(HANDOFF_MANIFEST)
 
 # Pictures of the placed and routed levels, drawn by OpenROAD without a display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
@@ -388,7 +434,7 @@ tool-versions:
 	@$(SYNTH_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION); $(SIGNOFF) --version
 
 clean:
-	rm -rf $(BUILD)/lre_partition $(BUILD)/lre_top $(CELLS) $(CASES)
+	rm -rf $(BUILD)/lre_partition $(BUILD)/lre_top $(BUILD)/views $(HANDOFF_MANIFEST) $(CELLS) $(CASES)
 
 # Project's own checks beside sign-off
 include flow/scan_shift.mk
