@@ -65,3 +65,8 @@ reason = "the chains are swapped in and stitched during layout; until then the R
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch that passes data on the falling edge, so that the next segment, clocked later, takes it a half cycle on; they are transparent only in shift"
+
+# Committed views of the top for the chip's integration, refreshed by make refresh-views
+[[rebuilt]]
+committed = "views/lre_top/lre_top*"
+built = "build/views/lre_top/lre_top*"

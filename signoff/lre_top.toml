@@ -113,3 +113,8 @@ reason = "registers sit on word addresses, every writable field lies in byte 0, 
 what = "constant_output"
 names = ["m_axis_hap_tkeep[0]", "m_axis_hap_tkeep[1]", "m_axis_hap_tkeep[2]", "m_axis_hap_tkeep[3]"]
 reason = "every result beat carries at least its first word, so that word's four bytes are always kept"
+
+# Committed views of the top for the chip's integration, refreshed by make refresh-views
+[[rebuilt]]
+committed = "views/lre_top/lre_top*"
+built = "build/views/lre_top/lre_top*"
