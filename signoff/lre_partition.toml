@@ -70,3 +70,25 @@ reason = "each scan chain ends in a lockup latch that passes data on the falling
 [[rebuilt]]
 committed = "views/lre_top/lre_top*"
 built = "build/views/lre_top/lre_top*"
+
+# Faults of the project's own checks
+# A withdrawn cell of each family, swapped into a final netlist for a cell with the same pins, fails
+# make check-cells. The copy holds only part of the layouts, so synthesis is not remade there.
+[[fault]]
+name = "withdrawn_fractional_drive"
+build = "python3 tests/faults/plant_cell.py build/lre_partition/lre_partition.v NAND2x1_ASAP7_75t_R NAND2xp5_ASAP7_75t_R"
+command = "make check-cells -o build/lre_partition/synth.v -o build/lre_top/synth.v"
+says = "FAIL withdrawn: NAND2xp5_ASAP7_75t_R x1"
+needs = ["build/lre_partition/lre_partition.v"]
+
+[[fault]]
+name = "withdrawn_majority"
+build = "python3 tests/faults/plant_cell.py build/lre_partition/lre_partition.v NAND3x1_ASAP7_75t_L MAJx2_ASAP7_75t_L"
+command = "make check-cells -o build/lre_partition/synth.v -o build/lre_top/synth.v"
+says = "FAIL withdrawn: MAJx2_ASAP7_75t_L x1"
+needs = ["build/lre_partition/lre_partition.v"]
+
+# Back-to-back updates of one edge-count entry lose their forwarding
+[[fault]]
+patch = "tests/faults/count_forwarding.patch"
+fails = "bench"

@@ -118,3 +118,35 @@ reason = "every result beat carries at least its first word, so that word's four
 [[rebuilt]]
 committed = "views/lre_top/lre_top*"
 built = "build/views/lre_top/lre_top*"
+
+# Faults of the project's own checks
+# A withdrawn cell of each family, swapped into a final netlist for a cell with the same pins, fails
+# make check-cells. The copy holds only part of the layouts, so synthesis is not remade there.
+[[fault]]
+name = "withdrawn_complex_gate"
+build = "python3 tests/faults/plant_cell.py build/lre_top/lre_top.v OA211x2_ASAP7_75t_R AOI211x1_ASAP7_75t_R"
+command = "make check-cells -o build/lre_partition/synth.v -o build/lre_top/synth.v"
+says = "FAIL withdrawn: AOI211x1_ASAP7_75t_R x1"
+needs = ["build/lre_top/lre_top.v"]
+
+[[fault]]
+name = "withdrawn_x1_scan_flop"
+build = "python3 tests/faults/plant_cell.py build/lre_top/lre_top.v SDFHx2_ASAP7_75t_R SDFHx1_ASAP7_75t_R"
+command = "make check-cells -o build/lre_partition/synth.v -o build/lre_top/synth.v"
+says = "FAIL withdrawn: SDFHx1_ASAP7_75t_R x1"
+needs = ["build/lre_top/lre_top.v"]
+
+# A partition off R0, and a channel 0.5 um wider than the specification's 12 um, in the final DEF
+[[fault]]
+name = "partition_mirrored"
+build = "python3 tests/faults/move_partition.py build/lre_top/eco.def u_part1 --orient FN"
+command = "make check-floorplan"
+says = "u_part1 is FN, expected N"
+needs = ["build/lre_partition/place.def", "build/lre_partition/route.def", "build/lre_top/place.def", "build/lre_top/eco.def"]
+
+[[fault]]
+name = "channel_too_wide"
+build = "python3 tests/faults/move_partition.py build/lre_top/eco.def u_part3 --east 0.5"
+command = "make check-floorplan"
+says = "channel u_part2 to u_part3 is 12.500 um"
+needs = ["build/lre_partition/place.def", "build/lre_partition/route.def", "build/lre_top/place.def", "build/lre_top/eco.def"]
