@@ -146,6 +146,31 @@ each with failing cases of its own. `make synth-partition`, `make synth-top` and
 `make route-top`, `make eco-top` and so on) build single steps into `build/`. The top's last stage is an ECO on its routed
 database (`flow/lre_top/eco.tcl`), which the GDS, hand-off views and checks read.
 
+## Hand-off package
+
+`make handoff` builds whatever is out of date and writes the views that the chip's integration takes, for
+`lre_partition` and for `lre_top` alike, into `build/LEVEL/`:
+
+| File | Content |
+|---|---|
+| `LEVEL.gds` | layout, with the kit's cell layouts merged in (the SRAMs are empty cells, since the kit ships them as LEF alone) |
+| `LEVEL.lef` | abstract |
+| `LEVEL.def` | routed layout, from the route stage or, at the top, the ECO stage |
+| `LEVEL.v`, `LEVEL.pg.v` | routed netlist without and with supply connections |
+| `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | timing models at SS, TT and FF (estimates, since the SRAMs have typical-only views) |
+| `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | parasitics extracted at each corner |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode as sign-off reads them |
+| `LEVEL.scan` | scan chains: clock, scan_in and scan_out ports, length, inversion, lockup latches and order |
+
+`build/handoff.sha256` lists the sha256 of every one of these files, and `cd build && sha256sum -c
+handoff.sha256` checks a copy. Its second line gives the commit that was checked out when it was written, marked
+dirty when the tree held uncommitted changes, so the package should be written from a committed tree.
+
+The top's abstract, timing models, constraints and scan description are also committed in
+[views/lre_top](views/lre_top/README.rst). After a new layout of the top, `make refresh-views` rebuilds them and
+copies them there, and the change is committed with the layout. Sign-off's rebuilt check at both levels fails
+while the committed views differ from the build's.
+
 ## Where things are
 
 | Folder | Contents |
