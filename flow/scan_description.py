@@ -27,8 +27,11 @@ def describe(level, chains, holds, scan_enable):
         f"# {1000.0 / SHIFT_PERIOD_NS:g} MHz. A bit enters at scan_in on a rising edge and leaves at scan_out",
         "# after as many rising edges as the chain has flops (its length). Each flop takes SI",
         "# and drives the chain from QN, so a bit comes out inverted when the length is odd.",
-        "# A lockup latch takes D and drives Q while its clock is low and adds no cycle. Every",
-        "# chain ends in one, so scan_out moves half a cycle after the last flop's edge.",
+        "# A lockup latch takes D and drives Q while its clock is low and adds no cycle.",
+    ]
+    if all(not chain["elements"][-1][2] for chain in chains):
+        lines += ["# Every chain ends in one, so scan_out moves half a cycle after the last flop's edge."]
+    lines += [
         "#",
         "# chain\tnumber\tclock\tscan_in\tscan_out\tlength\tinverted\tlockup latches",
     ]
