@@ -1,9 +1,10 @@
 // Read intake
 // Beats are captured in a plain register and queued two deep behind a registered
 // tready. The decode stage frames regions and reads, masks bases below the region's
-// quality threshold and turns each beat into one to four groups of eight 4-bit
-// codes. The pack stage claims a free slot at a region's first beat, works out
-// where each group goes from the region's write position and fills in the slot's
+// quality threshold and turns each beat into its run of 4-bit codes. The pack
+// stage claims a free slot at a region's first beat, appends the codes to the
+// current read after the codes still waiting in its partial group, rounds a read up
+// to whole groups of eight codes only at its end, and fills in the slot's
 // descriptor when the region closes. The place stage behind it moves the groups
 // into a 256-bit word and writes each completed word to the read store.
 module lre_intake (
@@ -160,7 +161,7 @@ module lre_intake (
   logic         beat_read_end;
   logic [5:0]   beat_threshold;
   logic [127:0] beat_codes;
-  logic [2:0]   beat_groups;
+  logic [5:0]   beat_count;
 
   logic         frame_inside;
   logic         frame_in_read;
@@ -173,7 +174,7 @@ module lre_intake (
 
   logic         decode_load;
   logic [127:0] decode_codes;
-  logic [2:0]   decode_groups;
+  logic [5:0]   decode_count;
   logic         decode_start;
   logic         decode_read_end;
   logic         decode_region_end;
@@ -217,15 +218,13 @@ module lre_intake (
     end
   end
 
+  // Base count from the end of the keep run
   always_comb begin
-    if (keep_run[24])
-      beat_groups = 3'd4;
-    else if (keep_run[16])
-      beat_groups = 3'd3;
-    else if (keep_run[8])
-      beat_groups = 3'd2;
-    else
-      beat_groups = 3'd1;
+    beat_count = 6'd0;
+    for (int lane = 0; lane < 32; lane++) begin
+      if (keep_run[lane] && !keep_run[lane+1])
+        beat_count = beat_count | 6'(lane + 1);
+    end
   end
 
   assign decode_load = ~decode_valid | pack_consume;
@@ -256,7 +255,7 @@ module lre_intake (
   always_ff @(posedge gated_clk) begin
     if (queue_take && beat_forward) begin
       decode_codes <= beat_codes;
-      decode_groups <= beat_groups;
+      decode_count <= beat_count;
       decode_start <= beat_start;
       decode_read_end <= beat_read_end;
       decode_region_end <= head_user[1];
@@ -326,7 +325,8 @@ module lre_intake (
   logic          pack_truncated;
   logic [2:0]    pack_slot;
   logic [10:0]   pack_position;
-  logic          pack_near_end;
+  logic [2:0]    pack_remainder;
+  logic [2:0]    pack_room;
   logic [10:0]   pack_read_start;
   logic [9:0]    pack_reference_start;
   logic [10:0]   pack_reference_end;
@@ -340,6 +340,10 @@ module lre_intake (
   logic          operation_data;
   logic          operation_end;
   logic [2:0]    offset;
+  logic [5:0]    code_total;
+  logic [2:0]    full_groups;
+  logic [2:0]    touched_groups;
+  logic [2:0]    used_groups;
   logic          fits;
   logic          kept;
   logic          lost;
@@ -348,8 +352,9 @@ module lre_intake (
   logic [7:0]    in_beat;
   logic [7:0]    in_word;
 
-  logic [127:0]    place_codes;
-  logic [7:0][1:0] place_select;
+  logic [159:0]    place_codes;
+  logic [7:0][2:0] place_select;
+  logic [7:0]      place_carry;
   logic [7:0]      place_in_word;
   logic            place_complete;
   logic            place_close;
@@ -363,14 +368,22 @@ module lre_intake (
   assign operation_data = decode_valid & pack_open & (~decode_start | pack_fresh) & ~pack_closing;
   assign pack_consume = operation_data;
 
+  // Group counts of the beat
+  // The codes of a read that don't fill a group wait in the group at the write position
+  // (pack_remainder of them), and the next beat of the read is appended behind them. The
+  // position moves past whole groups only, and past the partial group at the read's end.
   assign offset = pack_position[2:0];
-  // pack_near_end registers that fewer than five groups are left, so that only then the
-  // beat's own groups decide whether it fits
-  assign fits = ~pack_position[10] & (~pack_near_end | ({1'b0, pack_position[1:0]} + decode_groups <= 3'd4));
+  assign code_total = {3'd0, pack_remainder} + decode_count;
+  assign full_groups = code_total[5:3];
+  assign touched_groups = full_groups + {2'd0, code_total[2:0] != 3'd0};
+  assign used_groups = decode_read_end ? touched_groups : full_groups;
+
+  // pack_room holds the groups left in the slot, saturated at seven
+  assign fits = used_groups <= pack_room;
   assign kept = operation_data & ~pack_overflow & fits;
   assign lost = operation_data & ~pack_overflow & ~fits;
-  assign word_complete = kept & ({1'b0, offset} + {1'b0, decode_groups} >= 4'd8);
-  assign new_position = pack_position + {8'd0, decode_groups};
+  assign word_complete = kept & ({1'b0, offset} + {1'b0, used_groups} >= 4'd8);
+  assign new_position = pack_position + {8'd0, used_groups};
 
   // Groups rotate to the write offset; the ones below it spill into the next word
   // Each group's distance from the offset is registered beside pack_position. Pack decides
@@ -378,7 +391,7 @@ module lre_intake (
   // next cycle, so that the wide selects there come from flops.
   always_comb begin
     for (int group = 0; group < 8; group++) begin
-      in_beat[group] = kept & (group_relative[group] < decode_groups);
+      in_beat[group] = kept & (group_relative[group] < touched_groups);
       in_word[group] = in_beat[group] & (group_relative[group] <= 3'(group));
     end
   end
@@ -392,7 +405,8 @@ module lre_intake (
       pack_truncated <= 1'b0;
       pack_reference_complete <= 1'b0;
       pack_position <= '0;
-      pack_near_end <= 1'b0;
+      pack_remainder <= 3'd0;
+      pack_room <= 3'd7;
       pack_read_start <= '0;
       for (int group = 0; group < 8; group++)
         group_relative[group] <= 3'(group);
@@ -403,7 +417,8 @@ module lre_intake (
       pack_truncated <= 1'b0;
       pack_reference_complete <= 1'b0;
       pack_position <= '0;
-      pack_near_end <= 1'b0;
+      pack_remainder <= 3'd0;
+      pack_room <= 3'd7;
       pack_read_start <= '0;
       for (int group = 0; group < 8; group++)
         group_relative[group] <= 3'(group);
@@ -419,9 +434,10 @@ module lre_intake (
       end
       if (kept) begin
         pack_position <= new_position;
-        pack_near_end <= new_position >= 11'd1020;
+        pack_remainder <= decode_read_end ? 3'd0 : code_total[2:0];
+        pack_room <= new_position >= 11'd1017 ? 3'(11'd1024 - new_position) : 3'd7;
         for (int group = 0; group < 8; group++)
-          group_relative[group] <= group_relative[group] - decode_groups;
+          group_relative[group] <= group_relative[group] - used_groups;
       end
       if (kept && decode_read_end) begin
         pack_read_start <= new_position;
@@ -446,29 +462,39 @@ module lre_intake (
     if (!reset_n) begin
       place_in_beat <= 8'd0;
       place_in_word <= 8'd0;
+      place_carry <= 8'd0;
       place_complete <= 1'b0;
       place_close <= 1'b0;
     end else begin
       place_in_beat <= in_beat;
       place_in_word <= in_word;
+      for (int group = 0; group < 8; group++)
+        place_carry[group] <= kept & (pack_remainder != 3'd0) & (group_relative[group] == 3'd0);
       place_complete <= word_complete;
       place_close <= operation_end & (offset != 3'd0);
     end
   end
 
+  // The beat's codes move up behind the waiting ones here, so the place stage only
+  // rotates whole groups. The shifted beat spans at most five groups.
   always_ff @(posedge gated_clk) begin
-    place_codes <= decode_codes;
+    place_codes <= {32'd0, decode_codes} << {pack_remainder, 2'b00};
     for (int group = 0; group < 8; group++)
-      place_select[group] <= group_relative[group][1:0];
+      place_select[group] <= group_relative[group];
     place_word <= pack_position[9:3];
     place_slot <= pack_slot;
   end
 
+  // The partial group keeps the codes already waiting in it, and the shift left its
+  // lower codes clear for them
   always_comb begin
     for (int group = 0; group < 8; group++) begin
       logic [31:0] rotated;
 
-      rotated = place_codes[32*place_select[group] +: 32];
+      // Selects 5 to 7 never place a group, so they reuse group 4
+      rotated = place_select[group][2] ? place_codes[159:128] : place_codes[32*place_select[group][1:0] +: 32];
+      if (place_carry[group])
+        rotated = rotated | pack_word[32*group +: 32];
       complete_word[32*group +: 32] = place_in_word[group] ? rotated : pack_word[32*group +: 32];
       next_word[32*group +: 32] = place_in_beat[group] ? rotated : pack_word[32*group +: 32];
     end
