@@ -1,12 +1,13 @@
 // Read intake
 // Beats are captured in a plain register and queued two deep behind a registered
-// tready. The decode stage frames regions and reads, masks bases below the region's
-// quality threshold and turns each beat into its run of 4-bit codes. The pack
-// stage claims a free slot at a region's first beat, appends the codes to the
-// current read after the codes still waiting in its partial group, rounds a read up
-// to whole groups of eight codes only at its end, and fills in the slot's
-// descriptor when the region closes. The place stage behind it moves the groups
-// into a 256-bit word and writes each completed word to the read store.
+// tready, which also stays low between regions while no slot is free. The decode
+// stage frames regions and reads, masks bases below the region's quality threshold
+// and turns each beat into its run of 4-bit codes. The pack stage claims a free
+// slot at a region's first beat, appends the codes to the current read after the
+// codes still waiting in its partial group, rounds a read up to whole groups of
+// eight codes only at its end, and fills in the slot's descriptor when the region
+// closes. The place stage behind it moves the groups into a 256-bit word and writes
+// each completed word to the read store.
 module lre_intake (
   input  logic                clk,
   input  logic                port_reset_n,
@@ -118,11 +119,14 @@ module lre_intake (
     end
   end
 
+  // port_room is worked out with the slot states below
+  logic port_room;
+
   always_ff @(posedge clk) begin
     if (!port_reset_n)
       s_axis_tready <= 1'b0;
     else
-      s_axis_tready <= enable & (queue_count_next == 2'd0 | (queue_count_next == 2'd1 & ~accept));
+      s_axis_tready <= enable & port_room & (queue_count_next == 2'd0 | (queue_count_next == 2'd1 & ~accept));
   end
 
   // Clock gate for the decode and pack stages
@@ -560,6 +564,60 @@ module lre_intake (
       choice_slot <= {pick, fill_pointer[pick]};
       slots_changed <= operation_open | (|slot_release);
       choice_stale <= operation_open | (|slot_release) | slots_changed;
+    end
+  end
+
+  // Slot room at the port
+  // Ready is registered, so it has to fall before a region's first beat shows. Between
+  // regions the port waits for a slot that no accepted start has claimed yet. A start of
+  // region inside an open region can't be foreseen and is taken without one, and ready then
+  // stays low until a slot is released.
+
+  logic       port_outside;
+  logic [3:0] port_pending;
+  logic [3:0] free_slots;
+  logic [4:0] slot_spare;
+  logic       spare_nonnegative;
+  logic       spare_one;
+  logic       spare_two;
+  logic       start_accept;
+  logic       forward_accept;
+  logic       outside_next;
+  logic       room_between;
+  logic       room_inside;
+  logic [3:0] pending_kept;
+  logic [3:0] pending_added;
+
+  always_comb begin
+    free_slots = 4'd0;
+    for (int slot = 0; slot < 8; slot++)
+      free_slots = free_slots + {3'd0, slot_state[slot] == SLOT_FREE};
+  end
+
+  // Free slots less the starts accepted but not yet given a slot
+  assign slot_spare = {1'b0, free_slots} - {1'b0, port_pending};
+  assign spare_nonnegative = ~slot_spare[4];
+  assign spare_one = spare_nonnegative & (slot_spare != 5'd0);
+  assign spare_two = spare_nonnegative & (slot_spare[3:1] != 3'd0);
+
+  assign start_accept = accept & s_axis_tkeep[0] & s_axis_tuser[2];
+  assign forward_accept = accept & s_axis_tkeep[0] & (s_axis_tuser[2] | ~port_outside);
+  assign outside_next = forward_accept ? s_axis_tuser[1] : port_outside;
+  assign room_between = start_accept ? spare_two : spare_one;
+  assign room_inside = start_accept ? spare_one : spare_nonnegative;
+  assign port_room = outside_next ? room_between : room_inside;
+
+  // Both counts are ready before the intake pins settle, which pick one late
+  assign pending_kept = port_pending - {3'd0, operation_open};
+  assign pending_added = port_pending + {3'd0, ~operation_open};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_outside <= 1'b1;
+      port_pending <= 4'd0;
+    end else begin
+      port_outside <= outside_next;
+      port_pending <= start_accept ? pending_added : pending_kept;
     end
   end
 
