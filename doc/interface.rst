@@ -76,7 +76,12 @@ Each region is stored in one of eight read-store slots, two per partition. A slo
 each read takes its length rounded up to a multiple of eight codes. Only whole reads are stored: the first read
 that does not fit, and every later read of the region, are dropped, and the region is marked truncated. If the
 reference read was not stored whole (or the region has none), the region is sent without a reference and
-returns the no-reference status. While no slot is free at a region's first beat, ``tready`` stays low.
+returns the no-reference status.
+
+While no slot is free, ``tready`` stays low outside a region, so the first beat of the next region waits for a
+slot (and so do the beats that would be discarded before it). A slot counts as taken from the edge at which its
+region's first beat is accepted. Because ``tready`` comes from a register, a beat with ``tuser[2]`` set inside an
+open region is accepted even when no slot is free, and ``tready`` then stays low until a slot is free.
 
 A beat with ``tuser[2]`` set while a region is still open (no end of region seen) closes the open region as
 truncated, dropping its incomplete read, and starts a new region with that beat as the first of its first read.
