@@ -64,9 +64,16 @@ all: synth-partition synth-top
 # these change, so that what depends on it is rebuilt on a change of content alone.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.next
+@{ $(call hash_files,$(1)); echo '$(2)'; } > $@.next
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
+
+# A file named FILE:before-eco is hashed up to its ECO section, which only the ECO stage reads, so
+# that a change of the ECO's settings leaves the stages before it as they are.
+hash_files = for file in $(1); do case $$file in \
+	*:before-eco) awk 'BEGIN { RS = "\n\# ECO\n" } NR == 1 { printf "%s", $$0 }' $${file%:before-eco} \
+		| sha256sum | sed "s|-$$|$${file%:before-eco}|" ;; \
+	*) sha256sum $$file || exit 1 ;; esac; done
 
 # Approved cells
 KIT_CELL_FILES := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -154,6 +161,8 @@ check-cells-cases: $(CELLS)/withdrawn.tcl
 LAYOUT_CHAIN := floorplan:synth.v pins:floorplan.odb pdn:pins.odb place:pdn.odb cts:place.odb route:cts.odb
 LAYOUT_KNOBS := UTILIZATION PLACE_DENSITY CORE_WIDTH REGION_WIDTH
 LAYOUT_SCRIPTS := flow/common.tcl flow/strip.tcl flow/scan.tcl flow/clock_tree.tcl flow/path_summary.py
+eco_scripts := flow/eco.tcl flow/extract.tcl
+stage_settings = flow/$(1)/setup.tcl$(if $(filter eco,$(2)),,:before-eco)
 layout_env = OUT=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).sdc DONT_USE=$(CELLS)/withdrawn.txt \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PYTHON=$(PYTHON) $($(1)_layout_env)
 lre_top_layout_env = PARTITION_LEF=$(PARTITION_LEF) PARTITION_SLOW_LIB=$(call partition_lib,slow) \
@@ -162,7 +171,7 @@ lre_top_layout_inputs = $(PARTITION_LEF) $(call partition_lib,slow) $(call parti
 
 define layout_stage
 $(BUILD)/$(1)/$(2).sha256: flow/$(1)/$(2).tcl $(BUILD)/$(1)/$(3) $($(1)_layout_inputs) $(CELLS)/withdrawn.txt FORCE
-	$$(call stamp,flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(LAYOUT_SCRIPTS) $(BUILD)/$(1)/$(3) constraints/$(1).sdc \
+	$$(call stamp,flow/$(1)/$(2).tcl $(call stage_settings,$(1),$(2)) $(LAYOUT_SCRIPTS) $($(2)_scripts) $(BUILD)/$(1)/$(3) constraints/$(1).sdc \
 		$(CELLS)/withdrawn.txt $($(1)_layout_inputs),$$(call layout_env,$(1)) \
 		$$(foreach knob,$$(LAYOUT_KNOBS),$$(knob)=$$($$(knob))) $$(shell $$(LAYOUT_VERSION) 2>&1))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
@@ -171,21 +180,21 @@ endef
 $(foreach level,lre_partition lre_top,$(foreach link,$(LAYOUT_CHAIN),\
 	$(eval $(call layout_stage,$(level),$(firstword $(subst :, ,$(link))),$(lastword $(subst :, ,$(link)))))))
 
-# The top's last stage is an ECO on the routed database, which mends the hold misses that sign-off's
-# parasitics show and the router's do not. final_stage names the database that every later step reads.
-$(eval $(call layout_stage,lre_top,eco,route.odb))
-final_stage = $(if $(filter lre_top,$(1)),eco,route)
+# Each level's last stage is an ECO on the routed database. It times both modes on parasitics extracted
+# as sign-off extracts them and mends what misses its margins. final_stage names the database that
+# every later step reads.
+$(foreach level,lre_partition lre_top,$(eval $(call layout_stage,$(level),eco,route.odb)))
+final_stage = eco
 final_db = $(BUILD)/$(1)/$(call final_stage,$(1))
 
-layout_stages := $(foreach link,$(LAYOUT_CHAIN),$(firstword $(subst :, ,$(link))))
-.PHONY: $(foreach stage,$(layout_stages),$(stage)-partition $(stage)-top) eco-top
-eco-top: $(BUILD)/lre_top/eco.odb
+layout_stages := $(foreach link,$(LAYOUT_CHAIN),$(firstword $(subst :, ,$(link)))) eco
+.PHONY: $(foreach stage,$(layout_stages),$(stage)-partition $(stage)-top)
 $(foreach stage,$(layout_stages),$(eval $(stage)-partition: $(BUILD)/lre_partition/$(stage).odb))
 $(foreach stage,$(layout_stages),$(eval $(stage)-top: $(BUILD)/lre_top/$(stage).odb))
 
 # Partition views
-# The route stage writes the abstract. Each timing view is written in a session with its corner's
-# libraries alone, from the routed database.
+# The ECO stage writes the abstract. Each timing view is written in a session with its corner's
+# libraries alone, from the ECO's database.
 PARTITION_VIEWS := slow typical fast
 view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 view_env = $(call layout_env,lre_partition) VIEW=$(1) LIB_CORNER=$(call view_corner,$(1))
@@ -193,11 +202,11 @@ view_env = $(call layout_env,lre_partition) VIEW=$(1) LIB_CORNER=$(call view_cor
 .PHONY: views
 views: $(PARTITION_LEF) $(foreach view,$(PARTITION_VIEWS),$(call partition_lib,$(view)))
 
-$(PARTITION_LEF): $(BUILD)/lre_partition/route.odb ;
+$(PARTITION_LEF): $(call final_db,lre_partition).odb ;
 
-$(BUILD)/lre_partition/views_%.sha256: flow/lre_partition/views.tcl $(BUILD)/lre_partition/route.odb FORCE
-	$(call stamp,flow/lre_partition/views.tcl flow/lre_partition/setup.tcl $(LAYOUT_SCRIPTS) \
-		$(BUILD)/lre_partition/route.odb constraints/lre_partition.sdc,$(call view_env,$*) $(shell $(LAYOUT_VERSION) 2>&1))
+$(BUILD)/lre_partition/views_%.sha256: flow/lre_partition/views.tcl $(call final_db,lre_partition).odb FORCE
+	$(call stamp,flow/lre_partition/views.tcl $(call stage_settings,lre_partition,views) $(LAYOUT_SCRIPTS) \
+		$(call final_db,lre_partition).odb constraints/lre_partition.sdc,$(call view_env,$*) $(shell $(LAYOUT_VERSION) 2>&1))
 
 $(BUILD)/lre_partition/lre_partition_%.lib: $(BUILD)/lre_partition/views_%.sha256
 	env $(call view_env,$*) $(LAYOUT) -log $(BUILD)/lre_partition/views_$*.log flow/lre_partition/views.tcl
@@ -218,14 +227,14 @@ gds_merge = $(PYTHON) flow/gds_merge.py --design $(1) --def $(call final_db,$(1)
 .PHONY: gds
 gds: $(PARTITION_GDS) $(BUILD)/lre_top/lre_top.gds
 
-$(PARTITION_GDS): $(BUILD)/lre_partition/route.odb flow/gds_merge.py
+$(PARTITION_GDS): $(call final_db,lre_partition).odb flow/gds_merge.py
 	$(call gds_merge,lre_partition,$@) 2>&1 | tee $(BUILD)/lre_partition/gds.log
 
 $(BUILD)/lre_top/lre_top.gds: $(call final_db,lre_top).odb $(PARTITION_GDS) $(PARTITION_LEF) flow/gds_merge.py
 	$(call gds_merge,lre_top,$@) 2>&1 | tee $(BUILD)/lre_top/gds.log
 
 # Hand-off views
-# The partition's abstract comes from its route stage and its timing views and parasitics
+# The partition's abstract comes from its ECO stage and its timing views and parasitics
 # from the views stage. flow/handoff.tcl writes the rest: the routed netlists, the constraints
 # of each mode, and the top's abstract, timing views and parasitics, each corner in a session
 # of its own.
@@ -306,7 +315,7 @@ handoff: $(handoff_files) $(committed_view_copies) $(HANDOFF_MANIFEST)
 # Pictures of the placed and routed levels, drawn by OpenROAD without a display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 .PHONY: images-partition images-top
-images-partition: $(BUILD)/lre_partition/place.png $(BUILD)/lre_partition/route.png
+images-partition: $(BUILD)/lre_partition/place.png $(BUILD)/lre_partition/eco.png
 images-top: $(BUILD)/lre_top/place.png $(BUILD)/lre_top/eco.png
 
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/%/image.tcl
@@ -344,7 +353,7 @@ ci-function:
 	$(SIGNOFF) run signoff/lre_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_partition
 	$(SIGNOFF) run signoff/lre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_top
 
-ci-layout: route-partition views eco-top
+ci-layout: eco-partition views eco-top
 	$(MAKE) check-cells check-floorplan check-route check-route-cases
 
 # Four-state runs
@@ -389,7 +398,7 @@ equiv-fault: $(call final_db,lre_partition).odb
 
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_partition/place.def
-	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_partition/route.def
+	$(PYTHON) flow/check_floorplan.py $(call final_db,lre_partition).def
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_top/place.def --lef $(PARTITION_LEF)
 	$(PYTHON) flow/check_floorplan.py $(call final_db,lre_top).def --lef $(PARTITION_LEF)
 	$(PYTHON) tests/cases/floorplan/faults.py $(BUILD)/lre_partition/place.def

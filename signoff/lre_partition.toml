@@ -4,7 +4,7 @@ design = "designs/lre_partition.json"
 
 [files]
 synth = "build/lre_partition/synth.v"
-def = "build/lre_partition/route.def"
+def = "build/lre_partition/eco.def"
 gds = "build/lre_partition/lre_partition.gds"
 
 [[mode]]

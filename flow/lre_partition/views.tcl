@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # cell of the inputs, which the view would otherwise count into every arc.
 set view [env_required VIEW]
 set ::block_views 1
-load_design route
+load_design eco
 
 # Parasitics from the routed wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -1,0 +1,8 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/eco.tcl
+load_design route
+
+run_eco
+
+save_stage eco
+write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
