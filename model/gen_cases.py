@@ -24,6 +24,8 @@ class Read:
     bases: list
     qualities: list
     reference: bool = False
+    widths: list = None
+    stray: int = None
 
 
 def random_bases(rng, n):
@@ -81,16 +83,35 @@ def tile(bases, length, step):
     return [bases[s:s + length] for s in starts]
 
 
+def split(read, widths, stray=None):
+    """The read sent as beats of the given numbers of bases.
+
+    With stray, a seed, the lanes past each partial beat's bases carry random bases and
+    qualities, and keep bits above its first clear bit are set at random.
+    """
+    assert sum(widths) == len(read.bases) and all(1 <= n <= 32 for n in widths), widths
+    return Read(list(read.bases), list(read.qualities), read.reference, list(widths), stray)
+
+
 def read_beats(read):
+    widths = read.widths or [min(32, len(read.bases) - start) for start in range(0, len(read.bases), 32)]
     beats = []
-    for start in range(0, len(read.bases), 32):
-        chunk = read.bases[start:start + 32]
-        n = len(chunk)
-        beats.append(m.Beat(bases=chunk + [0] * (32 - n),
-                            qualities=read.qualities[start:start + 32] + [0] * (32 - n),
-                            keep=(1 << n) - 1,
-                            last=start + 32 >= len(read.bases),
-                            user=int(read.reference)))
+    start = 0
+    for number, n in enumerate(widths):
+        bases = read.bases[start:start + n]
+        qualities = read.qualities[start:start + n]
+        keep = (1 << n) - 1
+        if read.stray is not None and n < 32:
+            rng = random.Random(read.stray * 4096 + number)
+            bases += random_bases(rng, 32 - n)
+            qualities += [rng.randrange(64) for _ in range(32 - n)]
+            keep |= (rng.getrandbits(32) << (n + 1)) & 0xFFFFFFFF
+        else:
+            bases += [0] * (32 - n)
+            qualities += [0] * (32 - n)
+        beats.append(m.Beat(bases=bases, qualities=qualities, keep=keep,
+                            last=number == len(widths) - 1, user=int(read.reference)))
+        start += n
     return beats
 
 
@@ -698,6 +719,58 @@ Placement and loss of the reference read (k = 25, prune count 2, quality thresho
              "previous one.")
     assert case.result(cut).status == m.STATUS_NO_REFERENCE and case.region(cut).truncated
     assert case.result(tag).status == m.STATUS_OK and not case.region(tag).truncated
+
+    # Partial beats inside a read
+    # Their bases are appended to the read, and only the read's end is rounded up to eight codes.
+    reference = unique_sequence(rng, 37, 25)
+    reads = [split(reference_read(reference), [5, 32]), split(plain(reference), [5, 32], stray=1),
+             plain(reference)]
+    tag = case.next_tag
+    case.add(reads, "Reference of 37 bases sent as 5 bases (tkeep 0x1F) and then 32, with two "
+             "ordinary copies, one sent the same way: 13 k-mers a read, and the reference is the "
+             "one haplotype.")
+    result = case.result(tag)
+    assert result.insertions == 39 and [h.bases for h in result.haplotypes] == [reference]
+
+    widths = list(range(1, 32)) + [32, 8]
+    reference = unique_sequence(rng, sum(widths), 25)
+    masked = [rng.randrange(2, 10) if rng.random() < 0.01 else 38 for _ in reference]
+    scattered = []
+    while sum(scattered) < len(reference):
+        scattered.append(min(rng.randrange(1, 33), len(reference) - sum(scattered)))
+    reads = [split(reference_read(reference), widths, stray=2),
+             split(plain(reference), widths[30::-1] + [32, 8], stray=3),
+             split(Read(list(reference), masked), scattered, stray=4)]
+    tag = case.next_tag
+    case.add(reads, f"Reference of {len(reference)} bases sent as beats of 1 to 31 bases and then "
+             f"32 and 8, an ordinary copy sent as 31 down to 1 and then 32 and 8, and a copy "
+             f"with {sum(q < 10 for q in masked)} masked bases in {len(scattered)} beats of random "
+             f"length. The lanes past each partial beat's bases hold random data and stray keep "
+             f"bits.")
+    result = case.result(tag)
+    assert [h.bases for h in result.haplotypes] == [reference]
+
+    reference, reads = region_reads(300, 52)
+    reads[-1] = Read(reads[-1].bases[:136], reads[-1].qualities[:136])
+    reads = [split(read, [1, 31, 32, 32, 32, len(read.bases) - 128], stray=5 + i)
+             for i, read in enumerate(reads)]
+    by_beat = (sum((n + 7) // 8 * 8 for n in read.widths) for read in reads)
+    room = m.SLOT_CODES - 304
+    fit = 0
+    for codes in by_beat:
+        if codes > room:
+            break
+        room -= codes
+        fit += 1
+    tag = case.next_tag
+    case.add([reference_read(reference)] + reads,
+             f"Exactly a slot: reference (304 codes), 51 reads of 152 codes and one of 136, each "
+             f"sent as beats of 1, 31, 32, 32, 32 and the rest, so 8,192 codes. Rounded up beat "
+             f"by beat, the reads would take 160 and 144 codes, only {fit} would fit and the "
+             f"region would be truncated.")
+    region = case.region(tag)
+    assert region.codes == m.SLOT_CODES and not region.truncated and len(region.reads) == 53
+    assert case.result(tag).status == m.STATUS_OK and fit < 52
     return case
 
 
@@ -1182,6 +1255,7 @@ while the threshold and prune count writes in the same step take effect.
     case.run()
     got = [(r.k, r.threshold, r.prune) for r in case.outcome[0].regions]
     assert got == [(25, 10, 2), (19, 8, 3), (19, 20, 4), (19, 20, 4)], got
+
     return case
 
 
