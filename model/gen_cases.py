@@ -1236,6 +1236,9 @@ possibly missing (bit 34). An APB reset changes no register and drops nothing.
     return case
 
 
+FULL_REGIONS = 17
+
+
 def registers():
     case = Case("registers", 110, """
 A few small regions for the register tests (reference of 80 bases and 14 reads of 60). The
@@ -1256,6 +1259,17 @@ while the threshold and prune count writes in the same step take effect.
     got = [(r.k, r.threshold, r.prune) for r in case.outcome[0].regions]
     assert got == [(25, 10, 2), (19, 8, 3), (19, 20, 4), (19, 20, 4)], got
 
+    # Every slot taken
+    for number in range(FULL_REGIONS + 1):
+        note = "Sent while the results are held."
+        if number == 0:
+            note = "Waits for every earlier result, and the results are held from its first beat."
+        elif number == FULL_REGIONS:
+            note = (f"Its first beat comes once STATUS shows all eight slots taken, and tready "
+                    f"must stay low.")
+        beats = case.add(small(), note, wait=number == 0)
+        beats[0].hold_results = number == 0
+        beats[0].slots_full = number == FULL_REGIONS
     return case
 
 

@@ -92,6 +92,8 @@ class Beat:
     wait: bool = False
     core_reset: bool = False
     apb_reset: bool = False
+    hold_results: bool = False
+    slots_full: bool = False
 
     def pack(self):
         value = 0
@@ -112,6 +114,8 @@ class Beat:
         value |= int(self.wait) << 320
         value |= int(self.core_reset) << 321
         value |= int(self.apb_reset) << 322
+        value |= int(self.hold_results) << 323
+        value |= int(self.slots_full) << 324
         return value
 
     @classmethod
@@ -129,7 +133,9 @@ class Beat:
                    write=write,
                    wait=bool((value >> 320) & 1),
                    core_reset=bool((value >> 321) & 1),
-                   apb_reset=bool((value >> 322) & 1))
+                   apb_reset=bool((value >> 322) & 1),
+                   hold_results=bool((value >> 323) & 1),
+                   slots_full=bool((value >> 324) & 1))
 
     def width(self):
         n = 0

@@ -420,11 +420,12 @@ module lre_top_tb;
 
   // result ready
   bit hap_ready_forced = 1'b0;
+  bit hap_ready_held = 1'b0;
 
   initial begin
     forever begin
       @(negedge core_clk);
-      m_axis_hap_tready = hap_ready_forced || !chance(backpressure_percent);
+      m_axis_hap_tready = hap_ready_forced || (!hap_ready_held && !chance(backpressure_percent));
     end
   end
 
@@ -704,11 +705,18 @@ module lre_top_tb;
           apb_reset_in_traffic();
         join_none
 
+      if (record[323])
+        hap_ready_held = 1'b1;
+      if (record[324])
+        wait_for_full_slots();
+
       while (gap_percent > 0 && chance(gap_percent)) begin
         s_axis_read_tvalid = 1'b0;
         @(negedge core_clk);
       end
       present_beat(record);
+      if (record[324])
+        expect_intake_closed();
 
       if (record[321]) begin
         pulse_core_reset(40 + next_random() % 16, 1);
@@ -1044,6 +1052,43 @@ module lre_top_tb;
     if (!taken)
       fail("intake takes no beat after the core resets");
   endtask
+
+  // intake with every slot taken
+  // The results are held from a flagged beat on, so regions pile up in the slots. The
+  // flagged first beat of a later region is presented once STATUS shows all eight slots
+  // taken, and tready must stay low from the first edge that sees it until the results are
+  // let go.
+  localparam int unsigned FULL_HOLD_CYCLES = 400;
+
+  bit slots_full_window = 1'b0;
+
+  task automatic wait_for_full_slots();
+    logic [31:0] value;
+    int unsigned polls;
+
+    s_axis_read_tvalid = 1'b0;
+    apb_acquire();
+    polls = 0;
+    do begin
+      register_read(STATUS, value);
+      polls++;
+      if (polls > STATUS_POLLS)
+        fail($sformatf("STATUS stays %h while the results are held, so the slots never fill", value));
+    end while (value[7:0] != 8'hFF);
+    apb_release();
+  endtask
+
+  task automatic expect_intake_closed();
+    slots_full_window = 1'b1;
+    repeat (FULL_HOLD_CYCLES)
+      @(negedge core_clk);
+    slots_full_window = 1'b0;
+    hap_ready_held = 1'b0;
+  endtask
+
+  always @(posedge core_clk)
+    if (slots_full_window && s_axis_read_tready !== 1'b0)
+      fail("s_axis_read_tready set at a region's first beat while all eight slots are taken");
 
   // initial reset
   task automatic initial_reset();

@@ -597,8 +597,10 @@ def test_beat_record_round_trip():
     beat.write = (27, 33, 200)
     beat.wait = True
     beat.apb_reset = True
+    beat.hold_results = True
+    beat.slots_full = True
     value = beat.pack()
-    assert value >> 323 == 0
+    assert value >> 325 == 0
     assert m.Beat.unpack(value).pack() == value
 
 
