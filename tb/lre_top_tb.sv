@@ -1090,6 +1090,127 @@ module lre_top_tb;
     if (slots_full_window && s_axis_read_tready !== 1'b0)
       fail("s_axis_read_tready set at a region's first beat while all eight slots are taken");
 
+  // partition base ports
+  // Every region's beats must reach its partition's base port exactly once and in order, as
+  // the dispatch of the case's part_beats.hex gives them. The monitors read only the port
+  // pins of u_part0 to u_part3, which the routed netlist keeps, so the check holds at gate
+  // level too. While core_rst_n is low the ports are not read, and a region that a port has
+  // only in part is dropped.
+  localparam int PORT_BEAT_LIMIT = 1 << 18;
+
+  logic [35:0] port_records [PORT_BEAT_LIMIT];
+  int          port_beat_count = 0;
+  int          port_first_of_tag [256];
+  int          port_length_of_tag [256];
+  bit          port_delivered [256];
+  int          port_tag [4];
+  int          port_position [4];
+
+  task automatic load_port_beats();
+    string path;
+    int first;
+
+    for (int tag = 0; tag < 256; tag++) begin
+      port_first_of_tag[tag] = -1;
+      port_delivered[tag] = 1'b0;
+    end
+    for (int part = 0; part < 4; part++)
+      port_position[part] = 0;
+
+    port_records[0] = '1;
+    path = {case_folder, "/part_beats.hex"};
+    $readmemh(path, port_records);
+    if (port_records[0][35:32] != '0)
+      fail($sformatf("%s holds no record count", path));
+    port_beat_count = int'(port_records[0][31:0]);
+    if (port_beat_count < 1 || port_beat_count >= PORT_BEAT_LIMIT)
+      fail($sformatf("%s gives %0d beats", path, port_beat_count));
+    first = 1;
+    for (int index = 1; index <= port_beat_count; index++) begin
+      if (port_records[index][32]) begin
+        if (port_first_of_tag[port_records[first][7:0]] >= 0)
+          fail($sformatf("%s holds tag %0d twice", path, port_records[first][7:0]));
+        port_first_of_tag[port_records[first][7:0]] = first;
+        port_length_of_tag[port_records[first][7:0]] = index - first + 1;
+        first = index + 1;
+      end
+    end
+    if (first != port_beat_count + 1)
+      fail($sformatf("%s ends inside a region", path));
+  endtask
+
+  function automatic void take_port_beat(input int part, input logic [31:0] data, input logic last);
+    int tag;
+    int position;
+    logic [32:0] expected;
+
+    if (port_position[part] == 0) begin
+      tag = int'(data[7:0]);
+      if (port_first_of_tag[tag] < 0)
+        fail($sformatf("partition %0d takes a header %h whose tag the case doesn't send", part, data));
+      if (port_delivered[tag])
+        fail($sformatf("partition %0d takes region tag %0d a second time", part, tag));
+      port_tag[part] = tag;
+    end
+    tag = port_tag[part];
+    position = port_position[part];
+    expected = port_records[port_first_of_tag[tag] + position][32:0];
+    if ({last, data} !== expected)
+      fail($sformatf("partition %0d takes %b %h as beat %0d of region tag %0d, expected %b %h", part, last, data,
+                     position, tag, expected[32], expected[31:0]));
+    port_position[part] = position + 1;
+    if (last) begin
+      port_delivered[tag] = 1'b1;
+      port_position[part] = 0;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int part = 0; part < 4; part++)
+        port_position[part] = 0;
+    end else if (checks_enabled) begin
+      if (dut.u_part0.base_valid === 1'b1 && dut.u_part0.base_ready === 1'b1)
+        take_port_beat(0, dut.u_part0.base_data, dut.u_part0.base_last);
+      if (dut.u_part1.base_valid === 1'b1 && dut.u_part1.base_ready === 1'b1)
+        take_port_beat(1, dut.u_part1.base_data, dut.u_part1.base_last);
+      if (dut.u_part2.base_valid === 1'b1 && dut.u_part2.base_ready === 1'b1)
+        take_port_beat(2, dut.u_part2.base_data, dut.u_part2.base_last);
+      if (dut.u_part3.base_valid === 1'b1 && dut.u_part3.base_ready === 1'b1)
+        take_port_beat(3, dut.u_part3.base_data, dut.u_part3.base_last);
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!protocol_checks)
+    dut.u_part0.base_valid && !dut.u_part0.base_ready |=>
+      dut.u_part0.base_valid && $stable({dut.u_part0.base_data, dut.u_part0.base_last}))
+    else fail("partition 0 base beat changes or drops valid before ready");
+
+  assert property (@(posedge core_clk) disable iff (!protocol_checks)
+    dut.u_part1.base_valid && !dut.u_part1.base_ready |=>
+      dut.u_part1.base_valid && $stable({dut.u_part1.base_data, dut.u_part1.base_last}))
+    else fail("partition 1 base beat changes or drops valid before ready");
+
+  assert property (@(posedge core_clk) disable iff (!protocol_checks)
+    dut.u_part2.base_valid && !dut.u_part2.base_ready |=>
+      dut.u_part2.base_valid && $stable({dut.u_part2.base_data, dut.u_part2.base_last}))
+    else fail("partition 2 base beat changes or drops valid before ready");
+
+  assert property (@(posedge core_clk) disable iff (!protocol_checks)
+    dut.u_part3.base_valid && !dut.u_part3.base_ready |=>
+      dut.u_part3.base_valid && $stable({dut.u_part3.base_data, dut.u_part3.base_last}))
+    else fail("partition 3 base beat changes or drops valid before ready");
+
+  task automatic check_all_delivered();
+    for (int index = 0; index < result_count; index++) begin
+      int tag;
+
+      tag = int'(expected_records[result_first[index]][7:0]);
+      if (!result_optional[index] && !port_delivered[tag])
+        fail($sformatf("region tag %0d never reached its partition whole", tag));
+    end
+  endtask
+
   // initial reset
   task automatic initial_reset();
     core_rst_n = 1'b0;
@@ -1130,6 +1251,7 @@ module lre_top_tb;
              core_period_ns, gap_percent, backpressure_percent);
 
     load_case();
+    load_port_beats();
     initial_reset();
     apb_acquire();
     register_read(LANES, lanes_value);
@@ -1145,6 +1267,7 @@ module lre_top_tb;
     check_counters();
     apb_release();
     check_all_received();
+    check_all_delivered();
     $display("%0d results received (%0d since the last core reset), %0d core resets, %0d APB resets, %0d cycles",
              results_received, results_since_reset, core_reset_count, apb_reset_count, core_edge);
 
