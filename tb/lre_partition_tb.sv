@@ -464,6 +464,34 @@ module lre_partition_tb;
     base_valid = 1'b0;
   endtask
 
+  // beats at the port
+  // Each transfer must carry the next beat of part_beats.hex. After a reset the driver goes on
+  // from the held beat when it is a header, else from the next region's header.
+  int port_next = 1;
+  bit port_after_reset = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      port_after_reset = 1'b1;
+    end else if (checks_enabled && base_valid && base_ready) begin
+      if (port_after_reset && port_next <= beat_count && port_next != region_first[region_of_beat[port_next]])
+        port_next = region_of_beat[port_next] + 1 < region_count ? region_first[region_of_beat[port_next] + 1]
+                                                                 : beat_count + 1;
+      port_after_reset = 1'b0;
+      if (port_next > beat_count)
+        fail($sformatf("port takes beat %h after the last beat of the case", base_data));
+      if ({base_last, base_data} !== beat_records[port_next][32:0])
+        fail($sformatf("port takes %b %h as beat %0d, expected %b %h", base_last, base_data, port_next,
+                       beat_records[port_next][32], beat_records[port_next][31:0]));
+      port_next++;
+    end
+  end
+
+  task automatic check_all_sent();
+    if (port_next != beat_count + 1)
+      fail($sformatf("port took beats up to %0d of %0d", port_next - 1, beat_count));
+  endtask
+
   // Picks a beat in the middle of the code beats of a region that has a
   // region after it, for the reset while a region is being sent.
   task automatic choose_reset_points();
@@ -539,6 +567,7 @@ module lre_partition_tb;
     protocol_checks = 1'b1;
 
     feed_partition();
+    check_all_sent();
     finish_run();
     if (workload_run)
       report_figure();
