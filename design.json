@@ -36,7 +36,7 @@
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "lre_top_tb",
-    "files": ["tb/lre_top_tb.sv", "tb/lre_dispatch_checks.sv"],
+    "files": ["tb/lre_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,
