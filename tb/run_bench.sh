@@ -64,8 +64,12 @@ run_bench() {
   # build
   local log="$build/logs/$name.build.log"
   echo "building $name ($top)"
+  # The top's probes are bound into the design, which the sign-off bench may not reach, so
+  # only this script compiles them.
+  local -a probe_files=()
+  [ "$top" = lre_top_tb ] && probe_files=(tb/lre_port_probe.sv tb/lre_dispatch_checks.sv)
   if ! verilator --binary --timing -Wno-fatal -j "$threads" --top-module "$top" -Mdir "$build/$name" -o sim \
-      "${bench_files[@]}" "${rtl_files[@]}" rtl/models/*.sv > "$log" 2>&1; then
+      "${bench_files[@]}" "${probe_files[@]}" "${rtl_files[@]}" rtl/models/*.sv > "$log" 2>&1; then
     grep -m 5 '%Error' "$log"
     for run in "${runs[@]}"; do
       echo "FAIL  $name $run: build failed, see $log"
