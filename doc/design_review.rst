@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked
 concrete cases through it (R1 to R12). A second set of cases came later from a reading of the plan and the
-requirements (S1 to S5). Every case below was checked against the plan and holds for it, and the plan and the
+requirements (S1 to S5), and a third from a reading of the interface specification against the RTL of the top's data
+path (L1 to L3). Every case below was checked against the plan and holds for it, and the plan and the
 specification now carry each fix. The last column names the test or run that covers the case. The benches' runs
 are listed in ``tb/README.rst``.
 
@@ -101,3 +102,18 @@ are listed in ``tb/README.rst``.
      - medium
      - The merge stays on one partition until its last word and streams through both buffers as one FIFO.
      - Case ``bubbles``: a 1,050-base region whose eight haplotypes take 539 words (16,800 bits of bases), more than one buffer.
+   * - L1
+     - A partial beat inside a read inserts bases, because lanes past the kept run are written as code 0000 (an unmasked A) and every beat is rounded up to groups of eight codes. A reference sent as 5 bases and then 32 becomes 40 bases, and reads sent a base a beat take eight codes a base, so a region that fits is marked truncated.
+     - high
+     - Pack at code level with a remainder of 0 to 7 codes kept per read, rounding only at the read's end. Not yet in the RTL.
+     - Case ``reference``: a 37-base reference sent as 5 and 32 bases, partial beats of 1 to 31 bases inside the reference and an ordinary read, and a region of exactly 8,192 codes that is truncated if beats are rounded. The top's ``reference`` run fails at the partition port on the first of them.
+   * - L2
+     - ``s_axis_read_tready`` stays high for up to three beats of a new region while all eight slots are taken. No beat is lost.
+     - low
+     - A slot-free term in the registered ready. Not yet in the RTL.
+     - Case ``registers``: 17 regions with the results held fill every slot, and ``tready`` must stay low from the 18th region's first beat. The top's ``registers`` run fails there.
+   * - L3
+     - An early unit run saw a dispatcher lose two beats, which the RTL as read does not explain.
+     - medium
+     - None found.
+     - Probes bound into the top bench by ``tb/run_bench.sh`` (RTL only): every region's beats at the partition ports against the model's dispatch, and assertions in each dispatcher on the beat count against the slot's end, the descriptor, the prefetch entries and the held output. The partition bench checks its own beats at the port. No run has lost a beat.
