@@ -17,29 +17,74 @@ proc extract_signoff_parasitics {name} {
   return $spef
 }
 
+# Routed database, with the libraries of both corners read and no scene yet
+proc load_eco_design {stage} {
+  global out_dir platform_dir signal_layers clock_layers
+  set_thread_count [env_value THREADS 8]
+  foreach corner [timing_corners] {
+    foreach lib [liberty_files $corner] {
+      read_liberty $lib
+    }
+  }
+  read_db $out_dir/$stage.odb
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set ::clock_tree_built 1
+  set_dont_use [withdrawn_cells]
+}
+
 # Timing as sign-off does it
-# Each mode reads the constraints once, with the parasitics already in place,
-# so that the port delays take the register that sign-off takes as their
-# reference. A second read would add a second delay on another reference.
-proc eco_timing_setup {spef} {
+# Sign-off times each mode and corner in a session of its own. Here each pair
+# is a mode of the timer with one scene, named MODE_CORNER (func_slow).
+proc eco_scenes {} {
   global eco_modes
+  set scenes {}
+  foreach mode $eco_modes {
+    foreach corner [timing_corners] {
+      lappend scenes ${mode}_[corner_name $corner] $mode $corner
+    }
+  }
+  return $scenes
+}
+
+# The constraints take the register nearest the mean clock arrival as the
+# reference of the port delays, over every scene that the timer holds.
+# Sign-off holds one, so while a scene's constraints are read the timer's
+# list of scenes is cut to that one. The parasitics are read before the
+# constraints and again after them, as sign-off reads them. Each mode reads
+# its constraints only once, since a second read would add a second delay on
+# another reference.
+proc eco_timing_setup {spef} {
   set_operating_conditions -analysis_type on_chip_variation
   set ::sta_recovery_removal_checks_enabled 1
   set ::sta_gated_clock_checks_enabled 1
-  read_spef $spef
-  foreach mode $eco_modes {
-    set_mode $mode
-    if {$mode ne [lindex $eco_modes 0]} {
-      foreach corner [timing_corners] {
-        define_scene ${mode}_[corner_name $corner] -mode $mode -liberty [liberty_files $corner]
-      }
-      read_spef $spef
-    }
+  foreach {scene mode corner} [eco_scenes] {
+    set_mode $scene
+    define_scene $scene -mode $scene -liberty [liberty_files $corner]
+    read_spef -corner $scene $spef
     set ::SIGNOFF_MODE $mode
-    read_sdc [env_required SDC]
+    rename ::sta::scenes ::sta::every_scene
+    proc ::sta::scenes {} [list lmap each [::sta::every_scene] "if {\[\$each name\] ne {$scene}} continue; set each"]
+    set failed [catch {read_sdc [env_required SDC]} message]
+    rename ::sta::scenes {}
+    rename ::sta::every_scene ::sta::scenes
+    if {$failed} {
+      error "eco: constraints of $scene: $message"
+    }
     set_propagated_clock [all_clocks]
   }
   unset ::SIGNOFF_MODE
+
+  # The timer keeps the reduced nets that it built while the constraints
+  # asked for arrivals, which the port loads set later don't reach, so the
+  # parasitics are read again.
+  read_eco_parasitics $spef
+}
+
+proc read_eco_parasitics {spef} {
+  foreach {scene mode corner} [eco_scenes] {
+    read_spef -corner $scene $spef
+  }
 }
 
 # Pins in ps and fF from here on
@@ -48,23 +93,23 @@ proc eco_time {seconds} {
 }
 
 # Misses
-# Each miss is {kind mode slack pin path}, where path lists the cells of the
+# Each miss is {kind scene slack pin path}, where path lists the cells of the
 # data path from the endpoint back to the launching register.
 proc eco_misses {} {
-  global eco_modes eco_setup_margin eco_hold_margin
+  global eco_setup_margin eco_hold_margin
   set misses {}
-  foreach mode $eco_modes {
-    set_mode $mode
+  foreach {scene - -} [eco_scenes] {
+    set_mode $scene
     foreach {kind side margin} [list setup max $eco_setup_margin hold min $eco_hold_margin] {
       set ends [sta::find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max [expr {$margin * 1e-12}] -sort_by_slack]
+        -slack_max [expr {$margin * 1e-12}] -sort_by_slack -scenes $scene]
       foreach end $ends {
-        lappend misses [list $kind $mode [eco_time [$end slack]] [get_full_name [$end pin]] [path_cells $end]]
+        lappend misses [list $kind $scene [eco_time [$end slack]] [get_full_name [$end pin]] [path_cells $end]]
       }
     }
     foreach {kind check} {slew -max_slew capacitance -max_capacitance} {
-      foreach pin [limit_violators $check] {
-        lappend misses [list $kind $mode 0 [get_full_name $pin] [list [$pin instance]]]
+      foreach pin [limit_violators $check $scene] {
+        lappend misses [list $kind $scene 0 [get_full_name $pin] [list [$pin instance]]]
       }
     }
   }
@@ -89,9 +134,9 @@ proc path_cells {end} {
 }
 
 # Drivers over a slew or capacitance limit, by the limit report
-proc limit_violators {check} {
+proc limit_violators {check scene} {
   sta::redirect_string_begin
-  report_check_types $check -violators -no_line_splits
+  report_check_types $check -violators -no_line_splits -scenes $scene
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text \n] {
@@ -107,9 +152,8 @@ proc limit_violators {check} {
 
 # Worst slack at every pin of an instance, over all modes and scenes
 proc instance_slack {inst side} {
-  global eco_modes
   set worst 1e30
-  foreach mode $eco_modes {
+  foreach {mode - -} [eco_scenes] {
     set_mode $mode
     foreach pin [get_pins -of_objects $inst] {
       set slack [get_property $pin slack_$side]
@@ -215,13 +259,12 @@ proc try_swap {inst master kind endpoint slack} {
 }
 
 proc endpoint_slack {name side} {
-  global eco_modes
   set worst 1e30
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 0} {
     set pin [get_ports $name]
   }
-  foreach mode $eco_modes {
+  foreach {mode - -} [eco_scenes] {
     set_mode $mode
     set slack [get_property $pin slack_$side]
     if {$slack ne "" && $slack < $worst} {
@@ -366,7 +409,7 @@ proc run_eco {} {
     if {$eco_round == 1} {
       eco_timing_setup $spef
     } else {
-      read_spef $spef
+      read_eco_parasitics $spef
     }
     set misses [eco_misses]
     report_eco_timing $eco_round
@@ -412,12 +455,15 @@ proc run_eco {} {
 }
 
 proc report_eco_timing {round} {
-  global eco_modes
-  foreach mode $eco_modes {
-    set_mode $mode
-    puts "eco round $round, $mode:"
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
+  foreach {scene - -} [eco_scenes] {
+    set_mode $scene
+    set worst {}
+    foreach side {max min} {
+      set end [lindex [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+        -sort_by_slack -scenes $scene] 0]
+      lappend worst [expr {$end eq "" ? "none" : [format %.1f [eco_time [$end slack]]]}]
+    }
+    puts "eco: round $round, $scene: setup [lindex $worst 0] ps, hold [lindex $worst 1] ps"
   }
 }
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/eco.tcl
-load_design route
+load_eco_design route
 
 run_eco
 
