@@ -344,6 +344,7 @@ ci: ci-model ci-function ci-layout equiv ci-early scan-shift scan-shift-fault fl
 ci-model:
 	$(PYTHON) flow/design_files.py --check
 	$(MAKE) fourstate
+	tb/run_bench.sh
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 	tests/macros/run.sh

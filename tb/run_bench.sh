@@ -91,7 +91,10 @@ run_bench() {
 
     # Verilator's own closing notes start with "- " and are skipped.
     last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
-    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && \
+    # A top run without its four port probes would pass without their checks.
+    local probes_found=1
+    [ ${#probe_files[@]} -gt 0 ] && ! grep -q '^partition port probes: 4$' "$log" && probes_found=0
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ $probes_found -eq 1 ] && \
         ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log"; then
       printf 'PASS  %-10s %-32s %6s s  %s\n' "$name" "$label" "$seconds" \
         "$(grep -m 1 '^FIGURE' "$log")"
@@ -99,6 +102,7 @@ run_bench() {
     else
       local reason
       reason=$(grep -m 1 -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log")
+      [ -z "$reason" ] && [ $probes_found -eq 0 ] && reason="the four partition port probes were not found"
       [ -z "$reason" ] && [ $status -eq 124 ] && reason="killed after $run_timeout s"
       [ -z "$reason" ] && reason="last line: $last (exit $status)"
       printf 'FAIL  %-10s %-32s %6s s  %s\n' "$name" "$label" "$seconds" "$reason"
