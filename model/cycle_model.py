@@ -18,6 +18,10 @@ ISSUE_TO_WRITE = 7
 
 WINDOWS = ("beat", "lookahead", "independent")
 
+# Depths of the RTL's lane-bank queues and insert write buffers
+QUEUE_DEPTH = 8
+BUFFER_DEPTH = 16
+
 
 @dataclass
 class Build:
@@ -366,6 +370,13 @@ def simulate(region, lanes, depth, buffer_depth, mode="lookahead"):
     # Build cycles count the header's cycle (0) through the last edge-count write
     build.cycles = last_write + 1
     return build
+
+
+def design_cycles(region, lanes=m.LANES):
+    """Build cycles of one region at the RTL's depths, 0 for a region that issues no k-mer."""
+    if not region.issues_kmers():
+        return 0
+    return simulate(region, lanes, QUEUE_DEPTH, BUFFER_DEPTH).cycles
 
 
 def workload_regions(case):

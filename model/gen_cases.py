@@ -12,6 +12,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import cycle_model as cycle  # noqa: E402
 import lre_model as m  # noqa: E402
 
 COMMAND = "python3 model/gen_cases.py"
@@ -173,6 +174,8 @@ class Case:
         m.write_hex(folder / "top_beats.hex", [b.pack() for b in self.beats], m.TOP_DIGITS, HEADER)
         m.write_hex(folder / "part_beats.hex", stream, m.PART_DIGITS, HEADER)
         m.write_hex(folder / "expected.hex", expected, m.EXPECTED_DIGITS, HEADER)
+        m.write_hex(folder / "build_cycles.hex", build_cycle_records(stream), m.EXPECTED_DIGITS,
+                    f"{HEADER}: [39:32] tag, [31:0] build cycles of the cycle model")
         (folder / "case.txt").write_text(self.describe(top, stream, results, expected))
 
     def describe(self, top, stream, results, expected):
@@ -206,6 +209,12 @@ class Case:
         if self.extra:
             lines += [""] + self.extra
         return "\n".join(lines) + "\n"
+
+
+def build_cycle_records(stream):
+    """The cycle model's build cycles (word 2) of each region of a partition stream."""
+    regions = m.parse_stream([(r & 0xFFFFFFFF, bool(r >> 32)) for r in stream])
+    return [region.tag << 32 | cycle.design_cycles(region) for region in regions]
 
 
 # Read simulation

@@ -337,6 +337,65 @@ module lre_partition_tb;
     end
   end
 
+  // build cycles against the cycle model
+  // The cycle model follows the banks register for register, and word 2 of
+  // every region stayed within 2 cycles of it on the cases. Input gaps delay
+  // a build by an amount that the model doesn't know, so only runs without
+  // gaps compare the word.
+  localparam int BUILD_CYCLE_TOLERANCE = 4;
+
+  bit          model_cycles_known [256];
+  int unsigned model_cycles [256];
+  bit          build_cycles_checked = 1'b0;
+  int unsigned build_cycles_compared = 0;
+  int          timed_word = 0;
+  logic [7:0]  timed_tag = '0;
+
+  task automatic load_build_cycles();
+    logic [39:0] records [REGION_LIMIT + 1];
+    string path;
+    int count;
+
+    path = {case_folder, "/build_cycles.hex"};
+    records[0] = '1;
+    $readmemh(path, records);
+    if (records[0][39:32] != '0)
+      fail($sformatf("%s holds no record count", path));
+    count = int'(records[0][31:0]);
+    if (count < 1 || count > REGION_LIMIT)
+      fail($sformatf("%s gives %0d regions", path, count));
+    for (int index = 1; index <= count; index++) begin
+      model_cycles_known[records[index][39:32]] = 1'b1;
+      model_cycles[records[index][39:32]] = records[index][31:0];
+    end
+    for (int region = 0; region < region_count; region++)
+      if (!model_cycles_known[region_tag[region]])
+        fail($sformatf("%s has no build cycles for region tag %0d", path, region_tag[region]));
+    build_cycles_checked = gap_percent == 0;
+  endtask
+
+  function automatic void check_build_cycles(input logic [7:0] tag, input logic [31:0] cycles);
+    longint difference;
+
+    difference = longint'(cycles) - longint'(model_cycles[tag]);
+    if (difference > BUILD_CYCLE_TOLERANCE || difference < -BUILD_CYCLE_TOLERANCE)
+      fail($sformatf("result tag %0d reports %0d build cycles, the cycle model %0d", tag, cycles,
+                     model_cycles[tag]));
+    build_cycles_compared++;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (checks_enabled && build_cycles_checked && hap_valid && hap_ready) begin
+      if (timed_word == 0)
+        timed_tag = hap_data[7:0];
+      if (timed_word == 2)
+        check_build_cycles(timed_tag, hap_data);
+      timed_word = hap_last ? 0 : timed_word + 1;
+    end
+    if (core_edge + 1 == window_first)
+      timed_word = 0;
+  end
+
   // stream protocol
   assert property (@(posedge core_clk) disable iff (!protocol_checks)
     hap_valid && !hap_ready |=> hap_valid && $stable({hap_data, hap_last}))
@@ -553,6 +612,7 @@ module lre_partition_tb;
              core_period_ns, gap_percent, backpressure_percent);
 
     load_case();
+    load_build_cycles();
     if (reset_run)
       choose_reset_points();
 
@@ -569,6 +629,8 @@ module lre_partition_tb;
     feed_partition();
     check_all_sent();
     finish_run();
+    if (build_cycles_checked && build_cycles_compared == 0)
+      fail("no build-cycle word was compared with the cycle model");
     if (workload_run)
       report_figure();
 

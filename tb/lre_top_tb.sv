@@ -394,6 +394,62 @@ module lre_top_tb;
     end
   end
 
+  // build cycles against the cycle model
+  // The cycle model follows the partition's banks register for register, and
+  // word 2 of every region stayed within 2 cycles of it in every run. A region
+  // goes to its partition only once it is stored whole, so intake gaps and
+  // result backpressure don't move the word, and every run compares it.
+  localparam int BUILD_CYCLE_TOLERANCE = 4;
+
+  bit          model_cycles_known [256];
+  int unsigned model_cycles [256];
+  int unsigned build_cycles_compared = 0;
+  bit          timed_first_beat = 1'b1;
+
+  task automatic load_build_cycles();
+    logic [39:0] records [RESULT_LIMIT + 1];
+    string path;
+    int count;
+
+    path = {case_folder, "/build_cycles.hex"};
+    records[0] = '1;
+    $readmemh(path, records);
+    if (records[0][39:32] != '0)
+      fail($sformatf("%s holds no record count", path));
+    count = int'(records[0][31:0]);
+    if (count < 1 || count > RESULT_LIMIT)
+      fail($sformatf("%s gives %0d regions", path, count));
+    for (int index = 1; index <= count; index++) begin
+      model_cycles_known[records[index][39:32]] = 1'b1;
+      model_cycles[records[index][39:32]] = records[index][31:0];
+    end
+    for (int result = 0; result < result_count; result++)
+      if (!model_cycles_known[expected_records[result_first[result]][7:0]])
+        fail($sformatf("%s has no build cycles for result tag %0d", path,
+                       expected_records[result_first[result]][7:0]));
+  endtask
+
+  function automatic void check_build_cycles(input logic [7:0] tag, input logic [31:0] cycles);
+    longint difference;
+
+    difference = longint'(cycles) - longint'(model_cycles[tag]);
+    if (difference > BUILD_CYCLE_TOLERANCE || difference < -BUILD_CYCLE_TOLERANCE)
+      fail($sformatf("result tag %0d reports %0d build cycles, the cycle model %0d", tag, cycles,
+                     model_cycles[tag]));
+    build_cycles_compared++;
+  endfunction
+
+  // Word 2 always lies in a result's first beat, which holds three words at least.
+  always @(posedge core_clk) begin
+    if (checks_enabled && m_axis_hap_tvalid && m_axis_hap_tready) begin
+      if (timed_first_beat)
+        check_build_cycles(m_axis_hap_tdata[7:0], m_axis_hap_tdata[95:64]);
+      timed_first_beat = m_axis_hap_tlast;
+    end
+    if (core_edge + 1 == core_window_first)
+      timed_first_beat = 1'b1;
+  end
+
   // result stream protocol
   assert property (@(posedge core_clk) disable iff (!protocol_checks)
     m_axis_hap_tvalid && !m_axis_hap_tready |=> m_axis_hap_tvalid &&
@@ -1228,6 +1284,7 @@ module lre_top_tb;
 
     load_case();
     load_port_beats();
+    load_build_cycles();
     initial_reset();
     apb_acquire();
     register_read(LANES, lanes_value);
@@ -1244,6 +1301,8 @@ module lre_top_tb;
     apb_release();
     check_all_received();
     check_all_delivered();
+    if (build_cycles_compared == 0)
+      fail("no build-cycle word was compared with the cycle model");
     $display("%0d results received (%0d since the last core reset), %0d core resets, %0d APB resets, %0d cycles",
              results_received, results_since_reset, core_reset_count, apb_reset_count, core_edge);
 

@@ -614,6 +614,22 @@ def test_case_files_match_the_model(name):
     assert results
 
 
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_build_cycles_follow_the_cycle_model(name):
+    folder = ROOT / "tests" / "cases" / name
+    stream = m.read_hex(folder / "part_beats.hex")
+    records = m.read_hex(folder / "build_cycles.hex")
+    assert records == gen_cases.build_cycle_records(stream)
+    assert len({record >> 32 for record in records}) == len(records)
+
+
+def test_design_cycles_of_a_lone_kmer_and_of_no_reference():
+    assert cycle.design_cycles(stream_region(R30[:15])) == 10
+    stored = m.StoredRegion(tag=1, k=15, prune=2, threshold=0, first_beat=0)
+    region = m.parse_stream(m.dispatch(stored))[0]
+    assert cycle.design_cycles(region) == 0
+
+
 def case_results(name):
     results, errors = m.check_case(ROOT / "tests" / "cases" / name)
     assert errors == []
