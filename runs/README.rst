@@ -183,3 +183,5 @@ Records
 - ``r07_both_levels_signoff.rst``: whole sign-off of both levels, the top's hold ECO, and the checks after it.
 - ``r08_clean_signoff.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels, and the bench
   and case changes after it.
+- ``r09_dispatch_lost_beat.rst``: the search for the dispatcher's lost beats of an early unit run, and a rebuilt
+  unit bench that did not reproduce them.
