@@ -102,7 +102,7 @@ proc eco_misses {} {
     set_mode $scene
     foreach {kind side margin} [list setup max $eco_setup_margin hold min $eco_hold_margin] {
       set ends [sta::find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max [expr {$margin * 1e-12}] -sort_by_slack -scenes $scene]
+        -slack_max $margin -sort_by_slack -scenes $scene]
       foreach end $ends {
         lappend misses [list $kind $scene [eco_time [$end slack]] [get_full_name [$end pin]] [path_cells $end]]
       }
@@ -315,9 +315,10 @@ proc margin_of {kind} {
   return [expr {$kind eq "hold" ? $eco_hold_margin : $eco_setup_margin}]
 }
 
+# Flops, latches and clock gates keep their size, so that the clock tree's
+# loads stay as they were balanced.
 proc is_register {inst} {
-  set cell [$inst liberty_cell]
-  return [expr {$cell ne "NULL" && [$cell is_sequential]}]
+  return [regexp {^(DFF|SDF|DLL|DHL|ICG)} [[[sta::sta_to_db_inst $inst] getMaster] getName]]
 }
 
 # Hold buffer
@@ -350,13 +351,30 @@ proc add_hold_buffer {endpoint} {
 # Physical changes
 # Resized and new cells are legalized, and each net on a cell that moved or
 # changed its footprint loses its wires and is routed again.
-proc route_eco_changes {placed_before} {
-  global eco_resized eco_buffers signal_layers out_dir
+proc route_eco_changes {placed_before new_buffers} {
+  global eco_resized signal_layers out_dir fill_masters
   set touched {}
-  foreach inst [concat $eco_resized $eco_buffers] {
+  foreach inst [concat $eco_resized $new_buffers] {
     dict set touched [$inst getName] 1
   }
-  legalize_placement
+
+  # Only new and resized cells move where they can. If they can't, the
+  # neighbours move too.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {legalize_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "eco: legalizing the new and resized cells alone failed ($message), so their neighbours move too"
+    legalize_placement
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $placed_before $name] && [dict get $placed_before $name] ne [$inst getLocation]} {
@@ -381,9 +399,34 @@ proc route_eco_changes {placed_before} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
     -output_drc $out_dir/eco_drc.rpt
-  filler_placement {FILLER_ASAP7_75t_* TAPCELL_WITH_FILLER_ASAP7_75t_*}
+  filler_placement $fill_masters
   global_connect
   check_placement -verbose
+}
+
+# Fill
+# The route stage fills with the three-site tap cell too, under the filler's
+# name prefix, which remove_fillers leaves in place. Both kinds go, and the
+# well taps of the floorplan stay.
+set fill_masters {FILLER_ASAP7_75t_* TAPCELL_WITH_FILLER_ASAP7_75t_*}
+
+proc remove_fill {} {
+  global fill_masters
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match FILLER_* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    foreach pattern $fill_masters {
+      if {[string match $pattern $master]} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "eco: $removed fill cells removed"
 }
 
 proc placed_locations {} {
@@ -431,7 +474,7 @@ proc run_eco {} {
       }
       if {$result in {size buffer}} {
         if {!$physical} {
-          remove_fillers
+          remove_fill
           global_route -start_incremental
           set physical 1
         }
@@ -444,7 +487,7 @@ proc run_eco {} {
     }
     puts "eco: round $eco_round mended $mended, left [llength $eco_left]"
     if {$physical} {
-      route_eco_changes $placed_before
+      route_eco_changes $placed_before [lrange $eco_buffers $round_buffers end]
     }
     if {$mended == 0} {
       break

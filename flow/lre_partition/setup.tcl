@@ -64,13 +64,15 @@ set clock_layers {M4 M6}
 
 # ECO
 # The ECO times both modes on sign-off's parasitics and mends what misses
-# these margins (ps), over the SDC's uncertainties. They cover the gap
-# between the flow's timer and sign-off's on the same parasitics, and not the
-# hold that flat timing needs, which repair keeps above.
+# these margins (ps), over the SDC's uncertainties. On the same layout the
+# 20 worst endpoints of each class read at most 1.4 ps more slack in the
+# flow's timer than in sign-off's (hold at the ports, at SS), so each margin
+# is 2 ps. They leave out the hold that flat timing needs, which repair
+# keeps above.
 set eco_rounds 3
 set eco_modes {func shift}
-set eco_setup_margin 0.0
-set eco_hold_margin 1.0
+set eco_setup_margin 2.0
+set eco_hold_margin 2.0
 # A hold buffer goes only where setup has room for it and a wire.
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_buffer_setup_cost 30.0

@@ -75,12 +75,13 @@ set clock_layers {M4 M7}
 
 # ECO
 # The ECO times both modes on sign-off's parasitics and mends what misses
-# these margins (ps), over the SDC's uncertainties. On the same parasitics
-# the flow's timer read setup up to 5 ps short of sign-off's and hold within
-# 0.1 ps of it, so setup takes no margin and hold 1 ps.
+# these margins (ps), over the SDC's uncertainties. On the same layout the
+# 20 worst endpoints of each class read at most 0.3 ps more slack in the
+# flow's timer than in sign-off's, so each margin is 1 ps. Output ports read
+# up to 93 ps less setup slack here, which costs no move while they pass.
 set eco_rounds 3
 set eco_modes {func shift}
-set eco_setup_margin 0.0
+set eco_setup_margin 1.0
 set eco_hold_margin 1.0
 # A hold buffer goes only where setup has room for it and a wire.
 set eco_hold_buffer BUFx2_ASAP7_75t_R
