@@ -236,7 +236,7 @@ proc size_neighbour {inst step} {
 # A move is kept only if the miss it was made for gets better and every pin
 # of the cell keeps its margin on the other side. The timer sees the new cell
 # on the extracted wires at once.
-proc try_swap {inst master kind endpoint slack} {
+proc try_swap {inst master kind move endpoint slack} {
   global eco_setup_margin eco_hold_margin eco_changes eco_round
   set db_inst [sta::sta_to_db_inst $inst]
   set old [$db_inst getMaster]
@@ -253,7 +253,7 @@ proc try_swap {inst master kind endpoint slack} {
     $db_inst swapMaster $old
     return 0
   }
-  lappend eco_changes [list $eco_round $kind [$db_inst getName] [$old getName] [$master getName] $endpoint \
+  lappend eco_changes [list $eco_round $kind $move [$db_inst getName] [$old getName] [$master getName] $endpoint \
     [format %.1f $slack] [format %.1f $after]]
   return 1
 }
@@ -290,7 +290,7 @@ proc mend_miss {miss} {
   if {$kind in {setup hold}} {
     foreach inst $cells {
       set master [vt_neighbour $inst $vt_step]
-      if {$master ne "NULL" && [try_swap $inst $master $kind $endpoint $slack_now]} {
+      if {$master ne "NULL" && [try_swap $inst $master $kind swap $endpoint $slack_now]} {
         return swap
       }
     }
@@ -302,7 +302,7 @@ proc mend_miss {miss} {
       continue
     }
     set master [size_neighbour $inst $size_step]
-    if {$master ne "NULL" && [try_swap $inst $master $kind $endpoint $slack_now]} {
+    if {$master ne "NULL" && [try_swap $inst $master $kind size $endpoint $slack_now]} {
       lappend eco_resized [sta::sta_to_db_inst $inst]
       return size
     }
@@ -344,7 +344,7 @@ proc add_hold_buffer {endpoint} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net
   lappend eco_buffers $buffer
-  lappend eco_changes [list $eco_round buffer [$buffer getName] - $eco_hold_buffer $endpoint - -]
+  lappend eco_changes [list $eco_round hold buffer [$buffer getName] - $eco_hold_buffer $endpoint - -]
   return 1
 }
 
@@ -513,13 +513,13 @@ proc report_eco_timing {round} {
 proc write_eco_report {left} {
   global eco_changes out_dir
   set channel [open $out_dir/eco_changes.tsv w]
-  puts $channel [join {round kind instance from to endpoint slack_before slack_after} \t]
+  puts $channel [join {round miss move instance from to endpoint slack_before slack_after} \t]
   foreach change $eco_changes {
     puts $channel [join $change \t]
   }
   foreach miss $left {
     lassign $miss kind mode slack pin
-    puts $channel [join [list - left $pin - - $kind/$mode [format %.1f $slack] -] \t]
+    puts $channel [join [list - $kind left - - - $pin [format %.1f $slack] -] \t]
   }
   close $channel
   if {[llength $eco_changes] == 0 && [llength $left] == 0} {

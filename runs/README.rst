@@ -171,6 +171,16 @@ until sign-off. The records beside this file give the causes and fixes.
      - 0
      - 40,373 placed at the top
      - SIGNOFF PASS at both levels
+   * - ECO by rule (``r10``)
+     - ca2774b
+     - both
+     - sign-off slack and electrical
+     - +24.0 partition, +38.6 top (SS, func)
+     - +8.9, +5.8 FF
+     - 0
+     - 0
+     - 40,373 placed at the top
+     - the partition's ECO changed nothing, the top's made the old swap
 
 Records
 -------
@@ -185,3 +195,5 @@ Records
   and case changes after it.
 - ``r09_dispatch_lost_beat.rst``: the search for the dispatcher's lost beats of an early unit run, and a rebuilt
   unit bench that did not reproduce them.
+- ``r10_eco_by_rule.rst``: the ECO stage at both levels, timed on parasitics extracted as sign-off extracts them,
+  and the flow's slack against sign-off's before and after.
