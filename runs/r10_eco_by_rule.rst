@@ -1,7 +1,7 @@
 ECO stage by rule at both levels
 ================================
 
-Both levels now end in an ECO stage after route (``flow/LEVEL/eco.tcl``, with the shared rounds in
+Both levels now end in an ECO stage after route (``flow/LEVEL/eco.tcl``, with the rounds common to both in
 ``flow/eco.tcl``). Until now the top's ECO swapped the Vt of one flop named by hand, because sign-off read the
 slice hops up to 15 ps shorter in hold than the flow did, and the partition had no ECO at all. This record
 compares the flow's slack with sign-off's before and after the change, and says what the new stage did on the
