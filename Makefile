@@ -414,7 +414,8 @@ test: ci
 # goes first, because the top's levels check reads the partition's verdict on the same GDS.
 .PHONY: signoff
 signoff: gds handoff
-	$(MAKE) fourstate equiv check-cells check-floorplan check-route scan-shift scan-shift-fault flat-timing clock-report
+	$(MAKE) fourstate equiv check-cells check-floorplan check-route scan-shift scan-shift-fault gate-probe \
+		flat-timing clock-report
 	$(SIGNOFF) run signoff/lre_partition.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/lre_top.toml -j $(SIGNOFF_JOBS)
 
@@ -448,6 +449,7 @@ clean:
 
 # Project's own checks beside sign-off
 include flow/scan_shift.mk
+include flow/gate_probe.mk
 include flow/check_route.mk
 include flow/flat_timing.mk
 
