@@ -414,7 +414,7 @@ test: ci
 # goes first, because the top's levels check reads the partition's verdict on the same GDS.
 .PHONY: signoff
 signoff: gds handoff
-	$(MAKE) fourstate equiv check-cells check-floorplan check-route scan-shift scan-shift-fault gate-probe \
+	$(MAKE) fourstate equiv check-cells check-floorplan check-route scan-shift scan-shift-fault gate-probe gate-probe-fault \
 		flat-timing clock-report
 	$(SIGNOFF) run signoff/lre_partition.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/lre_top.toml -j $(SIGNOFF_JOBS)

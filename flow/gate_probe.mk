@@ -23,7 +23,7 @@ gate_probe_passed = tail -n 1 $(1) | grep -qx "BENCH PASS" && grep -qx "partitio
 gate_probe_run = timeout 600 $(call NETLIST_SIMULATE,$(1)/files.f,lre_top_tb) +test=$(2) +seed=$(3) +period_ns=0.87 \
 	> $(1)/$(2).log 2>&1
 
-.PHONY: gate-probe
+.PHONY: gate-probe gate-probe-fault
 gate-probe: $(call scan_netlist,lre_top) $(call scan_netlist,lre_partition)
 	$(PYTHON) flow/gate_probe.py $(call gate_probe_words,$<,$(GATE_PROBE_BENCH),$(GATE_PROBE))
 	for run in $(GATE_PROBE_RUNS); do \
@@ -39,3 +39,21 @@ gate-probe: $(call scan_netlist,lre_top) $(call scan_netlist,lre_partition)
 	  fi; \
 	done
 
+# Seeded faults
+# tests/cases/gate_probe/fault.py inverts bit 9 of u_part2's base_data in a copy of the top's netlist, which
+# the probe must catch at the first beat that partition 2 takes. A run without the probe file must not pass
+# either, although the bench ends it with BENCH PASS.
+GATE_FAULT := $(GATE_PROBE)/fault
+GATE_UNBOUND := $(GATE_PROBE)/unbound
+
+gate-probe-fault: $(call scan_netlist,lre_top) $(call scan_netlist,lre_partition)
+	$(PYTHON) tests/cases/gate_probe/fault.py --netlist $< --out $(GATE_FAULT)/lre_top.v
+	$(PYTHON) flow/gate_probe.py $(call gate_probe_words,$(GATE_FAULT)/lre_top.v,$(GATE_PROBE_BENCH),$(GATE_FAULT))
+	! $(call gate_probe_run,$(GATE_FAULT),reference,4)
+	grep -q "^BENCH FAIL: partition 2 takes .* as beat 0 of region tag" $(GATE_FAULT)/reference.log
+	! { $(call gate_probe_passed,$(GATE_FAULT)/reference.log); }
+	$(PYTHON) flow/gate_probe.py $(call gate_probe_words,$<,tb/lre_top_tb.sv,$(GATE_UNBOUND))
+	$(call gate_probe_run,$(GATE_UNBOUND),bucket_pair,3)
+	grep -qx "partition port probes: 0" $(GATE_UNBOUND)/bucket_pair.log
+	! { $(call gate_probe_passed,$(GATE_UNBOUND)/bucket_pair.log); }
+	@echo "gate probe faults: the inverted base_data bit and the unbound probe each failed the check"
