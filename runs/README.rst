@@ -197,3 +197,5 @@ Records
   unit bench that did not reproduce them.
 - ``r10_eco_by_rule.rst``: the ECO stage at both levels, timed on parasitics extracted as sign-off extracts them,
   and the flow's slack against sign-off's before and after.
+- ``r11_top_bench_time.rst``: where the top bench's cycles go, and three attempts on its structure that don't reach
+  the 40 s aim.
