@@ -105,15 +105,15 @@ are listed in ``tb/README.rst``.
    * - L1
      - A partial beat inside a read inserts bases, because lanes past the kept run are written as code 0000 (an unmasked A) and every beat is rounded up to groups of eight codes. A reference sent as 5 bases and then 32 becomes 40 bases, and reads sent a base a beat take eight codes a base, so a region that fits is marked truncated.
      - high
-     - Pack at code level with a remainder of 0 to 7 codes kept per read, rounding only at the read's end. Not yet in the RTL.
-     - Case ``reference``: a 37-base reference sent as 5 and 32 bases, partial beats of 1 to 31 bases inside the reference and an ordinary read, and a region of exactly 8,192 codes that is truncated if beats are rounded. The top's ``reference`` run fails at the partition port on the first of them.
+     - Pack at code level with a remainder of 0 to 7 codes kept per read, rounding only at the read's end (commit a5e5948). Every read still starts on a group of eight codes.
+     - Case ``reference``: a 37-base reference sent as 5 and 32 bases, partial beats of 1 to 31 bases inside the reference and an ordinary read, and a region of exactly 8,192 codes that is truncated if beats are rounded. The top's ``reference`` run failed at the partition port on the first of them before the fix and passes after it.
    * - L2
      - ``s_axis_read_tready`` stays high for up to three beats of a new region while all eight slots are taken. No beat is lost.
      - low
-     - A slot-free term in the registered ready. Not yet in the RTL.
-     - Case ``registers``: 17 regions with the results held fill every slot, and ``tready`` must stay low from the 18th region's first beat. The top's ``registers`` run fails there.
+     - A slot-free term in the registered ready (commit bb429d9). A start of region inside an open region can't be foreseen by a registered ready, so it is taken without a free slot and ready then stays low until one frees, as the interface specification now states.
+     - Case ``registers``: 17 regions with the results held fill every slot, and ``tready`` must stay low from the 18th region's first beat. The top's ``registers`` run failed there before the fix and passes after it.
    * - L3
      - An early unit run saw a dispatcher lose two beats, which the RTL as read does not explain.
      - medium
      - None found.
-     - Probes bound into the top bench by ``tb/run_bench.sh`` (RTL only): every region's beats at the partition ports against the model's dispatch, and assertions in each dispatcher on the beat count against the slot's end, the descriptor, the prefetch entries and the held output. The partition bench checks its own beats at the port. No run has lost a beat.
+     - Probes bound into the top bench by ``tb/run_bench.sh`` (RTL only): every region's beats at the partition ports against the model's dispatch, and assertions in each dispatcher on the beat count against the slot's end, the descriptor, the prefetch entries and the held output. The partition bench checks its own beats at the port, and ``make gate-probe`` runs the port probes on the routed netlists. No run has lost a beat, and a rebuilt unit bench of the early run did not reproduce it (run record "The dispatcher's lost beats").
