@@ -49,83 +49,92 @@ and has not done so since.
 
 ## Integration figures
 
-These figures serve the chip team, whose notes are in [doc/integration.rst](doc/integration.rst). Each comes
-from the layouts of commit cb4cda9 (the clean `make signoff` run of [r08](runs/r08_clean_signoff.rst)), and the
-commands named below refresh them from the build folder. The top's timing rests on the partitions' timing views
-and every figure that passes an SRAM on its typical-only view, so all timing and IR figures are estimates.
+These figures serve the chip team, whose notes are in [doc/integration.rst](doc/integration.rst). The top's
+figures come from the layouts of commit 623570f, after the top was laid out again with the intake changes and
+with an ECO stage at both levels, and the commands named below refresh them from the build folder. The
+partition's layout at 623570f is the one of commit cb4cda9 byte for byte, so its figures are unchanged. Sign-off
+has not yet run on the new top, and its rows say "from the run at cb4cda9" (the clean `make signoff` run of
+[r08](runs/r08_clean_signoff.rst)). The top's timing rests on the partitions' timing views and every figure that
+passes an SRAM on its typical-only view, so all timing and IR figures are estimates.
 
-**Cost of the approved list** (`make approved-cost`, synthesis only, no layout). Both levels were synthesized
-again with the same script, constraints and Vt flavours and an empty withdrawn list. The estimated slack is the
-synthesis tool's estimate of the layout. Worst slack on ideal clocks before repair is worse with the whole kit
-(-340 against -146 ps at the partition), because it picks weak fractional drives that repair would size up.
+**Cost of the approved list** (`make approved-cost` at 623570f, synthesis only, no layout). Both levels were
+synthesized again with the same script, constraints and Vt flavours and an empty withdrawn list. The estimated
+slack is the synthesis tool's estimate of the layout. Worst slack on ideal clocks before repair is worse with the
+whole kit (-340 against -146 ps at the partition, -255 against -86 ps at the top), because it picks weak
+fractional drives that repair would size up.
 
 | Level | Build | Standard cells | Area (um2) | Estimated slack (ps) | Withdrawn cells chosen |
 |---|---|---|---|---|---|
 | partition | approved list | 63,427 | 12,014 | +2.1 | 0 |
 | partition | whole kit | 67,050 | 11,079 | +4.6 | 38,721 |
-| top | approved list | 26,324 | 4,098 | +2.6 | 0 |
-| top | whole kit | 23,583 | 3,588 | +3.1 | 15,241 |
+| top | approved list | 27,587 | 4,237 | +2.7 | 0 |
+| top | whole kit | 25,468 | 3,730 | +2.1 | 16,895 |
 
-The list costs 8.4% of cell area at the partition and 14.2% at the top, and about 2.5 ps and 0.5 ps of estimated
-slack. Fractional drives make up nearly all of the withdrawn cells that the whole kit chose (38,572 and 15,047),
-then complex AOI and OAI forms (4,412 and 1,727) and adder and majority cells (171 and 204). In their place the
-approved netlists use AO32, OA332 and OA22 where the whole kit used OAI22xp5.
+The list costs 8.4% of cell area at the partition and 13.6% at the top. It costs the partition 2.4 ps of
+estimated slack, while the top's approved netlist estimates 0.6 ps more than the whole kit's. Fractional drives
+make up nearly all of the withdrawn cells that the whole kit chose (38,572 and 16,698), then complex AOI and OAI
+forms (4,412 and 1,677) and adder and majority cells (171 and 220). In their place the approved netlists use
+AO32 and OA332 at both levels where the whole kit used OAI22xp5, and OA22 at the partition.
 
-**Per level** (`make block-figures` on the routed DEF, the top's after its ECO, and sign-off's figures at
+**Per level** (`make block-figures` on the ECO stage's DEF at 623570f, and sign-off's figures from the run at
 cb4cda9). Utilization counts cells and macros over the core, and the top counts its partitions as macros.
 
 | Figure | Partition | Top | Source |
 |---|---|---|---|
-| IR drop VDD, VSS (estimate) | 0.95%, 0.97% | 1.16%, 1.47% | sign-off |
-| IR drop summed over both levels | VDD 2.11%, VSS 2.44% against 3% | | sign-off |
-| SLVT share | 0% (LVT 3.6%) | 0% (LVT 1.6%) | block-figures, check-cells |
-| Utilization at the floorplan | 62.0% | 80.5% (rows 14.0%) | block-figures |
-| Utilization after routing | 65.3% (rows 57.6%) | 81.1% (rows 18.0%) | block-figures |
+| IR drop VDD, VSS (estimate) | 0.95%, 0.97% | 1.16%, 1.47% | sign-off, from the run at cb4cda9 |
+| IR drop summed over both levels | VDD 2.11%, VSS 2.44% against 3% | | sign-off, from the run at cb4cda9 |
+| SLVT share | 0% (LVT 3.6%) | 0% (LVT 2.4%) | block-figures, check-cells |
+| Utilization at the floorplan | 62.0% | 80.5% (rows 14.5%) | block-figures |
+| Utilization after routing | 65.3% (rows 57.6%) | 81.1% (rows 18.2%) | block-figures |
 | Channels | 19.45 and 19.46 um between bank columns, 93.75 um centre | 12.00 um between partitions, 11.99 um to the top region, bands 10.27 and 9.98 um | block-figures |
-| Flops behind a clock gate | 23,856 of 24,407 (97.7%) | 4,557 of 7,458 (61.1%) | block-figures |
-| Flops on a scan chain | 24,407 of 24,407 | 7,458 of 7,458 | block-figures |
+| Flops behind a clock gate | 23,856 of 24,407 (97.7%) | 4,613 of 7,519 (61.4%) | block-figures |
+| Flops on a scan chain | 24,407 of 24,407 | 7,519 of 7,519 | block-figures |
 
-**Strip hops** (`make strip-timing`, top with the partitions' timing views on the router's extraction). Each cell
-gives the worst hop of that stream, its ready included, between the spine, the band slices and the partition.
+**Strip hops** (`make strip-timing` at 623570f, top with the partitions' timing views on the router's
+extraction). Each cell gives the worst hop of that stream, its ready included, between the spine, the band slices
+and the partition.
 
 | Partition | Stream | Setup SS (ps) | Setup FF (ps) | Hold SS (ps) | Hold FF (ps) | Worst hold hop |
 |---|---|---|---|---|---|---|
-| u_part0 | base | +157.2 | +488.8 | +103.9 | +58.3 | slice 0 ready into dispatch |
-| u_part0 | result | +114.9 | +493.3 | +59.7 | +27.9 | slice 0 into merge |
-| u_part1 | base | +146.0 | +472.7 | +113.6 | +44.7 | slice 0 into slice 1 |
-| u_part1 | result | +165.5 | +483.5 | +72.8 | +34.4 | slice 0 into merge |
-| u_part2 | base | +168.6 | +485.3 | +105.3 | +48.0 | slice 1 into slice 2 |
-| u_part2 | result | +168.1 | +463.3 | +120.6 | +46.4 | u_part2 into slice 2 |
-| u_part3 | base | +171.6 | +482.1 | +77.7 | +29.2 | slice 2 into slice 3 |
-| u_part3 | result | +182.7 | +489.7 | +120.7 | +41.6 | u_part3 into slice 3 |
+| u_part0 | base | +140.3 | +474.2 | +97.1 | +56.0 | slice 0 ready into dispatch |
+| u_part0 | result | +245.8 | +524.4 | +69.6 | +37.7 | slice 0 into merge |
+| u_part1 | base | +136.6 | +477.4 | +92.0 | +54.8 | slice 0 ready into dispatch |
+| u_part1 | result | +131.0 | +483.2 | +80.9 | +25.0 | u_part1 into slice 1 |
+| u_part2 | base | +105.3 | +459.8 | +90.8 | +38.3 | slice 1 into slice 2 |
+| u_part2 | result | +143.4 | +487.5 | +107.9 | +42.5 | u_part2 into slice 2 |
+| u_part3 | base | +139.3 | +477.6 | +113.7 | +42.7 | slice 1 into slice 2 |
+| u_part3 | result | +147.9 | +482.0 | +82.8 | +37.4 | u_part3 into slice 3 |
 
-Setup has at least 114.9 ps on every hop. Hold is the risk. Sign-off's parasitics read the two tightest hops
-about 21 ps shorter than the router's: +7.9 ps at FF from `u_base_slice_p3[2]` into `u_base_slice_p3[3]` and
-+6.6 ps from `u_hap_slice_p0[0]` into `u_merge` (the worst path into each of those endpoints in sign-off's timing
-report at cb4cda9). The flat sessions, with the partitions' routed netlists, agree with the views to 2 ps.
+Setup has at least 105.3 ps on every hop. Hold is the risk. In the run at cb4cda9, on the top's previous layout,
+sign-off's parasitics read the two tightest hops about 21 ps shorter than the router's: +7.9 ps at FF from
+`u_base_slice_p3[2]` into `u_base_slice_p3[3]` and +6.6 ps from `u_hap_slice_p0[0]` into `u_merge`. Sign-off has
+not timed these hops on the new layout. The top's ECO stage, which extracts as sign-off does, read +13.8 ps of
+hold at FF over the whole top and changed nothing. The flat sessions, with the partitions' routed netlists, agree
+with the views to 3.1 ps.
 
-**Cells by origin** (`make block-figures`, placed cells of the routed DEF, the top's after its ECO).
+**Cells by origin** (`make block-figures` at 623570f, placed cells of the ECO stage's DEF).
 
 | Origin | Partition | Top |
 |---|---|---|
-| logic from synthesis | 62,927 | 26,035 |
+| logic from synthesis | 62,927 | 27,262 |
 | scan lockup latches | 8 | 9 |
-| clock tree | 1,408 | 513 |
-| hold buffers | 6,133 | 9,938 |
-| other repair (rebuffering, port buffers, tie cells, remapping) | 5,605 | 3,878 |
-| placed logic | 76,081 | 40,373 |
+| clock tree | 1,408 | 552 |
+| hold buffers | 6,133 | 8,618 |
+| other repair (rebuffering, port buffers, tie cells, remapping) | 5,605 | 3,992 |
+| placed logic | 76,081 | 40,433 |
 | estimate of the requirements | 60,000 | 32,000 |
-| deviation | +26.8% | +26.2% |
-| physical only: taps, fill | 5,123, 260,988 | 5,186, 620,419 |
+| deviation | +26.8% | +26.4% |
+| physical only: taps, fill | 5,123, 260,988 | 5,186, 619,544 |
 
-Synthesis alone comes close to the estimates: 63,427 cells at the partition (+5.7%) and 26,324 at the top
-(-17.7%), and 500 of the partition's synthesized cells no longer appear under their names after layout.
+Synthesis alone comes close to the estimates: 63,427 cells at the partition (+5.7%) and 27,587 at the top
+(-13.8%), and 500 of the partition's synthesized cells no longer appear under their names after layout.
 Synthesis keeps every register under its own name and polarity, which equivalence and sign-off's register
-matching need, at a cost in cells that we have not measured. The approved list adds 2,741 cells at the top and
+matching need, at a cost in cells that we have not measured. The approved list adds 2,119 cells at the top and
 saves 3,623 at the partition, but adds area at both (above). The rest of the deviation is layout repair, chiefly
-hold buffers. At the top they are a quarter of the placed logic, because the partitions and their band slices are
-clocked 47 to 78 ps apart and hold is repaired with 15 ps in hand at SS and FF. The hold buffers have not been
-broken down by path. All levels together place 279,284 cells against the 272,000 of the requirements.
+hold buffers. At the top they are a fifth of the placed logic, because the partitions and their band slices are
+clocked 46.5 to 77.3 ps apart and hold is repaired with 15 ps in hand at SS and FF. The hold buffers have not been
+broken down by path. Sign-off counted 279,284 cells in all levels in the run at cb4cda9, against the 272,000 of
+the requirements. It has not counted the new top.
 
 ## Building and testing
 
