@@ -7,12 +7,15 @@ at the west end and four hardened partitions ``lre_partition`` in a row east of 
 team needs to place, connect, clock, reset, scan and power the block. Ports, formats and registers are specified
 in the interface specification, and the design itself in the design plan.
 
-Unless a row says otherwise, every figure comes from the layouts of commit cb4cda9, which ``make signoff`` rebuilt
-from a clean checkout and signed off at both levels (the run record "Sign-off of both levels from a clean
-checkout"). Sign-off's own figures are taken from that run's reports. The figures that our scripts derive come
-from ``make block-figures``, ``make strip-timing`` and ``make approved-cost`` on a copy of that run's layouts,
-and each command refreshes them. The macros have typical-only Liberty views, and the top times the partitions
-through their timing views and abstract, so every timing, power and IR figure below is an estimate.
+The figures that our scripts derive come from the layouts of commit 623570f, through ``make block-figures``,
+``make strip-timing``, ``make approved-cost``, ``make flat-timing`` and ``make clock-report``, and each command
+refreshes them. At that commit the top had been laid out again after two intake changes, and both levels end in
+an ECO stage. The partition's layout is the one of commit cb4cda9 byte for byte, so its figures are unchanged.
+Sign-off has not yet run on the new top. Its own figures (IR drop, power, DRC windows, LVS, its timing and its
+port references) come from the clean ``make signoff`` run at cb4cda9, which signed off both levels (the run record
+"Sign-off of both levels from a clean checkout"), and each of them says "from the run at cb4cda9". The macros
+have typical-only Liberty views, and the top times the partitions through their timing views and abstract, so
+every timing, power and IR figure below is an estimate.
 
 Outline and placement
 ---------------------
@@ -57,29 +60,29 @@ Pin map
 
 Every signal pin sits on the die boundary. Coordinates are along the edge, from the die's lower left corner, and
 pins of one bus are spaced on the 0.096 um track grid, interleaved with other buses where their ranges overlap.
-The list is the ``pins`` section of ``make block-figures`` on the ECO database's DEF.
+The list is the ``pins`` section of ``make block-figures`` on the ECO stage's DEF at 623570f.
 
 ===== ====================== ===== ==== ==================== ==================================
 Edge  Bus                    Layer Pins Span (um)            Note
 ===== ====================== ===== ==== ==================== ==================================
-north ``s_axis_read_tdata``  M5    256  x 72.684 to 116.844  read intake, above the top's spine
-north ``s_axis_read_tkeep``  M5    32   x 83.820 to 107.340
-north ``s_axis_read_tuser``  M5    3    x 87.852 to 101.772
-north ``s_axis_read_tid``    M5    8    x 88.236 to 90.732
-north ``s_axis_read_tvalid`` M5    1    x 89.772
-north ``s_axis_read_tready`` M5    1    x 89.868
-north ``s_axis_read_tlast``  M5    1    x 102.060
-south ``m_axis_hap_tdata``   M5    128  x 67.212 to 105.708  results, below the merge
-south ``m_axis_hap_tready``  M5    1    x 106.284
-south ``m_axis_hap_tvalid``  M5    1    x 106.572
-south ``m_axis_hap_tlast``   M5    1    x 106.956
-south ``m_axis_hap_tkeep``   M5    16   x 107.052 to 112.716
-south ``m_axis_hap_tid``     M5    8    x 110.220 to 110.892
-west  ``apb_*`` (11 names)   M4    87   y 0.876 to 18.636    APB, ``apb_clk`` and ``apb_rst_n``
-west  ``scan_in``            M4    9    y 0.780 to 16.908
-west  ``scan_en``            M4    1    y 104.172
-west  ``core_rst_n``         M4    1    y 105.516
-west  ``scan_out``           M4    9    y 106.764 to 107.532
+north ``s_axis_read_tdata``  M5    256  x 60.204 to 106.572  read intake, above the top's spine
+north ``s_axis_read_tkeep``  M5    32   x 82.572 to 94.572
+north ``s_axis_read_tid``    M5    8    x 90.156 to 93.132
+north ``s_axis_read_tuser``  M5    3    x 92.172 to 94.764
+north ``s_axis_read_tlast``  M5    1    x 92.652
+north ``s_axis_read_tvalid`` M5    1    x 93.804
+north ``s_axis_read_tready`` M5    1    x 94.092
+south ``m_axis_hap_tdata``   M5    128  x 68.844 to 108.780  results, below the merge
+south ``m_axis_hap_tkeep``   M5    16   x 94.092 to 111.564
+south ``m_axis_hap_tlast``   M5    1    x 109.356
+south ``m_axis_hap_tready``  M5    1    x 109.644
+south ``m_axis_hap_tvalid``  M5    1    x 110.028
+south ``m_axis_hap_tid``     M5    8    x 112.908 to 115.308
+west  ``apb_*`` (11 names)   M4    87   y 0.876 to 106.572   APB, ``apb_clk`` and ``apb_rst_n``
+west  ``scan_in``            M4    9    y 0.780 to 16.716
+west  ``core_rst_n``         M4    1    y 9.324
+west  ``scan_en``            M4    1    y 107.724
+west  ``scan_out``           M4    9    y 177.996 to 193.068
 west  ``core_clk``           M4    1    y 206.268            at the height of the north band
 ===== ====================== ===== ==== ==================== ==================================
 
@@ -105,25 +108,30 @@ a neighbour must hold valid and data stable while ready is low.
 Clocks
 ------
 
-The insertion delays below come from ``make clock-report`` on the hand-off netlists and the router's extraction
-(flat, every partition by its routed netlist). Each register counts at the mean of its early and late arrival.
-The reference of every port budget is the mean arrival that sign-off finds, given in the last column.
+The insertion delays below come from ``make clock-report`` at 623570f on the hand-off netlists and the router's
+extraction (flat, every partition by its routed netlist). Each register counts at the mean of its early and late
+arrival. The reference of every port budget is the mean arrival that sign-off finds, given in the last column
+from the run at cb4cda9 on the top's previous layout.
 
-========== ======= ======================= ========================= ========================
+========== ======= ======================= ========================= ============================
 Clock      Corner  Registers of the top    Registers in the          Sign-off's mean arrival
-                   region (ps)             partitions (ps)           (port reference, ps)
-========== ======= ======================= ========================= ========================
-core_clk   SS      565.2 to 790.5          551.9 to 779.1            641.0
-core_clk   FF      316.7 to 453.2          314.4 to 454.6            373.5
-apb_clk    SS      101.8 to 103.6          none                      103.8
-apb_clk    FF      54.0 to 55.1            none                      55.3
-========== ======= ======================= ========================= ========================
+                   region (ps)             partitions (ps)           (port reference, ps), from
+                                                                     the run at cb4cda9
+========== ======= ======================= ========================= ============================
+core_clk   SS      553.5 to 790.6          552.4 to 778.4            641.0
+core_clk   FF      316.3 to 440.2          314.5 to 454.4            373.5
+apb_clk    SS      147.5 to 150.1          none                      103.8
+apb_clk    FF      81.5 to 84.4            none                      55.3
+========== ======= ======================= ========================= ============================
 
-Over the whole block ``core_clk`` spreads by 238.6 ps at SS and 140.2 ps at FF. The spread is deliberate.
-Each partition is clocked 47 to 78 ps later than its west neighbour at SS (228.3, 305.9, 379.1 and 426.2 ps at
-the clock pins of ``u_part0`` to ``u_part3``), and that difference falls on the band slices between them, which
-have the slack for it (see the strip below). Inside one partition the spread is 32.9 ps at SS and 24.9 ps at FF.
-The chip should balance its own tree to the ``core_clk`` pin and count our budgets from the sign-off arrival
+The ``apb_clk`` registers now see their clock about 46 ps later at SS than on the top's previous layout (101.8 to
+103.6 ps), so sign-off's ``apb_clk`` reference in the table is expected to move when it runs on these layouts.
+
+Over the whole block ``core_clk`` spreads by 238.2 ps at SS and 139.9 ps at FF. The spread is deliberate. Each
+partition is clocked 46.5 to 77.3 ps later than its west neighbour at SS (228.2, 305.5, 379.1 and 425.6 ps at the
+clock pins of ``u_part0`` to ``u_part3``), and that difference falls on the band slices between them, which have
+the slack for it (see the strip below). Inside one partition the spread is at most 33.0 ps at SS and 25.0 ps at
+FF. The chip should balance its own tree to the ``core_clk`` pin and count our budgets from the sign-off arrival
 above, which sits near the top region's registers.
 
 Port budgets
@@ -176,21 +184,24 @@ while shifting.
 ===== ============= ======================================================= ===================
 Chain Clock         Path                                                    Length (flops)
 ===== ============= ======================================================= ===================
-0     core_clk      ``scan_in[0]``, chain 0 of ``u_part0`` to ``u_part3``,  13,124
-                    924 flops of the top walked east to west, latch,
+0     core_clk      ``scan_in[0]``, chain 0 of ``u_part0`` to ``u_part3``,  13,132
+                    932 flops of the top walked east to west, latch,
                     ``scan_out[0]``
-1-7   core_clk      the same for chain c                                    13,128 or 13,129
+1-7   core_clk      the same for chain c, with 931 to 933 flops of the top  13,135 to 13,137
 8     apb_clk       the 61 ``apb_clk`` flops, latch, ``scan_out[8]``        61
 ===== ============= ======================================================= ===================
 
 Each partition chain ends in a lockup latch, and so does each chain of the top, which gives five lockup latches
 on chains 0 to 7 and one on chain 8. A latch passes data on the falling edge, so the next segment, clocked later,
-takes it half a cycle on. The longest chain needs 13,129 shift cycles, 131.3 us at 100 MHz. Sign-off's timing in
-``shift`` reads +572.6 ps of setup at SS and +5.8 ps of hold at FF for the top (the run at cb4cda9).
+takes it half a cycle on. The longest chain needs 13,137 shift cycles, 131.4 us at 100 MHz. Sign-off's timing in
+``shift`` reads +572.6 ps of setup at SS and +5.8 ps of hold at FF for the top (from the run at cb4cda9, on the
+top's previous layout). The flat timing at 623570f reads +495.0 ps of setup at SS and +9.5 ps of hold at FF in
+``shift`` over the whole block, and +16.0 ps of hold with the partitions as timing views.
 
 ``make block-figures`` compares the chain order that the layout wrote with the flops of the routed DEF. Every flop
-of both levels is on a chain: 24,407 of 24,407 in the partition and 7,458 of 7,458 at the top. No flop is left
-off.
+of both levels is on a chain: 24,407 of 24,407 in the partition and 7,519 of 7,519 at the top. No flop is left
+off. The top has 61 more ``core_clk`` flops than at cb4cda9, which lengthens each of chains 0 to 7 by about 8
+flops.
 
 Power
 -----
@@ -220,15 +231,15 @@ VDD   0.95%          1.16%        2.11%    3%
 VSS   0.97%          1.47%        2.44%    3%
 ===== ============== ============ ======== =========
 
-The chip's own grid down to the M9 straps therefore has 0.56% left on VSS and 0.89% on VDD. The worst top
-drops lie at the partitions' pins (VDD at ``u_part0``, VSS at ``u_part3``). The analysis draws the
-requirements' SRAM powers (256x256 4.0 mW, 256x128 2.4 mW, 256x64 1.4 mW, 128x64 register file 1.2 mW) and
-the cells' power from the workload below.
+These drops are from the run at cb4cda9, on the top's previous layout. The chip's own grid down to the M9 straps
+therefore has 0.56% left on VSS and 0.89% on VDD. The worst top drops lie at the partitions' pins (VDD at
+``u_part0``, VSS at ``u_part3``). The analysis draws the requirements' SRAM powers (256x256 4.0 mW, 256x128
+2.4 mW, 256x64 1.4 mW, 128x64 register file 1.2 mW) and the cells' power from the workload below.
 
-Sign-off estimates 508.5 mW for the block at 0.7 V, of which 497.1 mW is in the macros (the partitions'
-114.7 mW each included), from the activity of the top bench's workload run (179.4 us of core time, 662 k-mer
-insertions per thousand lane cycles). Leakage is 0.78 mW in the top's own cells and 2.08 mW in each partition.
-The SRAM figures are the requirements' fixed powers, so the total is an estimate.
+In the run at cb4cda9, sign-off estimates 508.5 mW for the block at 0.7 V, of which 497.1 mW is in the macros
+(the partitions' 114.7 mW each included), from the activity of the top bench's workload run (179.4 us of core
+time, 662 k-mer insertions per thousand lane cycles). Leakage is 0.78 mW in the top's own cells and 2.08 mW in
+each partition. The SRAM figures are the requirements' fixed powers, so the total is an estimate.
 
 Cells
 -----
@@ -237,7 +248,7 @@ The approved-cell list is derived at build time by ``flow/approved_cells.py`` fr
 in the R, L and SL flavours, and ``make cells`` writes it to ``build/cells/``. It withdraws every drive that is
 not a whole number, the AOI and OAI forms beyond AOI21, AOI22, OAI21 and OAI22, the full adder, half adder and
 majority cells, and the x1 scan flops. No kit file is edited. Every netlist and DEF of both levels holds no
-withdrawn cell and no SLVT cell (``make check-cells`` at cb4cda9). The partition is 3.6% LVT and the top 1.6%
+withdrawn cell and no SLVT cell (``make check-cells`` at 623570f). The partition is 3.6% LVT and the top 2.4%
 LVT, the rest RVT.
 
 To count withdrawn cells in the chip's own netlists, derive the list from the chip's kit and run the counter on
@@ -265,23 +276,32 @@ a macro is an estimate on that basis.
 DRC and LVS
 -----------
 
-Sign-off's DRC ran on its default draw of windows, 88 of the partition's 440 and 467 of the top's 2,332, and
-found nothing beyond a stock block's markers. The whole die has not been checked. LVS passed at both levels.
+In the run at cb4cda9, sign-off's DRC ran on its default draw of windows, 88 of the partition's 440 and 467 of
+the top's 2,332, and found nothing beyond a stock block's markers, and LVS passed at both levels. The whole die
+has not been checked, and the top's new layout has not been through DRC or LVS.
 
 Open items
 ----------
 
-``signoff/pending`` lists two items of the project's own at commit 0efa365:
+``signoff/pending`` lists two items of the project's own at commit 623570f:
 
-- The top bench's ten runs take 58 to 71 s against the 40 s that sign-off advises. The fix needs an RTL change
-  after the freeze.
-- A dispatcher once lost two beats in an early unit run of the top. It has not done so since in 13 million
-  beats.
+- The top bench's ten runs took 58 s in the whole ``make signoff`` run at cb4cda9, against the 40 s that
+  sign-off advises. Three changes to the bench's structure would bring it to about 53 s (an estimate) and were
+  not taken in, because they change the cases' seeds and break the port probes' and build-cycle checks. The
+  rest is bound by the RTL: the merge takes each result whole from one partition and is busy in about two
+  thirds of the cycles, and about 40% of the simulation's evaluation is in the 849 clock gates.
+- A dispatcher lost two beats in an early unit run of the top at commit 09b9516, whose bench, case and seed were
+  not kept. A rebuilt unit bench of the intake, the read store and the dispatchers lost none in 110, 83 and 74
+  million beats at commits 09b9516, 0efa365 and 2c3c298, while a seeded dispatcher fault lost beats in all of
+  its 20 runs, so the cause is still unknown.
 
-Neither changes the layout or the block's behaviour at its ports as far as we have run it. The top will be laid
-out again after an intake fix, and the figures above will then be refreshed from that run.
+Neither changes the layout or the block's behaviour at its ports as far as we have run it. The top has been laid
+out again after the intake changes, and the figures above that our scripts give come from that layout. Sign-off's
+figures will be refreshed when it runs on these layouts.
 
-The known weak point of the strip is hold on the band slices, which cross from one clock tap to the next. The
-worst hops at FF read +7.9 ps (``u_base_slice_p3[2]`` into ``u_base_slice_p3[3]``) and +6.6 ps
-(``u_hap_slice_p0[0]`` into ``u_merge``) with sign-off's parasitics, and about 20 ps more with the router's.
-The README's table of strip hops gives every partition.
+The known weak point of the strip is hold on the band slices, which cross from one clock tap to the next. In the
+run at cb4cda9, on the top's previous layout, the worst hops at FF read +7.9 ps (``u_base_slice_p3[2]`` into
+``u_base_slice_p3[3]``) and +6.6 ps (``u_hap_slice_p0[0]`` into ``u_merge``) with sign-off's parasitics, and
+about 20 ps more with the router's. On the layout of 623570f the router's extraction reads the worst hop at
++25.0 ps (``u_part1`` into ``u_hap_slice_p1[1]``), and the top's ECO stage, which extracts as sign-off does,
+reads +13.8 ps of hold at FF over the whole top. The README's table of strip hops gives every partition.
