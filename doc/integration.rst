@@ -7,15 +7,15 @@ at the west end and four hardened partitions ``lre_partition`` in a row east of 
 team needs to place, connect, clock, reset, scan and power the block. Ports, formats and registers are specified
 in the interface specification, and the design itself in the design plan.
 
-The figures that our scripts derive come from the layouts of commit 623570f, through ``make block-figures``,
-``make strip-timing``, ``make approved-cost``, ``make flat-timing`` and ``make clock-report``, and each command
-refreshes them. At that commit the top had been laid out again after two intake changes, and both levels end in
-an ECO stage. The partition's layout is the one of commit cb4cda9 byte for byte, so its figures are unchanged.
-Sign-off has not yet run on the new top. Its own figures (IR drop, power, DRC windows, LVS, its timing and its
-port references) come from the clean ``make signoff`` run at cb4cda9, which signed off both levels (the run record
-"Sign-off of both levels from a clean checkout"), and each of them says "from the run at cb4cda9". The macros
-have typical-only Liberty views, and the top times the partitions through their timing views and abstract, so
-every timing, power and IR figure below is an estimate.
+The figures that our scripts derive come from the layouts of commit 623570f, through ``make block-figures``, ``make
+strip-timing``, ``make approved-cost``, ``make flat-timing`` and ``make clock-report``, and each command refreshes
+them. At that commit the top had been laid out again after two intake changes, and both levels end in an ECO stage.
+The partition's layout is the one of commit cb4cda9 byte for byte, so its figures are unchanged. Sign-off's own
+figures (IR drop, power, DRC windows, LVS, its timing and its port references) come from the whole sign-off of both
+levels at commit 7359261, whose layouts are those of 623570f, and each of them says "from the whole sign-off at
+7359261". The partition's equal those of the earlier run at cb4cda9. The macros have typical-only Liberty views,
+and the top times the partitions through their timing views and abstract, so every timing, power and IR figure
+below is an estimate.
 
 Outline and placement
 ---------------------
@@ -111,21 +111,21 @@ Clocks
 The insertion delays below come from ``make clock-report`` at 623570f on the hand-off netlists and the router's
 extraction (flat, every partition by its routed netlist). Each register counts at the mean of its early and late
 arrival. The reference of every port budget is the mean arrival that sign-off finds, given in the last column
-from the run at cb4cda9 on the top's previous layout.
+from the whole sign-off at 7359261.
 
 ========== ======= ======================= ========================= ============================
 Clock      Corner  Registers of the top    Registers in the          Sign-off's mean arrival
                    region (ps)             partitions (ps)           (port reference, ps), from
-                                                                     the run at cb4cda9
+                                                                     the whole sign-off at 7359261
 ========== ======= ======================= ========================= ============================
-core_clk   SS      553.5 to 790.6          552.4 to 778.4            641.0
-core_clk   FF      316.3 to 440.2          314.5 to 454.4            373.5
-apb_clk    SS      147.5 to 150.1          none                      103.8
-apb_clk    FF      81.5 to 84.4            none                      55.3
+core_clk   SS      553.5 to 790.6          552.4 to 778.4            657.1
+core_clk   FF      316.3 to 440.2          314.5 to 454.4            382.2
+apb_clk    SS      147.5 to 150.1          none                      148.2
+apb_clk    FF      81.5 to 84.4            none                      82.9
 ========== ======= ======================= ========================= ============================
 
-The ``apb_clk`` registers now see their clock about 46 ps later at SS than on the top's previous layout (101.8 to
-103.6 ps), so sign-off's ``apb_clk`` reference in the table is expected to move when it runs on these layouts.
+The ``apb_clk`` registers see their clock about 46 ps later at SS than on the top's previous layout (101.8 to
+103.6 ps), and sign-off's ``apb_clk`` reference moved with them from 103.8 ps in the run at cb4cda9.
 
 Over the whole block ``core_clk`` spreads by 238.2 ps at SS and 139.9 ps at FF. The spread is deliberate. Each
 partition is clocked 46.5 to 77.3 ps later than its west neighbour at SS (228.2, 305.5, 379.1 and 425.6 ps at the
@@ -191,12 +191,12 @@ Chain Clock         Path                                                    Leng
 8     apb_clk       the 61 ``apb_clk`` flops, latch, ``scan_out[8]``        61
 ===== ============= ======================================================= ===================
 
-Each partition chain ends in a lockup latch, and so does each chain of the top, which gives five lockup latches
-on chains 0 to 7 and one on chain 8. A latch passes data on the falling edge, so the next segment, clocked later,
+Each partition chain ends in a lockup latch, and so does each chain of the top, which gives five lockup latches on
+chains 0 to 7 and one on chain 8. A latch passes data on the falling edge, so the next segment, clocked later,
 takes it half a cycle on. The longest chain needs 13,137 shift cycles, 131.4 us at 100 MHz. Sign-off's timing in
-``shift`` reads +572.6 ps of setup at SS and +5.8 ps of hold at FF for the top (from the run at cb4cda9, on the
-top's previous layout). The flat timing at 623570f reads +495.0 ps of setup at SS and +9.5 ps of hold at FF in
-``shift`` over the whole block, and +16.0 ps of hold with the partitions as timing views.
+``shift`` reads +598.1 ps of setup at SS and +13.7 ps of hold at FF for the top (from the whole sign-off at
+7359261). The flat timing at 623570f reads +495.0 ps of setup at SS and +9.5 ps of hold at FF in ``shift`` over the
+whole block, and +16.0 ps of hold with the partitions as timing views.
 
 ``make block-figures`` compares the chain order that the layout wrote with the flops of the routed DEF. Every flop
 of both levels is on a chain: 24,407 of 24,407 in the partition and 7,519 of 7,519 at the top. No flop is left
@@ -231,14 +231,15 @@ VDD   0.95%          1.16%        2.11%    3%
 VSS   0.97%          1.47%        2.44%    3%
 ===== ============== ============ ======== =========
 
-These drops are from the run at cb4cda9, on the top's previous layout. The chip's own grid down to the M9 straps
-therefore has 0.56% left on VSS and 0.89% on VDD. The worst top drops lie at the partitions' pins (VDD at
-``u_part0``, VSS at ``u_part3``). The analysis draws the requirements' SRAM powers (256x256 4.0 mW, 256x128
-2.4 mW, 256x64 1.4 mW, 128x64 register file 1.2 mW) and the cells' power from the workload below.
+These drops are from the whole sign-off at 7359261, and the partition's equal those of the run at cb4cda9 to the
+hundredth. The chip's own grid down to the M9 straps therefore has 0.56% left on VSS and 0.89% on VDD. The worst
+top drops lie at the partitions' pins (VDD at ``u_part0``, VSS at ``u_part3``). The analysis draws the
+requirements' SRAM powers (256x256 4.0 mW, 256x128 2.4 mW, 256x64 1.4 mW, 128x64 register file 1.2 mW) and the
+cells' power from the workload below.
 
-In the run at cb4cda9, sign-off estimates 508.5 mW for the block at 0.7 V, of which 497.1 mW is in the macros
-(the partitions' 114.7 mW each included), from the activity of the top bench's workload run (179.4 us of core
-time, 662 k-mer insertions per thousand lane cycles). Leakage is 0.78 mW in the top's own cells and 2.08 mW in
+In the whole sign-off at 7359261, sign-off estimates 508.7 mW for the block at 0.7 V, of which 497.1 mW is in the
+macros (the partitions' 114.7 mW each included), from the activity of the top bench's workload run (179.4 us of
+core time, 662 k-mer insertions per thousand lane cycles). Leakage is 0.78 mW in the top's own cells and 2.08 mW in
 each partition. The SRAM figures are the requirements' fixed powers, so the total is an estimate.
 
 Cells
@@ -276,17 +277,17 @@ a macro is an estimate on that basis.
 DRC and LVS
 -----------
 
-In the run at cb4cda9, sign-off's DRC ran on its default draw of windows, 88 of the partition's 440 and 467 of
-the top's 2,332, and found nothing beyond a stock block's markers, and LVS passed at both levels. The whole die
-has not been checked, and the top's new layout has not been through DRC or LVS.
+In the whole sign-off at 7359261, sign-off's DRC ran on its default draw of windows, 88 of the partition's 440 and
+467 of the top's 2,332, and found nothing beyond a stock block's markers (115,119 in 14 rules at the partition and
+860,181 in 16 rules at the top), and LVS passed at both levels. The whole die has not been checked.
 
 Open items
 ----------
 
 ``signoff/pending`` lists two items of the project's own at commit 623570f:
 
-- The top bench's ten runs took 58 s in the whole ``make signoff`` run at cb4cda9, against the 40 s that
-  sign-off advises. Three changes to the bench's structure would bring it to about 53 s (an estimate) and were
+- The top bench's ten runs took 77 s in the whole sign-off at 7359261, against the 40 s that sign-off
+  advises. Three changes to the bench's structure would bring it to about 53 s (an estimate) and were
   not taken in, because they change the cases' seeds and break the port probes' and build-cycle checks. The
   rest is bound by the RTL: the merge takes each result whole from one partition and is busy in about two
   thirds of the cycles, and about 40% of the simulation's evaluation is in the 849 clock gates.
@@ -296,12 +297,14 @@ Open items
   its 20 runs, so the cause is still unknown.
 
 Neither changes the layout or the block's behaviour at its ports as far as we have run it. The top has been laid
-out again after the intake changes, and the figures above that our scripts give come from that layout. Sign-off's
-figures will be refreshed when it runs on these layouts.
+out again after the intake changes, and every figure above comes from that layout.
 
 The known weak point of the strip is hold on the band slices, which cross from one clock tap to the next. In the
-run at cb4cda9, on the top's previous layout, the worst hops at FF read +7.9 ps (``u_base_slice_p3[2]`` into
-``u_base_slice_p3[3]``) and +6.6 ps (``u_hap_slice_p0[0]`` into ``u_merge``) with sign-off's parasitics, and
-about 20 ps more with the router's. On the layout of 623570f the router's extraction reads the worst hop at
-+25.0 ps (``u_part1`` into ``u_hap_slice_p1[1]``), and the top's ECO stage, which extracts as sign-off does,
-reads +13.8 ps of hold at FF over the whole top. The README's table of strip hops gives every partition.
+whole sign-off at 7359261, sign-off's hold report at FF reads the tightest hop into ``u_base_slice_p3[*]`` at
++24.9 ps (``u_base_slice_p3[1]`` into ``u_base_slice_p3[2]``) and the tightest into ``u_merge`` from outside it at
++27.7 ps (``u_hap_slice_p0[0]`` into ``u_merge``), 17.8 and 10.0 ps less than the router's extraction gives for
+the same hops. The report keeps only the worst path of each endpoint, so a slice path into a merge endpoint whose
+worst path starts inside the merge is not shown. The router's extraction reads the worst hop of the strip at
++25.0 ps (``u_part1`` into ``u_hap_slice_p1[1]``). Sign-off's worst hold over the whole top is +13.7 ps at FF, and
+the top's ECO stage, which extracts as sign-off does, reads +13.8 ps. The README's table of strip hops gives every
+partition.

@@ -52,9 +52,9 @@ and has not done so since.
 These figures serve the chip team, whose notes are in [doc/integration.rst](doc/integration.rst). The top's
 figures come from the layouts of commit 623570f, after the top was laid out again with the intake changes and
 with an ECO stage at both levels, and the commands named below refresh them from the build folder. The
-partition's layout at 623570f is the one of commit cb4cda9 byte for byte, so its figures are unchanged. Sign-off
-has not yet run on the new top, and its rows say "from the run at cb4cda9" (the clean `make signoff` run of
-[r08](runs/r08_clean_signoff.rst)). The top's timing rests on the partitions' timing views and every figure that
+partition's layout at 623570f is the one of commit cb4cda9 byte for byte, so its figures are unchanged. Sign-off's
+rows come from the whole sign-off of both levels at commit 7359261, whose layouts are those of 623570f, and say
+"from the whole sign-off at 7359261". The top's timing rests on the partitions' timing views and every figure that
 passes an SRAM on its typical-only view, so all timing and IR figures are estimates.
 
 **Cost of the approved list** (`make approved-cost` at 623570f, synthesis only, no layout). Both levels were
@@ -76,13 +76,14 @@ make up nearly all of the withdrawn cells that the whole kit chose (38,572 and 1
 forms (4,412 and 1,677) and adder and majority cells (171 and 220). In their place the approved netlists use
 AO32 and OA332 at both levels where the whole kit used OAI22xp5, and OA22 at the partition.
 
-**Per level** (`make block-figures` on the ECO stage's DEF at 623570f, and sign-off's figures from the run at
-cb4cda9). Utilization counts cells and macros over the core, and the top counts its partitions as macros.
+**Per level** (`make block-figures` on the ECO stage's DEF at 623570f, and sign-off's figures from the whole
+sign-off at 7359261). Utilization counts cells and macros over the core, and the top counts its partitions as
+macros.
 
 | Figure | Partition | Top | Source |
 |---|---|---|---|
-| IR drop VDD, VSS (estimate) | 0.95%, 0.97% | 1.16%, 1.47% | sign-off, from the run at cb4cda9 |
-| IR drop summed over both levels | VDD 2.11%, VSS 2.44% against 3% | | sign-off, from the run at cb4cda9 |
+| IR drop VDD, VSS (estimate) | 0.95%, 0.97% | 1.16%, 1.47% | sign-off, from the whole sign-off at 7359261 |
+| IR drop summed over both levels | VDD 2.11%, VSS 2.44% against 3% | | sign-off, from the whole sign-off at 7359261 |
 | SLVT share | 0% (LVT 3.6%) | 0% (LVT 2.4%) | block-figures, check-cells |
 | Utilization at the floorplan | 62.0% | 80.5% (rows 14.5%) | block-figures |
 | Utilization after routing | 65.3% (rows 57.6%) | 81.1% (rows 18.2%) | block-figures |
@@ -105,12 +106,14 @@ and the partition.
 | u_part3 | base | +139.3 | +477.6 | +113.7 | +42.7 | slice 1 into slice 2 |
 | u_part3 | result | +147.9 | +482.0 | +82.8 | +37.4 | u_part3 into slice 3 |
 
-Setup has at least 105.3 ps on every hop. Hold is the risk. In the run at cb4cda9, on the top's previous layout,
-sign-off's parasitics read the two tightest hops about 21 ps shorter than the router's: +7.9 ps at FF from
-`u_base_slice_p3[2]` into `u_base_slice_p3[3]` and +6.6 ps from `u_hap_slice_p0[0]` into `u_merge`. Sign-off has
-not timed these hops on the new layout. The top's ECO stage, which extracts as sign-off does, read +13.8 ps of
-hold at FF over the whole top and changed nothing. The flat sessions, with the partitions' routed netlists, agree
-with the views to 3.1 ps.
+Setup has at least 105.3 ps on every hop. Hold is the risk. In the whole sign-off at 7359261, sign-off's hold
+report at FF reads the tightest hop into `u_base_slice_p3[*]` at +24.9 ps (`u_base_slice_p3[1]` into
+`u_base_slice_p3[2]`, 17.8 ps less than the router's +42.7 ps above) and the tightest into `u_merge` from outside
+it at +27.7 ps (`u_hap_slice_p0[0]` into `u_merge`, 10.0 ps less than the router's +37.7 ps). The report keeps only
+the worst path of each endpoint, so a slice path into a merge endpoint whose worst path starts inside the merge is
+not shown. Over the whole top, sign-off's worst hold at FF is +13.7 ps, on a write-data path of the read store, and
+the top's ECO stage, which extracts as sign-off does, read +13.8 ps and changed nothing. The flat sessions, with
+the partitions' routed netlists, agree with the views to 3.1 ps.
 
 **Cells by origin** (`make block-figures` at 623570f, placed cells of the ECO stage's DEF).
 
@@ -133,8 +136,8 @@ matching need, at a cost in cells that we have not measured. The approved list a
 saves 3,623 at the partition, but adds area at both (above). The rest of the deviation is layout repair, chiefly
 hold buffers. At the top they are a fifth of the placed logic, because the partitions and their band slices are
 clocked 46.5 to 77.3 ps apart and hold is repaired with 15 ps in hand at SS and FF. The hold buffers have not been
-broken down by path. Sign-off counted 279,284 cells in all levels in the run at cb4cda9, against the 272,000 of
-the requirements. It has not counted the new top.
+broken down by path. Sign-off counted 280,547 cells in all levels in the whole sign-off at 7359261 (buffers and
+ties aside), against the 272,000 of the requirements.
 
 ## Building and testing
 
