@@ -142,11 +142,11 @@ name = "partition_mirrored"
 build = "python3 tests/faults/move_partition.py build/lre_top/eco.def u_part1 --orient FN"
 command = "make check-floorplan"
 says = "u_part1 is FN, expected N"
-needs = ["build/lre_partition/place.def", "build/lre_partition/route.def", "build/lre_top/place.def", "build/lre_top/eco.def"]
+needs = ["build/lre_partition/place.def", "build/lre_partition/eco.def", "build/lre_top/place.def", "build/lre_top/eco.def"]
 
 [[fault]]
 name = "channel_too_wide"
 build = "python3 tests/faults/move_partition.py build/lre_top/eco.def u_part3 --east 0.5"
 command = "make check-floorplan"
 says = "channel u_part2 to u_part3 is 12.500 um"
-needs = ["build/lre_partition/place.def", "build/lre_partition/route.def", "build/lre_top/place.def", "build/lre_top/eco.def"]
+needs = ["build/lre_partition/place.def", "build/lre_partition/eco.def", "build/lre_top/place.def", "build/lre_top/eco.def"]
