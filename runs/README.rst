@@ -181,6 +181,16 @@ until sign-off. The records beside this file give the causes and fixes.
      - 0
      - 40,373 placed at the top
      - the partition's ECO changed nothing, the top's made the old swap
+   * - intake fix, whole runs (``r12``)
+     - 7359261
+     - both
+     - whole sign-off with ``--record``
+     - +24.0 partition, +16.9 top (SS, func)
+     - +8.9, +13.7 FF
+     - 0
+     - 0
+     - 40,433 placed at the top
+     - SIGNOFF PASS at the partition; the top's faults check errored on a stale file name, 30 others passed
 
 Records
 -------
@@ -199,3 +209,5 @@ Records
   and the flow's slack against sign-off's before and after.
 - ``r11_top_bench_time.rst``: where the top bench's cycles go, and three attempts on its structure that don't reach
   the 40 s aim.
+- ``r12_closure_signoff.rst``: the intake fix laid out, the ECO by rule on it, the whole runs with ``--record`` and the
+  partition's DRC draws.
