@@ -10,42 +10,51 @@ hardened partition `lre_partition`, with 70 SRAMs in all.
 
 ## Targets and results
 
-Both levels are signed off: `make signoff`, run from a clean checkout of commit cb4cda9, rebuilt them to GDS,
-passed the project's own checks and gave SIGNOFF PASS for the partition and for the top. Figures come from the
-runs named beside them. The SRAMs have typical-only views, so timing, power and IR figures are estimates.
+The partition is signed off at its current layout: its whole sign-off at commit 7359261 gave SIGNOFF PASS. The
+top, laid out again after the intake fix, passed 30 checks in its whole run at the same commit, but the run ended
+SIGNOFF FAIL because the project's own fault entries named a file that the floorplan check no longer reads. The
+entries are fixed and the faults check then passed on the same layout, but a whole run of the top has not been
+made since, so the top is not signed off at this layout. The last SIGNOFF PASS of both levels is the clean `make
+signoff` at commit cb4cda9, on the top's previous layout. Figures come from the runs named beside them. The SRAMs
+have typical-only views, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| k-mer insertions per lane and build cycle, lowest partition | at least 650 permille | 662 (top bench), 694 (partition bench) | make signoff at cb4cda9 |
+| k-mer insertions per lane and build cycle, lowest partition | at least 650 permille | 662 (top bench), 694 (partition bench) | [whole runs at 7359261](runs/r12_closure_signoff.rst) |
 | 11-cycle k-mer latency | every k-mer without conflict or probe | within 10 cycles on the benches' traffic | latency assertion in every bench run |
 | SRAMs | 70 | 70 (16 a partition, 6 at the top) | synthesis |
-| Cells | about 60,000 a partition, 32,000 at the top, 272,000 in all | 63,427 and 26,324 synthesized, 279,284 in all levels at sign-off | make signoff at cb4cda9 |
-| Outline (frozen) | 5:1 | top die 1059.696 x 211.950 um (5.000:1), partition core 208.224 x 189.540 um | pinned in the floorplan scripts, commit e60991d |
+| Cells | about 60,000 a partition, 32,000 at the top, 272,000 in all | 63,427 and 27,587 synthesized, 280,547 in all levels at sign-off | whole runs at 7359261 |
+| Outline (frozen) | 5:1, top at most 224,700 um2, partition at most 40,400 um2 | top die 1059.696 x 211.950 um (5.000:1, 224,603 um2), partition die 210.384 x 191.700 um (40,331 um2) | pinned in the floorplan scripts, commit e60991d; goals pass in the whole runs |
 | Withdrawn cells | 0 in every netlist | 0 in every netlist and DEF built | `make check-cells` |
 | SLVT share | at most 35% a level | 0% | `make check-cells` |
-| Setup at SS, 870 ps | met at sign-off | partition +24.0 ps, top +38.6 ps | [make signoff at cb4cda9](runs/r08_clean_signoff.rst) |
-| Hold at SS and FF | met at sign-off | partition +8.9 ps, top +5.8 ps after the ECO (-0.14 ps before it, [r07](runs/r07_both_levels_signoff.rst)) | same |
+| Setup at SS, 870 ps | met at sign-off | partition +24.0 ps, top +16.9 ps | whole runs at 7359261 |
+| Hold at SS and FF | met at sign-off | partition +8.9 ps, top +13.7 ps (FF) | same |
 | Router violations | 0 | 0 at both levels | route stage reports, `make check-route` |
-| DRC beyond a stock block | none | none at either level (88 of 440 and 467 of 2332 windows) | same |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 17, top 29 and 19 | function checks at commit e3ce0d7 |
-| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% | make signoff at cb4cda9 |
-| Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.7% | function checks at commit e3ce0d7 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | make signoff at cb4cda9 |
+| DRC beyond a stock block | none | none at either level (partition about 228 of 440 windows in six draws, top 467 of 2332) | same, and `--only drc --seed 2` to `6` at the partition |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 29 and 19 | whole runs at 7359261 |
+| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% | whole runs at 7359261 |
+| Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.7% | whole runs at 7359261 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top 30 passed, faults errored (fixed, `--only faults` passes) | whole runs at 7359261 |
 
 ## Status
 
-The RTL is frozen at commit e60991d, and the floorplan scripts stop if the derived outline moves. Both levels
-are built from a clean checkout to GDS and hand-off views in about ten minutes (`make gds handoff`). The top's
-layout ends in an ECO stage that swaps one launching flop to RVT, which mends a 0.14 ps hold miss that sign-off's
-parasitics found. `make signoff` in a clean clone of commit cb4cda9 gave SIGNOFF PASS at both levels, with the
-project's own checks passing, in 3 h 25 min. Since then only benches and cases changed, and their checks passed
-again at commit e3ce0d7. The mutant survivors of both levels are listed with their reasons in
-[tb/README.rst](tb/README.rst).
+The RTL was frozen at commit e60991d. Two faults of the intake, found by a reading of the interface specification
+against the RTL (L1 and L2 in [doc/design_review.rst](doc/design_review.rst)), were then fixed at their cause in
+commits a5e5948 and bb429d9: a partial beat inside a read is appended at code level and only a read is rounded up
+to eight codes, and the registered ready stays low between regions while no read-store slot is free. The outline
+did not move. Both levels are built from a clean checkout to GDS and hand-off views in about ten minutes (`make
+gds handoff`), and each ends in an ECO stage by rule that found nothing to mend on these layouts
+([r10](runs/r10_eco_by_rule.rst)). The project's own checks, the gate-level port probe run included, passed on
+these layouts, and CI passed on a clean clone of commit a99a5de, whose layouts are byte-identical to the ones
+signed off here. `make signoff` itself was not run from a clean checkout after the intake fix.
 
-`signoff/pending` keeps two of the project's own items open. The top bench's ten runs take 58 to 71 s on a busy
-machine, over the 40 s that sign-off advises, and a profile puts most of that in the design's per-entry clock
-gates, so the aim needs an RTL change after the freeze. A dispatcher once lost two beats in an early unit run
-and has not done so since.
+`signoff/pending` keeps four of the project's own items open. The top bench's ten runs take 58 to 77 s, over
+the 40 s that sign-off advises, and three attempts on the bench's structure reached about 53 s, because the merge
+is busy in two thirds of the cycles and the per-entry clock gates stay ([r11](runs/r11_top_bench_time.rst)). A
+dispatcher lost two beats in an early unit run whose bench is gone, and a rebuilt unit bench did not lose any
+([r09](runs/r09_dispatch_lost_beat.rst)). The top's mutants 3 and 99 have neither a test nor a proof, and the
+top's DRC has covered a fifth of its windows. The mutant survivors and their reasons are listed in
+[tb/README.rst](tb/README.rst).
 
 ## Integration figures
 
