@@ -46,7 +46,7 @@ did not move. Both levels are built from a clean checkout to GDS and hand-off vi
 gds handoff`), and each ends in an ECO stage by rule that found nothing to mend on these layouts
 ([r10](runs/r10_eco_by_rule.rst)). The project's own checks, the gate-level port probe run included, passed on
 these layouts, and CI passed on a clean clone of commit a99a5de, whose layouts are byte-identical to the ones
-signed off here. `make signoff` itself was not run from a clean checkout after the intake fix.
+that the whole runs judged. `make signoff` itself was not run from a clean checkout after the intake fix.
 
 `signoff/pending` keeps four of the project's own items open. The top bench's ten runs take 58 to 77 s, over
 the 40 s that sign-off advises, and three attempts on the bench's structure reached about 53 s, because the merge
