@@ -103,3 +103,111 @@ What was not recovered or run
 - The real partitions were not used, so their ready pattern was replaced by random ready.
 - The dispatcher assertions and port probes that the top bench gained at commit 0bb354a were not bound into this
   bench. It checks the same beats at the stand-in partitions' ports.
+
+A proof of the read store, the dispatcher and the slices
+--------------------------------------------------------
+
+Since the bench could not make the fault happen, we proved instead that these units cannot lose a beat.
+``tests/proofs/dispatch_beats.py`` runs sby on one dispatcher with its bank of the read store, and on the band's
+register slices. It takes the checkout to prove with ``--rtl``, so the same proof ran on the RTL of older
+commits from a separate worktree. The claims are:
+
+- Every group of a complete region leaves the dispatcher exactly once and in order: the header, then the
+  reference, then the groups before it, then those after it up to the region's end, with ``base_last`` on the last
+  beat and on nothing else. A region without a whole reference is its header alone.
+- Every granted read fetches the next word of that order, a word is read only from a complete slot, a slot is
+  released only while complete, and a beat offered is held until it is taken.
+- With a region owed, ``base_ready`` high and no intake write to the bank for five cycles in a row, a beat is
+  taken.
+- One to four slices pass every beat on once, in order and held until taken, and with the sink ready a waiting
+  beat comes out within the number of slices plus two cycles.
+
+The claims hold for any timing of slot completions, for an intake write to the bank in any cycle (so for any
+pattern of refused reads at any word, the reference's boundaries included) and for any ``base_ready``. Together
+they reach the partition's base port, because the dispatcher's output keeps to the stream rule that the slice
+proof assumes of its source.
+
+How it was proved
+~~~~~~~~~~~~~~~~~
+
+The dispatcher runs with the kit's clock gate, modelled as a latch and an AND gate as in the search's mutant
+proofs, under sby's ``multiclock`` with the clock rising or falling at every step. All registers start at any
+value, and the reset is held for the first three edges. A shadow model follows the region order word by word. It
+checks each granted read and keeps a queue of the words read, and each beat taken is checked against the head of
+that queue. The property alone was not inductive, and PDR on ABC had not finished on it after ten minutes or more,
+with or without a first set of the lemmas below, when we stopped it. So we wrote lemmas on the dispatcher's
+registers (54 for the current dispatcher, 48 for that of 09b9516, whose fetch position sits in other registers).
+Each lemma ties a part of the dispatcher's state to the shadow model, such as each prefetch entry to its queue
+entry, or the fetch position to the next expected word. They are asserted together with the claims, never assumed,
+and we found them by reading each counterexample to induction. With them, k-induction on Yices proves everything at
+a depth of 16 steps (eight cycles), so the result holds for all time. The slices get the same treatment with their
+own lemmas at a depth of 20 cycles.
+
+The abstraction
+~~~~~~~~~~~~~~~
+
+- The SRAM returns a word that is a function of its address, and writes don't change it. Each group holds its
+  slot, word and group number (and bit 31, so that a register never loaded can't pass for group 0). The dispatcher
+  never looks at the data it reads, so one such function stands for any contents that stay put while a slot is
+  read. The proof therefore rests on the intake writing a slot's words only before the slot turns complete (the
+  last one at the latest in that cycle) and not again until the slot is released. We read this in the intake of
+  09b9516 and of today, where the closing write and the slot's move to complete come from the same edge, but we
+  did not prove it.
+- The intake is replaced by free descriptors and free writes. A descriptor with a whole reference has reference
+  start < reference end <= region end <= 1024 groups, a descriptor holds while its slot is complete, and the two
+  slots of a partition turn complete in turn, as the intake's fill pointer gives them. These rules were not proved
+  against the intake either. Which codes the intake packs into which group is outside the proof.
+- A slot doesn't turn complete again until the last beat of its previous region has been taken. The real intake
+  may refill the slot while that beat still waits in the output register. The dispatcher then looks only at the
+  other slot, and its clock runs because ``base_valid`` is set, so we left that case out.
+- The core reset acts once, at the start. Resets in mid-traffic and scan are not covered, and ``scan_en`` is 0.
+- One dispatcher with bank 0 is proved. The other three are copies with banks of their own, and a write to another
+  bank never refuses bank 0.
+- In the slice proof each beat carries its sequence number in every bit lane. The slices don't look at the data,
+  so this stands for any data. Slices after the first leave reset one edge after the core, as in ``lre_top``.
+
+Runs
+~~~~
+
+The dispatcher was changed only at 09b9516 and 55d4347, the read store only at 09b9516, and the slice only at
+09b9516 and 55d4347. So the four commits below cover every version of these units. The script was that of
+commit 1106b1d, and each run used four threads. The time is the whole run's, most of it the dispatcher's proof.
+
+=========  ============  ======  ======  ============  =============  ===========  ====
+RTL of     Dispatcher    Proof   Cover   Seeded fault  Slices 1 to 4  Slice fault  Time
+=========  ============  ======  ======  ============  =============  ===========  ====
+3efe564    current       passed  passed  failed        passed         failed       13 s
+55d4347    current       passed  passed  failed        passed         failed       14 s
+0cc5833    of 09b9516    passed  passed  failed        passed         failed       15 s
+09b9516    of 09b9516    passed  passed  failed        passed         failed       15 s
+=========  ============  ======  ======  ============  =============  ===========  ====
+
+The cover run reaches three cases within 40 steps, each with the region's last beat taken and no fault: a read
+of the reference's last word refused by an intake write, a region with groups both before and after its
+reference, and a region without a reference. So the assumptions leave these cases open, and the proof is not
+empty.
+
+The seeded fault is the one of the rebuilt bench above. A refused read steps the fetch position over one group,
+in the current dispatcher's position registers and in the fetch registers of 09b9516. A bounded run of 40 steps
+without the lemmas fails on it in about 5 s in both. In the current RTL the trace starts a reference at group 551, the last group of
+word 68. The first read of that word is refused by an intake write, so the position moves to group 552, and the
+first code beat after the header carries group 552 where 551 was due::
+
+    PASS  dispatcher, seeded fault: sby FAIL in 5 s, edge 11: beat 0x80000228 (slot 0, group 552) taken where 0x80000227 (group 551) was due
+
+At 09b9516 the trace is the same case with a one-group reference at group 158. The slices' seeded fault drops a
+beat waiting in the skid register, and it fails too.
+
+Diagnosis after the proof
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read store, the dispatchers and the slices of 09b9516 cannot lose, repeat or reorder a beat under this
+abstraction, whatever the timing of intake writes at the reference boundary. The same holds at 0cc5833, at
+55d4347 and today. There is no counterexample, so there was nothing to bisect, and no commit can be named as the
+fix. The cause of the early unit run's lost beats, if it was in the RTL, lay outside these units: in the intake's
+writes and descriptors (the assumptions above, which were not proved), in what the intake packed into the words,
+or in the unit bench itself, whose partition stand-ins, case and checks are lost. The pending row stays open with
+this result.
+
+The proof leaves out the intake's own correctness, resets in mid-traffic, scan, the partitions, and the SRAM's
+own behaviour beyond a read returning the word at its address a cycle later.
