@@ -349,6 +349,14 @@ ci-model:
 	$(PYTHON) model/gen_cases.py --check
 	tests/macros/run.sh
 	$(MAKE) check-cells-cases
+	$(MAKE) proofs
+
+# Proofs that stand in for tests: the read store, dispatchers and slices lose no beat, and two partition
+# mutants change no output. Each script also runs a seeded fault that must fail.
+.PHONY: proofs
+proofs:
+	$(PYTHON) tests/proofs/dispatch_beats.py --jobs 4 --out $(BUILD)/proofs/dispatch_beats
+	$(PYTHON) tests/proofs/search_mutants.py --out $(BUILD)/proofs/search_mutants
 
 ci-function:
 	$(SIGNOFF) run signoff/lre_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_partition

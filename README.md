@@ -163,7 +163,7 @@ It runs the model's tests, the macro model test, the approved-cell checks, both 
 `signoff run --early` on each placed layout, and the project's own checks of withdrawn cells, SLVT share,
 floorplan and scan, the routed-level check (`make check-route`), the scan shift run through every chain
 (`make scan-shift`), flat timing across the levels (`make flat-timing`) and the clock report (`make clock-report`),
-each with failing cases of its own. `make synth-partition`, `make synth-top` and the layout stages (`make place-partition`,
+each with failing cases of its own. `make proofs`, also in `make ci`, runs the sby proofs that the read store, dispatchers and band slices lose no beat and that partition mutants 93 and 111 change no output, each beside a seeded fault that must fail. `make synth-partition`, `make synth-top` and the layout stages (`make place-partition`,
 `make route-top`, `make eco-top` and so on) build single steps into `build/`. Each level's last stage is an ECO on
 its routed database (`flow/eco.tcl`, set up by `flow/LEVEL/eco.tcl`). It extracts the layout as sign-off does,
 times both modes at SS and FF, and mends any setup, hold, slew or capacitance miss below its margins by a Vt swap,
