@@ -89,7 +89,15 @@ Outside a region, that is after every core reset and after each end of region, t
 beats until one with ``tuser[2]`` set, so the rest of a region that a reset cut is never taken for a new region. ``tready`` is low whenever the ``enable`` bit of ``CONTROL`` is 0.
 
 A region is sent to the partition that owns its slot once its last read is stored, and a partition takes its two
-slots in the order they were filled. Which partition receives a region is not specified.
+slots in the order they were filled. A new region goes to an idle partition, one that is not busy and has both
+slots free, when there is one. Beyond that, which partition receives a region is not specified.
+
+A slot is free again once the last beat of its region has left the read store for the partition's base stream.
+The stream to partition p holds 2p + 3 beats on the way (the dispatcher's output register and two in each of the
+p + 1 band slices), and a partition at work holds the next region's header and one beat behind it. So while every
+partition works on a region whose beats it has all taken, regions sent as the header alone fill 2p + 5 places in
+the stream of partition p before they wait in its slots. The intake then takes 32 + 8 = 40 such regions before
+``tready`` stays low.
 
 Results
 -------
@@ -209,8 +217,8 @@ k-mer from them.
 
 The partition returns each result on a 32-bit stream (``hap_valid``, ``hap_ready``, ``hap_data``,
 ``hap_last``) as the word sequence above, one word a beat, with ``hap_last`` on the last word. The partition
-accepts the next region's header while it works on the current one, but starts that region's build only after
-its result has left and its tables are cleared.
+accepts the next region's header while it works on the current one, and one beat behind it, but starts that
+region's build only after its result has left and its tables are cleared.
 
 Registers
 ---------
@@ -273,7 +281,7 @@ register write and a region's first beat in one cycle             either value i
 k written while regions wait in slots                             each region keeps the values of its first beat
 APB request reaching the core during a core reset                 ``apb_pslverr``, no effect
 results of two partitions ready together                          taken in turn, order free
-slot chosen for a region                                          free
+slot chosen for a region                                          an idle partition's, otherwise free
 start of region while a region is open                            the open region closes as truncated
 counter read in the cycle it changes                              either value, order free
 ================================================================= ================================================
