@@ -888,6 +888,7 @@ The last region's reference has quality 3 throughout and is never masked.
     case.add([Read(list(reference), [3] * 200, reference=True)] + reads,
              "Reference with quality 3 everywhere, never masked.")
     assert case.result(tag).status == m.STATUS_OK and case.result(tag).haplotypes
+
     return case
 
 
@@ -1247,12 +1248,20 @@ possibly missing (bit 34). An APB reset changes no register and drops nothing.
 
 FULL_REGIONS = 17
 
+# Headers that the base streams hold while every partition works on a region it has taken
+# whole, 2p + 5 for partition p, and the eight slots behind them
+STREAM_HEADERS = sum(2 * partition + 5 for partition in range(4)) + 8
+
 
 def registers():
     case = Case("registers", 110, """
 A few small regions for the register tests (reference of 80 bases and 14 reads of 60). The
 third region's write of k 12 is outside 15 to 31, so it ends with apb_pslverr and k stays 19,
-while the threshold and prune count writes in the same step take effect.
+while the threshold and prune count writes in the same step take effect. Then, with the results
+held, small regions fill the eight slots. Last, four regions go to the four idle partitions, and
+while they search, 40 regions without a reference follow, each sent as the header alone. The
+stream of partition p holds 2p + 5 headers and its slots two more, so all 40 must be taken at
+once, and the next must find every slot taken.
 """)
     rng = case.rng
 
@@ -1279,6 +1288,25 @@ while the threshold and prune count writes in the same step take effect.
         beats = case.add(small(), note, wait=number == 0)
         beats[0].hold_results = number == 0
         beats[0].slots_full = number == FULL_REGIONS
+
+    # Streams full while every partition searches
+    for number in range(4):
+        reference, reads = flanked(rng, 60, 8, read_length=80, k=19)
+        tag = case.next_tag
+        note = "Searches while the regions without a reference below fill the streams."
+        if number == 0:
+            note = "Waits for every earlier result. " + note
+        case.add([reference_read(reference)] + reads, note, wait=number == 0)
+        assert case.result(tag).status == m.STATUS_OK
+    for number in range(STREAM_HEADERS + 1):
+        tag = case.next_tag
+        note = "No reference, sent as the header alone, and taken at once."
+        if number == STREAM_HEADERS:
+            note = "No reference. Its first beat comes once STATUS shows all eight slots taken."
+        beats = case.add([plain(random_bases(rng, 8))], note)
+        beats[0].prompt = number < STREAM_HEADERS
+        beats[0].slots_full = number == STREAM_HEADERS
+        assert case.result(tag).status == m.STATUS_NO_REFERENCE
     return case
 
 

@@ -94,6 +94,7 @@ class Beat:
     apb_reset: bool = False
     hold_results: bool = False
     slots_full: bool = False
+    prompt: bool = False
 
     def pack(self):
         value = 0
@@ -116,6 +117,7 @@ class Beat:
         value |= int(self.apb_reset) << 322
         value |= int(self.hold_results) << 323
         value |= int(self.slots_full) << 324
+        value |= int(self.prompt) << 325
         return value
 
     @classmethod
@@ -135,7 +137,8 @@ class Beat:
                    core_reset=bool((value >> 321) & 1),
                    apb_reset=bool((value >> 322) & 1),
                    hold_results=bool((value >> 323) & 1),
-                   slots_full=bool((value >> 324) & 1))
+                   slots_full=bool((value >> 324) & 1),
+                   prompt=bool((value >> 325) & 1))
 
     def width(self):
         n = 0

@@ -738,6 +738,16 @@ module lre_top_tb;
     s_axis_read_tid = record[299:292];
   endtask
 
+  // Beats flagged to be taken at once
+  // Such a region finds room in a slot or a stream once the builds ahead of it have taken their
+  // last beats, which kept a beat waiting for 99 cycles at most in the registers run. A region
+  // that finds no room waits for a search to end, over 4,000 cycles in that run, so the bound
+  // lies well between the two.
+  localparam int unsigned PROMPT_CYCLES = 1000;
+
+  int unsigned prompt_count = 0;
+  int unsigned prompt_longest = 0;
+
   task automatic feed_intake();
     for (int index = 1; index <= beat_count; index++) begin
       logic [351:0] record;
@@ -779,9 +789,21 @@ module lre_top_tb;
         expect_settings();
         apb_release();
       end else begin
-        do
+        int unsigned waited;
+
+        waited = 0;
+        do begin
           @(negedge core_clk);
-        while (!read_fire);
+          waited++;
+          if (record[325] && waited > PROMPT_CYCLES)
+            fail($sformatf("region tag %0d waits %0d cycles at the intake, though a stream has room for it",
+                           record[299:292], waited));
+        end while (!read_fire);
+        if (record[325]) begin
+          prompt_count++;
+          if (waited > prompt_longest)
+            prompt_longest = waited;
+        end
       end
     end
     s_axis_read_tvalid = 1'b0;
@@ -1305,6 +1327,9 @@ module lre_top_tb;
       fail("no build-cycle word was compared with the cycle model");
     $display("%0d results received (%0d since the last core reset), %0d core resets, %0d APB resets, %0d cycles",
              results_received, results_since_reset, core_reset_count, apb_reset_count, core_edge);
+
+    if (prompt_count > 0)
+      $display("%0d regions taken at once, the longest after %0d cycles", prompt_count, prompt_longest);
 
     if (test_name == "registers")
       registers_after_traffic();
