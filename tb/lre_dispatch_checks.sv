@@ -1,4 +1,4 @@
-// Assertions bound into every lre_dispatch of the top bench (RTL runs only)
+// Assertions bound into the top bench's dispatchers and intake (RTL runs only)
 module lre_dispatch_checks (
   input logic             clk,
   input logic             port_reset_n,
@@ -95,3 +95,31 @@ module lre_dispatch_checks (
 endmodule
 
 bind lre_dispatch lre_dispatch_checks u_checks (.*);
+
+// Starts of region that wait for a slot
+// Every start counted in port_pending still sits in the capture register, the beat queue or
+// the decode register until the pack stage claims its slot, so the count never exceeds the
+// beats held there, and it is zero whenever the intake holds no beat.
+module lre_intake_checks (
+  input logic       clk,
+  input logic       port_reset_n,
+  input logic       reset_n,
+  input logic [3:0] port_pending,
+  input logic       capture_valid,
+  input logic       head_valid,
+  input logic       tail_valid,
+  input logic       decode_valid
+);
+
+  logic [3:0] held;
+
+  assign held = 4'(capture_valid) + 4'(head_valid) + 4'(tail_valid) + 4'(decode_valid);
+
+  always @(posedge clk)
+    if (port_reset_n && reset_n && port_pending > held)
+      lre_top_tb.fail($sformatf("%m: %0d starts of region wait for a slot, but the intake holds %0d beats",
+                                port_pending, held));
+
+endmodule
+
+bind lre_intake lre_intake_checks u_checks (.*);
