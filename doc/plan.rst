@@ -236,7 +236,10 @@ its west edge and ``scan_out`` on its east edge at matching heights. At the top,
 ``core_clk`` flops, walked from east to west, to a lockup latch and ``scan_out[c]``. The partitions' ``scan_in``
 pins then keep the drivers that the RTL gives them, and the long return from the east end runs from ``u_part3``'s
 falling-edge latch to a flop, with half a shift period to cross the strip. Chain 8 holds the ``apb_clk`` registers alone. Integrated clock gates, with their test pin on ``scan_en``, stop idle
-lanes, banks and the search engine in the partition and idle units at the top. Clock gates, synchronizers and
+lanes, banks and the search engine in the partition and idle units at the top. A bank's gate is open only
+while the bank has work (a k-mer queued for it or in its pipeline, an insert in its write buffer, its clear or the
+search), during reset and in the cycle that reports its clear done, so every bank's clock stays stopped through the idle phase
+between the clear and the next region's header. Clock gates, synchronizers and
 SRAMs are instantiated only through the wrappers in ``rtl/common/``.
 
 Approved cells

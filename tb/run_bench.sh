@@ -64,10 +64,10 @@ run_bench() {
   # build
   local log="$build/logs/$name.build.log"
   echo "building $name ($top)"
-  # The top's probes are bound into the design, which the sign-off bench may not reach, so
+  # The probes and checks are bound into the design, which the sign-off bench may not reach, so
   # only this script compiles them.
-  local -a probe_files=()
-  [ "$top" = lre_top_tb ] && probe_files=(tb/lre_port_probe.sv tb/lre_dispatch_checks.sv)
+  local -a probe_files=(tb/lre_bank_checks.sv)
+  [ "$top" = lre_top_tb ] && probe_files+=(tb/lre_port_probe.sv tb/lre_dispatch_checks.sv)
   if ! verilator --binary --timing -Wno-fatal -j "$threads" --top-module "$top" -Mdir "$build/$name" -o sim \
       "${bench_files[@]}" "${probe_files[@]}" "${rtl_files[@]}" rtl/models/*.sv > "$log" 2>&1; then
     grep -m 5 '%Error' "$log"
@@ -91,9 +91,12 @@ run_bench() {
 
     # Verilator's own closing notes start with "- " and are skipped.
     last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
-    # A top run without its four port probes would pass without their checks.
+    # A run without its bound checks would pass without them.
     local probes_found=1
-    [ ${#probe_files[@]} -gt 0 ] && ! grep -q '^partition port probes: 4$' "$log" && probes_found=0
+    [ "$top" = lre_top_tb ] && ! grep -q '^partition port probes: 4$' "$log" && probes_found=0
+    local bank_checks
+    bank_checks=$(grep -c '^bank clock check in ' "$log")
+    [ "$bank_checks" -eq 0 ] && probes_found=0
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ $probes_found -eq 1 ] && \
         ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log"; then
       printf 'PASS  %-10s %-32s %6s s  %s\n' "$name" "$label" "$seconds" \
@@ -102,7 +105,7 @@ run_bench() {
     else
       local reason
       reason=$(grep -m 1 -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log")
-      [ -z "$reason" ] && [ $probes_found -eq 0 ] && reason="the four partition port probes were not found"
+      [ -z "$reason" ] && [ $probes_found -eq 0 ] && reason="bound checks missing ($bank_checks bank clock checks)"
       [ -z "$reason" ] && [ $status -eq 124 ] && reason="killed after $run_timeout s"
       [ -z "$reason" ] && reason="last line: $last (exit $status)"
       printf 'FAIL  %-10s %-32s %6s s  %s\n' "$name" "$label" "$seconds" "$reason"
