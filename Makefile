@@ -351,11 +351,13 @@ ci-model:
 	$(MAKE) check-cells-cases
 	$(MAKE) proofs
 
-# Proofs that stand in for tests: the read store, dispatchers and slices lose no beat, and two partition
-# mutants change no output. Each script also runs a seeded fault that must fail.
+# Proofs that stand in for tests: the read store, dispatchers and slices lose no beat, the intake keeps to
+# what that proof assumes of its slots, and two partition mutants change no output. Each script also runs
+# a seeded fault that must fail.
 .PHONY: proofs
 proofs:
 	$(PYTHON) tests/proofs/dispatch_beats.py --jobs 4 --out $(BUILD)/proofs/dispatch_beats
+	$(PYTHON) tests/proofs/intake_slots.py --jobs 4 --out $(BUILD)/proofs/intake_slots
 	$(PYTHON) tests/proofs/search_mutants.py --out $(BUILD)/proofs/search_mutants
 
 ci-function:
