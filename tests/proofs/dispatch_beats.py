@@ -30,6 +30,7 @@ DISPATCH_DEPTH = 2 * DISPATCH_PROGRESS + 6
 COVER_DEPTH = 40
 FAULT_DEPTH = 40
 SLICE_DEPTH = 20
+REFILL_DEPTH = 32
 
 # The seeded fault of the lost-beat search: a refused read steps over one group of its word. Each dispatcher
 # version gets the same change in its own fetch registers.
@@ -89,13 +90,15 @@ def dispatch_job(rtl, folder, mode, dispatcher):
     version = dispatcher_version(dispatcher)
     harness = (HERE / "dispatch_beats.sv").read_text()
     lemmas = (HERE / LEMMAS[version]).read_text()
+    refill = mode.startswith("refill")
+    if mode in ("fault", "refill"):
+        lemmas = "  logic lemmas;\n\n  assign lemmas = 1'b1;\n"
     if mode == "fault":
         # Only the checks at the output, so that the trace shows the beat that the fault loses
         claim = "    assert (!faults && lemmas && !stuck);"
         if claim not in harness:
             return "ERROR", 0.0, "seeded fault: the harness's assertion was not found"
         harness = harness.replace(claim, "    assert (!beat_unowed && !beat_wrong && !held_changed);")
-        lemmas = "  logic lemmas;\n\n  assign lemmas = 1'b1;\n"
     (folder / "dispatch_beats.sv").write_text(harness)
     (folder / "dispatch_lemmas.svh").write_text(lemmas)
 
@@ -106,14 +109,16 @@ def dispatch_job(rtl, folder, mode, dispatcher):
     sources = "lre_clock_gate.sv lre_sram_256x256.sv lre_read_store.sv lre_dispatch.sv dispatch_beats.sv"
     script = f"""read_verilog clock_gate_model.v
 read_verilog -formal clock_toggle.v
-read_slang -G PROGRESS={DISPATCH_PROGRESS} {sources} --top dispatch_beats
+read_slang -G PROGRESS={DISPATCH_PROGRESS} -G REFILL={int(refill)} {sources} --top dispatch_beats
 prep -top dispatch_beats
 memory_map
 opt_clean"""
     options = {"prove": f"mode prove\ndepth {DISPATCH_DEPTH}",
                "cover": f"mode cover\ndepth {COVER_DEPTH}",
-               "fault": f"mode bmc\ndepth {FAULT_DEPTH}"}[mode]
-    engine = "abc bmc3" if mode == "fault" else "smtbmc yices"
+               "fault": f"mode bmc\ndepth {FAULT_DEPTH}",
+               "refill": f"mode bmc\ndepth {REFILL_DEPTH}",
+               "refill cover": f"mode cover\ndepth {COVER_DEPTH}"}[mode]
+    engine = "abc bmc3" if mode in ("fault", "refill") else "smtbmc yices"
     return run_sby(folder, options + "\nmulticlock on", engine, script, files)
 
 
@@ -188,9 +193,12 @@ def main(argv=None):
     parser.add_argument("--rtl", default=str(ROOT), help="checkout whose rtl/ is proved (default: this one)")
     parser.add_argument("--out", default=str(ROOT / "build" / "proofs" / "dispatch_beats"), help="scratch folder")
     parser.add_argument("--jobs", type=int, default=4, help="sby runs at once")
+    parser.add_argument("--refill", action="store_true",
+                        help="instead, let a slot turn complete again while its previous region's last beat waits "
+                             "(bounded run, cover and seeded fault, without the lemmas)")
     args = parser.parse_args(argv)
     rtl = Path(args.rtl).resolve()
-    out = Path(args.out)
+    out = Path(args.out).resolve()
 
     dispatcher = (rtl / "rtl/top/lre_dispatch.sv").read_text()
     version = dispatcher_version(dispatcher)
@@ -206,10 +214,19 @@ def main(argv=None):
         ("dispatcher and read store, cover", lambda: dispatch_job(rtl, out / "cover", "cover", dispatcher), "PASS"),
         ("dispatcher, seeded fault", lambda: dispatch_job(rtl, out / "fault", "fault", faulty), "FAIL"),
     ]
-    for slices in (1, 2, 3, 4):
+    if args.refill:
+        claims = [
+            ("dispatcher with refills, bounded", lambda: dispatch_job(rtl, out / "refill", "refill", dispatcher), "PASS"),
+            ("dispatcher with refills, cover",
+             lambda: dispatch_job(rtl, out / "refill_cover", "refill cover", dispatcher), "PASS"),
+            ("dispatcher with refills, seeded fault",
+             lambda: dispatch_job(rtl, out / "refill_fault", "refill", faulty), "FAIL"),
+        ]
+    for slices in (1, 2, 3, 4) if not args.refill else ():
         claims.append((f"{slices} slices, proof",
                        lambda slices=slices: slice_job(rtl, out / f"slices{slices}", slices, False), "PASS"))
-    claims.append(("4 slices, seeded fault", lambda: slice_job(rtl, out / "slices_fault", 4, True), "FAIL"))
+    if not args.refill:
+        claims.append(("4 slices, seeded fault", lambda: slice_job(rtl, out / "slices_fault", 4, True), "FAIL"))
 
     print(f"RTL {rtl} (dispatcher version {version})")
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:

@@ -24,7 +24,8 @@ module fakeram7_256x256 (
 endmodule
 
 module dispatch_beats #(
-  parameter int PROGRESS = 0
+  parameter int PROGRESS = 0,
+  parameter bit REFILL = 1'b0
 ) (
   input  logic             clk,
 
@@ -71,8 +72,8 @@ module dispatch_beats #(
   // A slot turns complete at any time once the previous region in it has been taken whole at
   // the output, and its descriptor holds from then until that region's last beat is taken. The
   // intake may refill a slot while the last beat of its previous region still waits in the
-  // output register, which is left out here. The dispatcher looks only at the slot in turn,
-  // and its clock runs while that beat waits.
+  // output register. That case is left out unless REFILL is set, because the lemmas below
+  // don't cover it.
 
   logic [1:0]       complete = 2'b00;
   logic [1:0]       pending = 2'b00;
@@ -87,9 +88,20 @@ module dispatch_beats #(
   logic [1:0]       slot_release;
   logic [1:0]       opening;
   logic             open_turn = 1'b0;
+  logic [1:0]       refilled = 2'b00;
+  logic [1:0]       slot_done;
+  logic [1:0][7:0]  dispatch_tag;
+  logic [1:0][4:0]  dispatch_kmer_length;
+  logic [1:0][7:0]  dispatch_prune_count;
+  logic [1:0][9:0]  dispatch_reference_start;
+  logic [1:0][10:0] dispatch_reference_end;
+  logic [1:0]       dispatch_reference_complete;
+  logic [1:0]       dispatch_truncated;
+  logic [1:0][10:0] dispatch_end;
 
   // The intake fills the two slots of a partition in turn, as the dispatcher takes them
-  assign opening = offer & ~complete & ~pending & ~slot_release & {2{port_reset_n}} & {open_turn, ~open_turn};
+  assign opening = offer & ~complete & (REFILL ? ~refilled : ~pending) & ~slot_release & {2{port_reset_n}}
+                 & {open_turn, ~open_turn};
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -97,7 +109,17 @@ module dispatch_beats #(
         complete[slot] <= 1'b0;
       else if (opening[slot])
         complete[slot] <= 1'b1;
-      if (!complete[slot] && !pending[slot]) begin
+      if (REFILL && pending[slot] && !slot_done[slot]) begin
+      end else if (REFILL && complete[slot]) begin
+        slot_tag[slot] <= dispatch_tag[slot];
+        slot_kmer_length[slot] <= dispatch_kmer_length[slot];
+        slot_prune_count[slot] <= dispatch_prune_count[slot];
+        slot_reference_start[slot] <= dispatch_reference_start[slot];
+        slot_reference_end[slot] <= dispatch_reference_end[slot];
+        slot_reference_complete[slot] <= dispatch_reference_complete[slot];
+        slot_truncated[slot] <= dispatch_truncated[slot];
+        slot_end[slot] <= dispatch_end[slot];
+      end else if (!complete[slot] && (REFILL || !pending[slot])) begin
         slot_tag[slot] <= offer_tag[slot];
         slot_kmer_length[slot] <= offer_kmer_length[slot];
         slot_prune_count[slot] <= offer_prune_count[slot];
@@ -108,6 +130,36 @@ module dispatch_beats #(
         slot_end[slot] <= offer_end[slot];
       end
     end
+  end
+
+  // What the dispatcher sees of each slot
+  // With refills the descriptors follow the intake's rule, held only while the slot is
+  // complete, and the shadow copies above keep each region's own until its last beat is taken.
+
+  if (REFILL) begin : g_refill
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (!complete[slot]) begin
+          dispatch_tag[slot] <= offer_tag[slot];
+          dispatch_kmer_length[slot] <= offer_kmer_length[slot];
+          dispatch_prune_count[slot] <= offer_prune_count[slot];
+          dispatch_reference_start[slot] <= offer_reference_start[slot];
+          dispatch_reference_end[slot] <= offer_reference_end[slot];
+          dispatch_reference_complete[slot] <= offer_reference_complete[slot];
+          dispatch_truncated[slot] <= offer_truncated[slot];
+          dispatch_end[slot] <= offer_end[slot];
+        end
+      end
+    end
+  end else begin : g_no_refill
+    assign dispatch_tag = slot_tag;
+    assign dispatch_kmer_length = slot_kmer_length;
+    assign dispatch_prune_count = slot_prune_count;
+    assign dispatch_reference_start = slot_reference_start;
+    assign dispatch_reference_end = slot_reference_end;
+    assign dispatch_reference_complete = slot_reference_complete;
+    assign dispatch_truncated = slot_truncated;
+    assign dispatch_end = slot_end;
   end
 
   // Read store and dispatcher
@@ -141,14 +193,14 @@ module dispatch_beats #(
     .port_reset_n            (port_reset_n),
     .scan_en                 (1'b0),
     .slot_complete           (complete),
-    .slot_tag                (slot_tag),
-    .slot_kmer_length        (slot_kmer_length),
-    .slot_prune_count        (slot_prune_count),
-    .slot_reference_start    (slot_reference_start),
-    .slot_reference_end      (slot_reference_end),
-    .slot_reference_complete (slot_reference_complete),
-    .slot_truncated          (slot_truncated),
-    .slot_end                (slot_end),
+    .slot_tag                (dispatch_tag),
+    .slot_kmer_length        (dispatch_kmer_length),
+    .slot_prune_count        (dispatch_prune_count),
+    .slot_reference_start    (dispatch_reference_start),
+    .slot_reference_end      (dispatch_reference_end),
+    .slot_reference_complete (dispatch_reference_complete),
+    .slot_truncated          (dispatch_truncated),
+    .slot_end                (dispatch_end),
     .slot_release            (slot_release),
     .read_request            (read_request[0]),
     .read_address            (read_address[0]),
@@ -253,6 +305,7 @@ module dispatch_beats #(
                                      : queue_final[0] & (queue_cursor[0] == queue_last[0]);
   assign transfer = port_reset_n & base_valid & base_ready;
   assign pop = transfer & ~header_next & (queue_cursor[0] == queue_last[0]);
+  assign slot_done = {2{transfer & expected_last}} & {turn, ~turn};
 
   // Shadow model and sticky faults
 
@@ -262,12 +315,15 @@ module dispatch_beats #(
   logic held_changed = 1'b0;
   logic read_outside = 1'b0;
   logic release_outside = 1'b0;
+  logic refill_released = 1'b0;
   logic held = 1'b0;
   logic [32:0] held_beat;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      if (opening[slot]) begin
+      if (opening[slot] && REFILL && pending[slot]) begin
+        refilled[slot] <= 1'b1;
+      end else if (opening[slot]) begin
         pending[slot] <= 1'b1;
         fetched[slot] <= 1'b0;
       end
@@ -304,7 +360,12 @@ module dispatch_beats #(
         beat_unowed <= 1'b1;
       if (base_data != expected_data || base_last != expected_last)
         beat_wrong <= 1'b1;
-      if (expected_last) begin
+      if (expected_last && REFILL && (refilled[turn] || (opening[turn] && pending[turn]))) begin
+        fetched[turn] <= 1'b0;
+        refilled[turn] <= 1'b0;
+        turn <= ~turn;
+        header_next <= 1'b1;
+      end else if (expected_last) begin
         pending[turn] <= 1'b0;
         turn <= ~turn;
         header_next <= 1'b1;
@@ -347,11 +408,16 @@ module dispatch_beats #(
       read_outside <= 1'b1;
     if (port_reset_n && (slot_release & ~complete) != 2'b00)
       release_outside <= 1'b1;
+
+    // A refilled slot can't be released before the region ahead of it has gone
+    if ((refilled & ~complete) != 2'b00)
+      refill_released <= 1'b1;
   end
 
   logic faults;
 
-  assign faults = read_unexpected | beat_unowed | beat_wrong | held_changed | read_outside | release_outside;
+  assign faults = read_unexpected | beat_unowed | beat_wrong | held_changed | read_outside | release_outside
+                | refill_released;
 
   // Progress: with a region owed, ready high and no write to the bank, a beat is taken within
   // PROGRESS cycles
@@ -398,6 +464,21 @@ module dispatch_beats #(
     cover (region_done && !faults && !header_next && slot_reference_start[turn] != 10'd0
            && slot_end[turn] != slot_reference_end[turn]);
     cover (region_done && !faults && header_next);
+  end
+
+  // With refills: the region ahead of a refill taken whole, and the refilled region after it
+  logic after_refill = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if ((slot_done & refilled) != 2'b00)
+      after_refill <= 1'b1;
+  end
+
+  if (REFILL) begin : g_refill_cover
+    always_comb begin
+      cover (region_done && !faults && (refilled & {turn, ~turn}) != 2'b00);
+      cover (region_done && !faults && after_refill && !header_next);
+    end
   end
 
 endmodule
