@@ -211,3 +211,72 @@ this result.
 
 The proof leaves out the intake's own correctness, resets in mid-traffic, scan, the partitions, and the SRAM's
 own behaviour beyond a read returning the word at its address a cycle later.
+
+The intake's side of the proof
+------------------------------
+
+The proof above takes the intake's behaviour as given. ``tests/proofs/intake_slots.py`` proves it on the real
+``lre_intake`` with sby, for any input on the read port and settings, any ``partition_busy``, and any release of
+a complete slot at any time, which is what the dispatcher proof shows of each dispatcher. The claims are:
+
+- A slot is written up to the cycle in which it turns complete, and not while it stays complete.
+- A complete slot with a whole reference has reference start < reference end <= region end <= 1024 groups.
+- A complete slot's descriptor stays as it was when the slot turned complete.
+- A complete slot stays complete until it is released.
+- The two slots of a partition turn complete in turn, slot 0 first.
+
+The intake runs with the kit's clock gate modelled as before. 21 lemmas on the intake's registers tie the slot
+states to the pack, place and choice stages (up to 21, fewer for 09b9516) (for example, a slot is filling exactly while the pack stage holds it
+or its close is being written, and a fresh choice always names a free slot). They are asserted with the claims,
+and k-induction on Yices proves everything at a depth of 12 steps. Each claim also runs alone, without the lemmas,
+against a seeded fault of its own, and a bounded run of 40 steps fails on each: the closing write repeats while
+the slot is complete, the reference end is written one group late, the closing write rewrites the descriptor, the
+fill pointer doesn't move at an open, and a release frees another partition's slot. The cover run reaches a
+region with groups before and after its reference, a closing write in the cycle in which its slot turns complete,
+and a region in a partition's slot 1.
+
+The intake changed at 55d4347, a5e5948 and bb429d9, so the four versions below cover every commit from 09b9516 to
+today. The lemmas come in three forms, for the intake without a place stage (09b9516), with the place stage
+(55d4347) and with the slot's room register (a5e5948 on). Each run used four threads and the scripts of commit
+d6c4b77. The time is the proof's alone, and every other job took under 20 s.
+
+=========  ======  ==========  ======  =============
+RTL of     Proof   Proof time  Cover   Seeded faults
+=========  ======  ==========  ======  =============
+09b9516    passed  16 s        passed  5 of 5 failed
+55d4347    passed  10 s        passed  5 of 5 failed
+a5e5948    passed  9 s         passed  5 of 5 failed
+today      passed  11 s        passed  5 of 5 failed
+=========  ======  ==========  ======  =============
+
+The runs of 09b9516 also stand for c091be3 and 0cc5833, and those of today for bb429d9 and e773db5, whose intake
+is the same file. So no claim fails at any commit, and there was nothing to bisect. Together with the dispatcher
+proof, the top's RTL of each of these commits cannot lose, repeat or reorder a beat between the read port's
+writes to the read store and a partition's base port, with two exceptions below.
+
+A slot refilled while its last beat waits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher proof also assumes that a slot doesn't turn complete again until the last beat of its previous
+region has been taken. The intake doesn't keep to that. A dispatcher releases its slot when the last beat is loaded
+into the output register, and with ``base_ready`` low the beat can wait there while the intake opens, fills and
+closes a new region in the slot. We did not draw that case on the real intake, but nothing in its slot logic
+looks at the dispatcher's output.
+
+``dispatch_beats.py --refill`` lets this happen in the dispatcher harness. The dispatcher then sees descriptors
+that are held only while a slot is complete, as the intake drives them, and the shadow model keeps each region's
+own descriptor until its last beat is taken. A further check fails if the refilled region is released before the
+region ahead of it has gone. The cover run reaches a refill with the region ahead taken whole (step 15) and the
+refilled region's code beats after it (step 21), and the dispatcher's seeded fault fails at step 15. The lemmas
+were not extended to this case, and the bounded run without them, at 48 steps and then at 32 (16 cycles), had
+not finished when it was stopped. So the refill case is neither proved nor refuted, and it stays
+out of ``make proofs``.
+
+What is still open
+~~~~~~~~~~~~~~~~~~
+
+The cause of the early run's lost beats is still unknown, and no commit can be named as its fix. Besides the
+refill case, the proofs leave out which codes the intake packs into which word, the SRAM's own behaviour, resets in
+mid-traffic, scan and the partitions. The two proofs assume each other's outputs (the intake's slots and
+descriptors, the dispatchers' releases), which is sound because each claim at a cycle depends on the other side
+only through registers of earlier cycles.
