@@ -122,8 +122,8 @@ def main(argv=None):
             wrong = wrong.replace(hole, bad)
 
         # A wrong claim must fail, so that the assertion is known to be live.
-        outcome = prove(Path(args.out) / f"mutant{name}", name, right)
-        control = prove(Path(args.out) / f"mutant{name}_wrong", name, wrong)
+        outcome = prove(Path(args.out).resolve() / f"mutant{name}", name, right)
+        control = prove(Path(args.out).resolve() / f"mutant{name}_wrong", name, wrong)
         good = outcome == "PASS" and control == "FAIL"
         failed += not good
         print(f"{'PASS' if good else 'FAIL'}  mutant {name} ({change}): proof {outcome}, wrong claim {control}")
