@@ -191,6 +191,16 @@ until sign-off. The records beside this file give the causes and fixes.
      - 0
      - 40,433 placed at the top
      - SIGNOFF PASS at the partition; the top's faults check errored on a stale file name, 30 others passed
+   * - top whole run (``r13``)
+     - 3efe564
+     - top
+     - whole sign-off with ``--record``
+     - +16.9 top (SS, func)
+     - +13.7 FF
+     - 0
+     - 0
+     - 40,433 placed at the top
+     - SIGNOFF PASS at the top, on the layout of ``r12``; DRC draws 2 to 5 at the top and 7 at the partition clean
 
 Records
 -------
@@ -212,3 +222,5 @@ Records
   the 40 s aim.
 - ``r12_closure_signoff.rst``: the intake fix laid out, the ECO by rule on it, the whole runs with ``--record`` and the
   partition's DRC draws.
+- ``r13_top_signoff_drc_draws.rst``: the top's whole run to SIGNOFF PASS, the DRC draws of both levels and their
+  union, the checks for the top's mutant survivors, and the proofs for the lost beats.

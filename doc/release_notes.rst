@@ -1,0 +1,77 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 has not been made. Sign-off's release run fails while any item stays open, and the items listed
+under "Open items" below are open. This page lists what changed since the first full pass, the clean ``make
+signoff`` of both levels at commit cb4cda9 (run record ``r08``), and is the release's notes once the open items
+close.
+
+Changes since the first full pass
+---------------------------------
+
+Design
+~~~~~~
+
+- The intake appends the bases of a partial beat inside a read and rounds only each read up to eight codes
+  (design review finding L1, commit a5e5948). Before, the lanes past a partial beat's kept run were written as
+  code 0000, which the partition reads as a live A.
+- The registered ``s_axis_read_tready`` stays low between regions while no read-store slot is free (finding L2,
+  commit bb429d9). The interface specification now says that a start of region inside an open region is taken
+  without a slot (commit e773db5).
+- The outline is unchanged: top 1059.696 x 211.950 um, partition 210.384 x 191.700 um. The top was laid out again,
+  and most of its intake and APB pins moved (see the integration notes, Pin map). The partition's layout is the
+  one of cb4cda9 byte for byte.
+
+Flow
+~~~~
+
+- Both levels end in an ECO stage on the routed database (``flow/eco.tcl``). It extracts the layout with the
+  rules and via resistances that sign-off uses, times each mode at SS and FF, and mends setup, hold, slew and
+  capacitance misses below its margins by a Vt swap, a resize or a hold buffer, in that order. On the current
+  layouts it found nothing and changed nothing (run record ``r10``). The GDS, views and checks read its database.
+- ``make handoff`` writes GDS, LEF, both netlists, DEF, Liberty and SPEF at three corners, the SDC of each mode and
+  a scan description for each level, with a sha256 manifest and the commit. The top's views are committed in
+  ``views/lre_top`` and held equal to the build by sign-off's rebuilt check at both levels.
+- ``make approved-cost``, ``make block-figures`` and ``make strip-timing`` give the integration figures.
+
+Verification
+~~~~~~~~~~~~
+
+- Reference case: partial beats inside the reference and inside reads, and a region of exactly one slot.
+  Registers run: every read-store slot taken, with ``tready`` checked from the first beat.
+- The top bench checks the beats at each partition's base port and the dispatchers' queue and descriptor rules
+  (``tb/run_bench.sh``, also at gate level with ``make gate-probe``). The partition bench checks that every beat
+  reaches the port once and in order.
+- Each region's build-cycle word is compared with the cycle model. Proofs stand in for partition mutants 93 and
+  111 (``tests/proofs/search_mutants.py``).
+- Sign-off ``[[fault]]`` entries plant a withdrawn cell of each family, a mirrored partition, a wide channel and a
+  patch that drops the whole-word edge-count forwarding, and each turns a passing check into a failing one.
+- The bench's registers run sends 40 regions without a reference while every partition searches, and each must be
+  taken within 1,000 cycles (commit 1184160). A bank clock check, bound by ``tb/run_bench.sh``, fails a bank whose
+  gated clock ticks while its partition is idle (commit 2682f9a). An assertion keeps the intake's count of starts
+  waiting for a slot within the beats it holds (commit 380b715).
+- ``make proofs`` proves by k-induction that the intake, read store, dispatchers and band slices deliver every
+  group of a region once and in order, each claim beside a seeded fault that must fail (run record ``r09``).
+
+Sign-off at this point
+----------------------
+
+Both levels give SIGNOFF PASS at their current layouts: the partition in its whole run at commit 7359261 and the
+top in its whole run at commit 3efe564 (run records ``r12`` and ``r13``). The deck's DRC draws cover about half of
+each die's windows in their union, with no violation.
+
+Open items
+----------
+
+These stand in ``signoff/pending`` and keep the release run from passing.
+
+- ``bench_seconds_top``: the top bench's ten runs take 55 to 57 s against the 40 s that sign-off advises. The merge
+  is busy in two thirds of the cycles, and the per-entry clock gates stay as the design specifies them (``r11``).
+- ``dispatch_lost_beat``: an early unit run lost two beats, and its bench is gone. A rebuilt bench lost none in
+  300 million beats, and the proofs find no loss at any commit since, but the cause is not named, and one case
+  (a slot filled again while its previous region's last beat waits) is undecided (``r09``).
+- ``mutant_survivors_top``: the top's mutant 99 is caught by the bank clock check of ``tb/run_bench.sh``, but not
+  by the bench that sign-off compiles, and no proof stands in for it.

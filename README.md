@@ -10,13 +10,11 @@ hardened partition `lre_partition`, with 70 SRAMs in all.
 
 ## Targets and results
 
-The partition is signed off at its current layout: its whole sign-off at commit 7359261 gave SIGNOFF PASS. The
-top, laid out again after the intake fix, passed 30 checks in its whole run at the same commit, but the run ended
-SIGNOFF FAIL because the project's own fault entries named a file that the floorplan check no longer reads. The
-entries are fixed and the faults check then passed on the same layout, but a whole run of the top has not been
-made since, so the top is not signed off at this layout. The last SIGNOFF PASS of both levels is the clean `make
-signoff` at commit cb4cda9, on the top's previous layout. Figures come from the runs named beside them. The SRAMs
-have typical-only views, so timing, power and IR figures are estimates.
+Both levels are signed off at their current layouts. The partition's whole sign-off at commit 7359261 and the
+top's at commit 3efe564 gave SIGNOFF PASS, each with `--record`, and the layouts they judged are byte-identical to
+those that CI builds from a clean checkout. Release 1.0 has not been made, because sign-off's release run allows
+no open item and the items under Status stay open. Figures come from the runs named beside them. The SRAMs have
+typical-only views, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,14 +25,14 @@ have typical-only views, so timing, power and IR figures are estimates.
 | Outline (frozen) | 5:1, top at most 224,700 um2, partition at most 40,400 um2 | top die 1059.696 x 211.950 um (5.000:1, 224,603 um2), partition die 210.384 x 191.700 um (40,331 um2) | pinned in the floorplan scripts, commit e60991d; goals pass in the whole runs |
 | Withdrawn cells | 0 in every netlist | 0 in every netlist and DEF built | `make check-cells` |
 | SLVT share | at most 35% a level | 0% | `make check-cells` |
-| Setup at SS, 870 ps | met at sign-off | partition +24.0 ps, top +16.9 ps | whole runs at 7359261 |
-| Hold at SS and FF | met at sign-off | partition +8.9 ps, top +13.7 ps (FF) | same |
+| Setup at SS, 870 ps | met at sign-off | partition +24.0 ps, top +16.9 ps | whole runs at 7359261 (partition) and 3efe564 (top), [r13](runs/r13_top_signoff_drc_draws.rst) |
+| Hold at SS and FF | met at sign-off | partition +8.9 ps, top +13.7 ps (FF) | same runs |
 | Router violations | 0 | 0 at both levels | route stage reports, `make check-route` |
-| DRC beyond a stock block | none | none at either level (partition about 228 of 440 windows in six draws, top 467 of 2332) | same, and `--only drc --seed 2` to `6` at the partition |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 29 and 19 | whole runs at 7359261 |
-| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% | whole runs at 7359261 |
-| Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.7% | whole runs at 7359261 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top 30 passed, faults errored (fixed, `--only faults` passes) | whole runs at 7359261 |
+| DRC beyond a stock block | none | none at either level, in draws covering about 231 of the partition's 440 windows and 1,225 of the top's 2332 (estimates) | whole runs, `--only drc --seed 2` to `7` at the partition and `2` to `5` at the top, [r13](runs/r13_top_signoff_drc_draws.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 30 and 19 | CI at f90cd6b (the top caught 29 and 19 in its whole run at 3efe564) |
+| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% | whole runs at 7359261 and 3efe564 |
+| Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.8% | CI at f90cd6b |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | whole runs at 7359261 (partition) and 3efe564 (top) |
 
 ## Status
 
@@ -45,15 +43,19 @@ to eight codes, and the registered ready stays low between regions while no read
 did not move. Both levels are built from a clean checkout to GDS and hand-off views in about ten minutes (`make
 gds handoff`), and each ends in an ECO stage by rule that found nothing to mend on these layouts
 ([r10](runs/r10_eco_by_rule.rst)). The project's own checks, the gate-level port probe run included, passed on
-these layouts, and CI passed on a clean clone of commit a99a5de, whose layouts are byte-identical to the ones
-that the whole runs judged. `make signoff` itself was not run from a clean checkout after the intake fix.
+these layouts, and CI passed on a clean clone of commit f90cd6b, as on a99a5de before, whose layouts are
+byte-identical to the ones that the whole runs judged. `make signoff` itself was not run from a clean checkout after the intake fix.
 
-`signoff/pending` keeps four of the project's own items open. The top bench's ten runs take 58 to 77 s, over
-the 40 s that sign-off advises, and three attempts on the bench's structure reached about 53 s, because the merge
-is busy in two thirds of the cycles and the per-entry clock gates stay ([r11](runs/r11_top_bench_time.rst)). A
-dispatcher lost two beats in an early unit run whose bench is gone, and a rebuilt unit bench did not lose any
-([r09](runs/r09_dispatch_lost_beat.rst)). The top's mutants 3 and 99 have neither a test nor a proof, and the
-top's DRC has covered a fifth of its windows. The mutant survivors and their reasons are listed in
+`signoff/pending` keeps three of the project's own items open, and release 1.0 waits on them
+([release notes](doc/release_notes.rst)). The top bench's ten runs take 55 to 57 s, over the 40 s that sign-off
+advises, and three attempts on the bench's structure reached about 53 s, because the merge is busy in two thirds
+of the cycles and the per-entry clock gates stay ([r11](runs/r11_top_bench_time.rst)). A dispatcher lost two beats
+in an early unit run whose bench is gone. A rebuilt unit bench did not lose any, and proofs by k-induction show
+that the intake, read store, dispatchers and band slices of every version since deliver each group once and in
+order, but the cause is not named and one case is undecided ([r09](runs/r09_dispatch_lost_beat.rst)). The top's
+mutant 3 is now caught by the registers run, while mutant 99 is caught only by a check that the bench script binds
+and sign-off's bench does not compile. The DRC draws now cover about half of each die's windows
+([r13](runs/r13_top_signoff_drc_draws.rst)). The mutant survivors and their reasons are listed in
 [tb/README.rst](tb/README.rst).
 
 ## Integration figures
