@@ -348,6 +348,7 @@ ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 	tests/macros/run.sh
+	$(PYTHON) tests/units/refill.py --out $(BUILD)/units/refill
 	$(MAKE) check-cells-cases
 	$(MAKE) proofs
 
