@@ -352,9 +352,9 @@ ci-model:
 	$(MAKE) check-cells-cases
 	$(MAKE) proofs
 
-# Proofs that stand in for tests: the read store, dispatchers and slices lose no beat, the intake keeps to
-# what that proof assumes of its slots, and two partition mutants change no output. Each script also runs
-# a seeded fault that must fail.
+# Proofs that stand in for tests: the read store, dispatchers and slices lose no beat, also when a slot is
+# refilled while its last beat waits, the intake keeps to what that proof assumes of its slots, and two
+# partition mutants change no output. Each script also runs a seeded fault that must fail.
 .PHONY: proofs
 proofs:
 	$(PYTHON) tests/proofs/dispatch_beats.py --jobs 4 --out $(BUILD)/proofs/dispatch_beats

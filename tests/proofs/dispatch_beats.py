@@ -30,7 +30,7 @@ DISPATCH_DEPTH = 2 * DISPATCH_PROGRESS + 6
 COVER_DEPTH = 40
 FAULT_DEPTH = 40
 SLICE_DEPTH = 20
-REFILL_DEPTH = 32
+REFILL_FAULT_DEPTH = 32
 
 # The seeded fault of the lost-beat search: a refused read steps over one group of its word. Each dispatcher
 # version gets the same change in its own fetch registers.
@@ -42,6 +42,15 @@ FAULTS = {
                 "    end else if (issued) begin\n      if (!fetch_word_last) begin\n"),
 }
 LEMMAS = {"current": "dispatch_lemmas.svh", "09b9516": "dispatch_lemmas_09b9516.svh"}
+
+# The refill case's seeded fault releases the slot when the header is sent, so that the slot can be
+# refilled while its words are still being read. The text is the same in both dispatcher versions.
+EARLY_RELEASE = [
+    ("            state <= STREAM;\n            region_sent <= 1'b1;\n",
+     "            state <= STREAM;\n            region_sent <= 1'b1;\n            slot_release[turn] <= 1'b1;\n"),
+    ("if (pop && head_final) begin\n            state <= IDLE;\n            slot_release[turn] <= 1'b1;\n",
+     "if (pop && head_final) begin\n            state <= IDLE;\n"),
+]
 
 # The slice's seeded fault drops a beat that waits in the skid register.
 SLICE_FAULT = ("main_valid <= skid_valid | accept;", "main_valid <= accept;")
@@ -91,7 +100,7 @@ def dispatch_job(rtl, folder, mode, dispatcher):
     harness = (HERE / "dispatch_beats.sv").read_text()
     lemmas = (HERE / LEMMAS[version]).read_text()
     refill = mode.startswith("refill")
-    if mode in ("fault", "refill"):
+    if mode in ("fault", "refill fault"):
         lemmas = "  logic lemmas;\n\n  assign lemmas = 1'b1;\n"
     if mode == "fault":
         # Only the checks at the output, so that the trace shows the beat that the fault loses
@@ -116,9 +125,10 @@ opt_clean"""
     options = {"prove": f"mode prove\ndepth {DISPATCH_DEPTH}",
                "cover": f"mode cover\ndepth {COVER_DEPTH}",
                "fault": f"mode bmc\ndepth {FAULT_DEPTH}",
-               "refill": f"mode bmc\ndepth {REFILL_DEPTH}",
-               "refill cover": f"mode cover\ndepth {COVER_DEPTH}"}[mode]
-    engine = "abc bmc3" if mode in ("fault", "refill") else "smtbmc yices"
+               "refill prove": f"mode prove\ndepth {DISPATCH_DEPTH}",
+               "refill cover": f"mode cover\ndepth {COVER_DEPTH}",
+               "refill fault": f"mode bmc\ndepth {REFILL_FAULT_DEPTH}"}[mode]
+    engine = "abc bmc3" if mode in ("fault", "refill fault") else "smtbmc yices"
     return run_sby(folder, options + "\nmulticlock on", engine, script, files)
 
 
@@ -168,6 +178,15 @@ def read_vcd(path):
     return rows
 
 
+# The harness's sticky faults, for a trace that fails before a wrong beat is taken
+STICKY_FAULTS = ("read_unexpected", "beat_unowed", "beat_wrong", "held_changed", "read_outside", "release_outside",
+                 "refill_released")
+
+# Seeded faults whose first wrong beat is reported, by the scratch folder of their run
+STORIES = {"dispatcher, seeded fault": "fault", "dispatcher with refills, seeded fault": "refill_fault",
+           "dispatcher with refills, slot released at the header": "refill_early"}
+
+
 def fault_story(folder):
     """The first wrong beat at the dispatcher's output in the seeded fault's trace."""
     traces = sorted(folder.glob("run/engine_*/trace*.vcd"))
@@ -184,7 +203,8 @@ def fault_story(folder):
                 expected = int(before["expected_data"], 2)
                 return (f"edge {edges}: beat {got:#010x} (slot {got >> 10 & 1}, group {got & 0x3ff}) taken where "
                         f"{expected:#010x} (group {expected & 0x3ff}) was due")
-    return "no wrong beat found in the trace"
+    flags = [name for name in STICKY_FAULTS if rows[-1].get(name) == "1"]
+    return f"no wrong beat in the trace, and it ends with {', '.join(flags) or 'no sticky fault'} set"
 
 
 def main(argv=None):
@@ -194,8 +214,8 @@ def main(argv=None):
     parser.add_argument("--out", default=str(ROOT / "build" / "proofs" / "dispatch_beats"), help="scratch folder")
     parser.add_argument("--jobs", type=int, default=4, help="sby runs at once")
     parser.add_argument("--refill", action="store_true",
-                        help="instead, let a slot turn complete again while its previous region's last beat waits "
-                             "(bounded run, cover and seeded fault, without the lemmas)")
+                        help="only the claims in which a slot may turn complete again while its previous region's "
+                             "last beat waits (proof, cover and seeded faults)")
     args = parser.parse_args(argv)
     rtl = Path(args.rtl).resolve()
     out = Path(args.out).resolve()
@@ -207,6 +227,12 @@ def main(argv=None):
         print("FAIL  seeded fault: the fetch register update was not found")
         return 1
     faulty = dispatcher.replace(old, new, 1)
+    early = dispatcher
+    for text, replacement in EARLY_RELEASE:
+        if early.count(text) != 1:
+            print("FAIL  seeded fault: the slot release was not found")
+            return 1
+        early = early.replace(text, replacement)
 
     # Each claim: (name, job, verdict that passes)
     claims = [
@@ -214,19 +240,21 @@ def main(argv=None):
         ("dispatcher and read store, cover", lambda: dispatch_job(rtl, out / "cover", "cover", dispatcher), "PASS"),
         ("dispatcher, seeded fault", lambda: dispatch_job(rtl, out / "fault", "fault", faulty), "FAIL"),
     ]
-    if args.refill:
-        claims = [
-            ("dispatcher with refills, bounded", lambda: dispatch_job(rtl, out / "refill", "refill", dispatcher), "PASS"),
-            ("dispatcher with refills, cover",
-             lambda: dispatch_job(rtl, out / "refill_cover", "refill cover", dispatcher), "PASS"),
-            ("dispatcher with refills, seeded fault",
-             lambda: dispatch_job(rtl, out / "refill_fault", "refill", faulty), "FAIL"),
-        ]
-    for slices in (1, 2, 3, 4) if not args.refill else ():
+    for slices in (1, 2, 3, 4):
         claims.append((f"{slices} slices, proof",
                        lambda slices=slices: slice_job(rtl, out / f"slices{slices}", slices, False), "PASS"))
-    if not args.refill:
-        claims.append(("4 slices, seeded fault", lambda: slice_job(rtl, out / "slices_fault", 4, True), "FAIL"))
+    claims.append(("4 slices, seeded fault", lambda: slice_job(rtl, out / "slices_fault", 4, True), "FAIL"))
+    refill_claims = [
+        ("dispatcher with refills, proof",
+         lambda: dispatch_job(rtl, out / "refill_proof", "refill prove", dispatcher), "PASS"),
+        ("dispatcher with refills, cover",
+         lambda: dispatch_job(rtl, out / "refill_cover", "refill cover", dispatcher), "PASS"),
+        ("dispatcher with refills, seeded fault",
+         lambda: dispatch_job(rtl, out / "refill_fault", "refill fault", faulty), "FAIL"),
+        ("dispatcher with refills, slot released at the header",
+         lambda: dispatch_job(rtl, out / "refill_early", "refill fault", early), "FAIL"),
+    ]
+    claims = refill_claims if args.refill else claims + refill_claims
 
     print(f"RTL {rtl} (dispatcher version {version})")
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -237,8 +265,8 @@ def main(argv=None):
         good = status == wanted
         failed += not good
         detail = ""
-        if name == "dispatcher, seeded fault" and status == "FAIL":
-            detail = f", {fault_story(out / 'fault')}"
+        if name in STORIES and status == "FAIL":
+            detail = f", {fault_story(out / STORIES[name])}"
         print(f"{'PASS' if good else 'FAIL'}  {name}: sby {status} in {seconds:.0f} s{detail}")
     print(f"{len(claims) - failed} passed, {failed} failed")
     return 1 if failed else 0

@@ -72,8 +72,8 @@ module dispatch_beats #(
   // A slot turns complete at any time once the previous region in it has been taken whole at
   // the output, and its descriptor holds from then until that region's last beat is taken. The
   // intake may refill a slot while the last beat of its previous region still waits in the
-  // output register. That case is left out unless REFILL is set, because the lemmas below
-  // don't cover it.
+  // output register. REFILL lets a slot turn complete again from the cycle after its release,
+  // and the lemmas cover both cases.
 
   logic [1:0]       complete = 2'b00;
   logic [1:0]       pending = 2'b00;

@@ -60,8 +60,8 @@
     lemma[7] = complete[turn] || !pending[turn] || last_shown;
     lemma[8] = !pending[!turn] || complete[!turn];
     lemma[9] = !pending[!turn] || pending[turn];
-    lemma[10] = open_turn == (turn ^ pending[turn] ^ pending[!turn]);
-    lemma[11] = !last_shown || !complete[turn] || u_dispatch.slot_release[turn];
+    lemma[10] = open_turn == (turn ^ pending[turn] ^ pending[!turn] ^ (REFILL && refilled[turn]));
+    lemma[11] = !last_shown || !complete[turn] || u_dispatch.slot_release[turn] || (REFILL && refilled[turn]);
     lemma[12] = (u_dispatch.slot_release & ~complete) == 2'b00;
     lemma[13] = u_dispatch.slot_release == 2'b00
                 || (state == IDLE && u_dispatch.slot_release == {~own_turn, own_turn} && last_shown);
@@ -136,6 +136,31 @@
                 || (!u_dispatch.fetch_active && fetched[own_turn]);
     lemma[51] = !(u_dispatch.inflight && u_dispatch.inflight_final)
                 || (!u_dispatch.fetch_active && fetched[own_turn]);
+
+    // Refills
+    // A slot is refilled only while the last beat of its region waits and the other slot holds
+    // the next region. The shadow keeps the waiting region's descriptor until that beat is taken,
+    // and in every other complete slot it equals the one that the dispatcher sees.
+    if (REFILL) begin
+      lemma[54] = !refilled[!turn];
+      lemma[55] = !refilled[turn] || (last_shown && complete[turn] && pending[turn] && pending[!turn]
+                                      && complete[!turn] && state != STREAM && u_dispatch.slot_release == 2'b00);
+      for (int slot = 0; slot < 2; slot++) begin
+        lemma[56 + slot] = !complete[slot] || refilled[slot]
+                           || (slot_tag[slot] == dispatch_tag[slot]
+                               && slot_kmer_length[slot] == dispatch_kmer_length[slot]
+                               && slot_prune_count[slot] == dispatch_prune_count[slot]
+                               && slot_reference_start[slot] == dispatch_reference_start[slot]
+                               && slot_reference_end[slot] == dispatch_reference_end[slot]
+                               && slot_reference_complete[slot] == dispatch_reference_complete[slot]
+                               && slot_truncated[slot] == dispatch_truncated[slot]
+                               && slot_end[slot] == dispatch_end[slot]);
+        lemma[58 + slot] = !dispatch_reference_complete[slot]
+                           || ({1'b0, dispatch_reference_start[slot]} < dispatch_reference_end[slot]
+                               && dispatch_reference_end[slot] <= dispatch_end[slot]
+                               && dispatch_end[slot] <= 11'd1024);
+      end
+    end
   end
 
   // Before the reset ends the shadow model is idle, and the dispatcher is held in reset
