@@ -214,8 +214,8 @@ Records
 - ``r08_clean_signoff.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels, and the bench
   and case changes after it.
 - ``r09_dispatch_lost_beat.rst``: the search for the dispatcher's lost beats of an early unit run, a rebuilt unit
-  bench that did not reproduce them, and a proof that the read store, the dispatchers and the slices of every
-  version since can't lose a beat while the intake keeps to its side.
+  bench that did not reproduce them, a proof that the read store, the dispatchers and the slices of every
+  version since can't lose a beat while the intake keeps to its side, and the refill case, simulated and proved.
 - ``r10_eco_by_rule.rst``: the ECO stage at both levels, timed on parasitics extracted as sign-off extracts them,
   and the flow's slack against sign-off's before and after.
 - ``r11_top_bench_time.rst``: where the top bench's cycles go, and three attempts on its structure that don't reach

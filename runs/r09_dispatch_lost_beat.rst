@@ -280,3 +280,116 @@ refill case, the proofs leave out which codes the intake packs into which word, 
 mid-traffic, scan and the partitions. The two proofs assume each other's outputs (the intake's slots and
 descriptors, the dispatchers' releases), which is sound because each claim at a cycle depends on the other side
 only through registers of earlier cycles.
+
+The refill case
+---------------
+
+A dispatcher releases its slot when the region's last beat is loaded into its output register. With
+``base_ready`` low the beat waits there, and the intake may open, fill and close a new region in the slot. By then
+the dispatcher has turned to its other slot, which must hold the next region, because a partition's slots are
+filled in turn. We first tried to make this case lose a beat in simulation, and then proved it.
+
+The unit bench
+~~~~~~~~~~~~~~
+
+``tests/units/lre_refill_tb.sv`` holds the real ``lre_intake``, ``lre_read_store`` and four ``lre_dispatch``, with
+the kit's clock gate and SRAM models. Each partition is a stand-in, either at the dispatcher's output or behind
+p + 1 ``lre_stream_slice`` as in ``lre_top``. The bench sends random regions on the read port: short regions of
+one or two reads, regions of up to 20 reads, and a few longer than a slot, with the reference anywhere or absent,
+partial beats inside reads, set ``tkeep`` bits past the first clear one, beats dropped for a clear ``tkeep[0]``,
+beats outside a region, and regions cut by the next start. k, the prune count, the quality threshold and
+``partition_busy`` change at random times. A model of the read port, written from the interface specification,
+works out each region's header and code beats from the beats accepted. The bench reads which slot each region
+opens in from the intake, since that choice is free, and each stand-in checks every beat against its partition's
+regions in order. A beat that is missing, wrong, extra or repeated fails the run.
+
+Ready at the stand-ins is high in 20% to 99% of cycles and the input has gaps before 0% to 39% of the beats, both
+drawn from the seed. When a dispatcher releases a slot with its last beat still in the output register, the
+stand-in holds ready low for a time drawn from 20 to about 1,100 cycles, with a chance of 10% to 69% per release.
+The bench counts a wait when the release comes with the beat not yet taken, and a refill when the released slot
+turns complete again before the beat is taken. It also counts the refills that came after the intake had opened
+and closed a region in the other slot during the same wait, and the regions opened in a waiting slot whose beats
+were all checked. ``tests/units/refill.py`` builds the bench and runs the seeds, four at a time.
+
+The dispatcher changed at 55d4347 and the intake at 55d4347, a5e5948 and bb429d9, so the four versions below
+cover every commit from 09b9516 to today (f6d654e, whose units are those of bb429d9). The intake before a5e5948
+pads every beat to whole groups (finding L1), and fails the bench on the first partial beat inside a read with
+zero codes where the bases were due, so those two ran with whole beats inside reads.
+
+=========  ===============  =====  ==========  =========  =======  =============  =========  =======  ====
+RTL of     Stand-ins        Seeds  Beats       Waits      Refills  After a fill   Refilled   Refused  Lost
+                                                                   of the other   regions    reads
+                                                                   slot           checked
+=========  ===============  =====  ==========  =========  =======  =============  =========  =======  ====
+today      at dispatcher    1000   100808294   1239482    697897   94172          765265     243879   0
+today      behind slices    1000   100893160   660944     172242   43029          213690     258120   0
+a5e5948    at dispatcher    400    40249012    493808     277252   36296          313598     99193    0
+a5e5948    behind slices    400    40324924    263796     68298    15709          93868      105038   0
+55d4347    at dispatcher    400    40514028    492049     287416   33130          324079     110941   0
+55d4347    behind slices    400    40387906    265276     71838    15793          99555      121179   0
+09b9516    at dispatcher    400    40432074    493014     290987   31120          346321     78998    0
+09b9516    behind slices    400    40398415    277453     76235    14878          126658     79836    0
+=========  ===============  =====  ==========  =========  =======  =============  =========  =======  ====
+
+Each seed sends 2,000 regions, of which about 15% are header only, 5% are cut and 1.4% run past a full slot. No
+beat was lost, wrong or repeated in 444 million beats and 1.9 million refills. Each build used four threads and
+each run one, four at a time. The 1,000 seeds of today took 101 s at the dispatcher and 100 s behind the slices,
+builds included, and 400 seeds about 30 to 40 s.
+
+Three seeded faults in a copy of the dispatcher failed every one of their seeds (50 each today, 20 at each older
+commit): a refused read steps over one group, the slot is released when the header is sent rather than at the
+last beat, and the clock gate's enable leaves out ``base_valid``. For example::
+
+    BENCH FAIL cycle 1681: partition 3: region 37 (tag 37) beat 17 of 20: got 062667173, expected 051577420, in a refilled slot
+    BENCH FAIL cycle 1105: partition 1: region 22 (tag 22) beat 283 of 326: got 016122502, expected 016640476
+    BENCH FAIL cycle 65: partition 3: beat 100452f02 with no region owed
+
+``make ci`` runs seeds 1 to 40 of both clean builds and 10 seeds of each fault, in 40 to 50 s.
+
+The proof
+~~~~~~~~~
+
+With ``--refill`` and the old lemmas, k-induction failed in the base case at step 15 on lemma 10 (the fill order
+against the pending regions) and lemma 11 (the slot in turn is not complete while its last beat shows). Both
+are false whenever a slot is refilled, and the trace was a plain refill, with the dispatcher loading the region in
+its other slot. Lemmas 10 and 11 now allow a refilled slot, and six lemmas were added for the refill case:
+
+- Only the slot in turn at the output can be refilled.
+- A refilled slot's last beat is in the output register, both slots are complete and pending, the dispatcher is
+  not streaming, and it releases no slot.
+- In each complete slot that is not refilled, the shadow model's descriptor equals the one that the dispatcher
+  sees (one lemma a slot).
+- The dispatcher's descriptors keep the range rule of the intake (one lemma a slot).
+
+The same block went into the lemmas of the 09b9516 dispatcher. With them k-induction on Yices proves the
+refill harness at a depth of 16 steps, as for the harness without refills, whose proof is unchanged. The cover
+run still reaches a refill with the region ahead taken whole (step 15) and the refilled region's code beats after
+it (step 21). Two seeded faults run on the refill harness without the lemmas as bounded runs of 32 steps, and both
+fail: the refused read that steps over a group (a read of the wrong word) and the release at the header (a read of
+a slot that is no longer complete). The refill proof, its cover and both faults are now in the script's normal run,
+and so in ``make proofs`` and CI.
+
+=========  ============  ============  ===========  ======  =============  ==========
+RTL of     Dispatcher    Refill proof  Proof time   Cover   Seeded faults  Whole run
+=========  ============  ============  ===========  ======  =============  ==========
+today      current       passed        13 s         passed  2 of 2 failed  21 s
+55d4347    current       passed        12 s         passed  2 of 2 failed  21 s
+0cc5833    of 09b9516    passed        13 s         passed  2 of 2 failed  21 s
+09b9516    of 09b9516    passed        13 s         passed  2 of 2 failed  21 s
+=========  ============  ============  ===========  ======  =============  ==========
+
+These runs used ``--jobs 2``, so at most four solver processes, since each proof runs its base case and its
+induction step side by side. The whole run covers every claim of the script, the slices included, and every claim
+of the earlier table still holds at these commits.
+
+Diagnosis after the refill case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot refilled while its last beat waits cannot lose, repeat or reorder a beat. Under the abstraction above,
+and with the intake's side proved, the top's units of every commit from 09b9516 to today deliver every region
+from the read port's writes to a partition's base port once and in order, for any timing of ``base_ready`` and of
+intake writes. The simulation agrees on the real units with the real SRAM models and checks the codes as well. So
+the cause of the early run's lost beats is still not named, and no commit can be named as its fix. What is left
+outside the proofs and these runs is resets in mid-traffic, scan, the real partitions, register writes over APB
+(the bench drives the settings directly) and the early bench itself. The bench was not run in four states, and
+``make proofs`` was not run whole, because its other two scripts are unchanged.
