@@ -52,11 +52,11 @@ advises, and three attempts on the bench's structure reached about 53 s, because
 of the cycles and the per-entry clock gates stay ([r11](runs/r11_top_bench_time.rst)). A dispatcher lost two beats
 in an early unit run whose bench is gone. A rebuilt unit bench did not lose any, and proofs by k-induction show
 that the intake, read store, dispatchers and band slices of every version since deliver each group once and in
-order, but the cause is not named and one case is undecided ([r09](runs/r09_dispatch_lost_beat.rst)). The top's
-mutant 3 is now caught by the registers run, while mutant 99 is caught only by a check that the bench script binds
-and sign-off's bench does not compile. The DRC draws now cover about half of each die's windows
-([r13](runs/r13_top_signoff_drc_draws.rst)). The mutant survivors and their reasons are listed in
-[tb/README.rst](tb/README.rst).
+order, also when a slot is refilled while its last beat waits, but the cause is not named
+([r09](runs/r09_dispatch_lost_beat.rst)). The top's mutant 3 is now caught by the registers run, while mutant 99
+is caught only by a check that the bench script binds and sign-off's bench does not compile. The DRC draws now
+cover about half of each die's windows ([r13](runs/r13_top_signoff_drc_draws.rst)). The mutant survivors and
+their reasons are listed in [tb/README.rst](tb/README.rst).
 
 ## Integration figures
 
