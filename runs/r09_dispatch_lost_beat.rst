@@ -293,9 +293,10 @@ The unit bench
 ~~~~~~~~~~~~~~
 
 ``tests/units/lre_refill_tb.sv`` holds the real ``lre_intake``, ``lre_read_store`` and four ``lre_dispatch``, with
-the kit's clock gate and SRAM models. Each partition is a stand-in, either at the dispatcher's output or behind
-p + 1 ``lre_stream_slice`` as in ``lre_top``. The bench sends random regions on the read port: short regions of
-one or two reads, regions of up to 20 reads, and a few longer than a slot, with the reference anywhere or absent,
+the simulation models of the kit's clock gate and SRAM. Each partition is a stand-in, either at the dispatcher's
+output or behind p + 1 ``lre_stream_slice`` as in ``lre_top``. The bench sends random regions on the read port.
+Most have one to six reads of up to 100 bases, 10% have 4 to 20 reads of up to 300 bases, and 2% have 14 to 23
+reads of 300 to 700 bases, which often run past a full slot. The reference is anywhere or absent, and there are
 partial beats inside reads, set ``tkeep`` bits past the first clear one, beats dropped for a clear ``tkeep[0]``,
 beats outside a region, and regions cut by the next start. k, the prune count, the quality threshold and
 ``partition_busy`` change at random times. A model of the read port, written from the interface specification,
