@@ -116,4 +116,4 @@ are listed in ``tb/README.rst``.
      - An early unit run saw a dispatcher lose two beats, which the RTL as read does not explain.
      - medium
      - None found.
-     - Probes bound into the top bench by ``tb/run_bench.sh`` (RTL only): every region's beats at the partition ports against the model's dispatch, and assertions in each dispatcher on the beat count against the slot's end, the descriptor, the prefetch entries and the held output. The partition bench checks its own beats at the port, and ``make gate-probe`` runs the port probes on the routed netlists. No run has lost a beat, and a rebuilt unit bench of the early run did not reproduce it (run record "The dispatcher's lost beats").
+     - Probes bound into the top bench by ``tb/run_bench.sh`` (RTL only): every region's beats at the partition ports against the model's dispatch, and assertions in each dispatcher on the beat count against the slot's end, the descriptor, the prefetch entries and the held output. The partition bench checks its own beats at the port, and ``make gate-probe`` runs the port probes on the routed netlists. No run has lost a beat, and a rebuilt unit bench of the early run did not reproduce it. ``make proofs`` proves by k-induction that the intake, read store, dispatchers and band slices deliver every group once and in order, also when a slot is refilled while its previous region's last beat waits, and ``tests/units/refill.py`` drives that refill on the real units in ``make ci`` (run record "The dispatcher's lost beats").

@@ -54,7 +54,9 @@ Verification
   gated clock ticks while its partition is idle (commit 2682f9a). An assertion keeps the intake's count of starts
   waiting for a slot within the beats it holds (commit 380b715).
 - ``make proofs`` proves by k-induction that the intake, read store, dispatchers and band slices deliver every
-  group of a region once and in order, each claim beside a seeded fault that must fail (run record ``r09``).
+  group of a region once and in order, also when a slot is refilled while its previous region's last beat waits,
+  each claim beside a seeded fault that must fail (run record ``r09``). ``tests/units/refill.py`` drives that refill
+  on the real intake, read store and dispatchers in ``make ci`` (commit ef421a7).
 
 Sign-off at this point
 ----------------------
@@ -71,7 +73,8 @@ These stand in ``signoff/pending`` and keep the release run from passing.
 - ``bench_seconds_top``: the top bench's ten runs take 55 to 57 s against the 40 s that sign-off advises. The merge
   is busy in two thirds of the cycles, and the per-entry clock gates stay as the design specifies them (``r11``).
 - ``dispatch_lost_beat``: an early unit run lost two beats, and its bench is gone. A rebuilt bench lost none in
-  300 million beats, and the proofs find no loss at any commit since, but the cause is not named, and one case
-  (a slot filled again while its previous region's last beat waits) is undecided (``r09``).
+  300 million beats, and the proofs find no loss at any commit since, also when a slot is filled again while its
+  previous region's last beat waits, which a unit bench of the real units reached 1.9 million times without a
+  loss. The cause is still not named (``r09``).
 - ``mutant_survivors_top``: the top's mutant 99 is caught by the bank clock check of ``tb/run_bench.sh``, but not
   by the bench that sign-off compiles, and no proof stands in for it.
