@@ -353,13 +353,14 @@ ci-model:
 	$(MAKE) proofs
 
 # Proofs that stand in for tests: the read store, dispatchers and slices lose no beat, also when a slot is
-# refilled while its last beat waits, the intake keeps to what that proof assumes of its slots, and two
-# partition mutants change no output. Each script also runs a seeded fault that must fail.
+# refilled while its last beat waits, the intake keeps to what that proof assumes of its slots, two
+# partition mutants and top mutant 99 change no output. Each script also runs a seeded fault that must fail.
 .PHONY: proofs
 proofs:
 	$(PYTHON) tests/proofs/dispatch_beats.py --jobs 4 --out $(BUILD)/proofs/dispatch_beats
 	$(PYTHON) tests/proofs/intake_slots.py --jobs 4 --out $(BUILD)/proofs/intake_slots
 	$(PYTHON) tests/proofs/search_mutants.py --out $(BUILD)/proofs/search_mutants
+	$(PYTHON) tests/proofs/bank_mutant.py --jobs 2 --out $(BUILD)/proofs/bank_mutant
 
 ci-function:
 	$(SIGNOFF) run signoff/lre_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_partition
