@@ -57,6 +57,8 @@ Verification
   group of a region once and in order, also when a slot is refilled while its previous region's last beat waits,
   each claim beside a seeded fault that must fail (run record ``r09``). ``tests/units/refill.py`` drives that refill
   on the real intake, read store and dispatchers in ``make ci`` (commit ef421a7).
+- ``make proofs`` also proves that the top's mutant 99, which sign-off's check counts as a survivor, changes no
+  output of its partition (run record ``r14``).
 
 Sign-off at this point
 ----------------------
@@ -76,5 +78,3 @@ These stand in ``signoff/pending`` and keep the release run from passing.
   300 million beats, and the proofs find no loss at any commit since, also when a slot is filled again while its
   previous region's last beat waits, which a unit bench of the real units reached 1.9 million times without a
   loss. The cause is still not named (``r09``).
-- ``mutant_survivors_top``: the top's mutant 99 is caught by the bank clock check of ``tb/run_bench.sh``, but not
-  by the bench that sign-off compiles, and no proof stands in for it.

@@ -224,3 +224,4 @@ Records
   partition's DRC draws.
 - ``r13_top_signoff_drc_draws.rst``: the top's whole run to SIGNOFF PASS, the DRC draws of both levels and their
   union, the checks for the top's mutant survivors, and the proofs for the lost beats.
+- ``r14_bank_mutant_proof.rst``: the proof that the top's mutant 99 changes no output of its partition.

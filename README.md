@@ -46,15 +46,15 @@ gds handoff`), and each ends in an ECO stage by rule that found nothing to mend 
 these layouts, and CI passed on a clean clone of commit f90cd6b, as on a99a5de before, whose layouts are
 byte-identical to the ones that the whole runs judged. `make signoff` itself was not run from a clean checkout after the intake fix.
 
-`signoff/pending` keeps three of the project's own items open, and release 1.0 waits on them
+`signoff/pending` keeps two of the project's own items open, and release 1.0 waits on them
 ([release notes](doc/release_notes.rst)). The top bench's ten runs take 55 to 57 s, over the 40 s that sign-off
 advises, and three attempts on the bench's structure reached about 53 s, because the merge is busy in two thirds
 of the cycles and the per-entry clock gates stay ([r11](runs/r11_top_bench_time.rst)). A dispatcher lost two beats
 in an early unit run whose bench is gone. A rebuilt unit bench did not lose any, and proofs by k-induction show
 that the intake, read store, dispatchers and band slices of every version since deliver each group once and in
 order, also when a slot is refilled while its last beat waits, but the cause is not named
-([r09](runs/r09_dispatch_lost_beat.rst)). The top's mutant 3 is now caught by the registers run, while mutant 99
-is caught only by a check that the bench script binds and sign-off's bench does not compile. The DRC draws now
+([r09](runs/r09_dispatch_lost_beat.rst)). The top's mutant 3 is now caught by the registers run, and a proof
+shows that mutant 99 changes no output of its partition ([r14](runs/r14_bank_mutant_proof.rst)). The DRC draws now
 cover about half of each die's windows ([r13](runs/r13_top_signoff_drc_draws.rst)). The mutant survivors and
 their reasons are listed in [tb/README.rst](tb/README.rst).
 
@@ -153,7 +153,8 @@ ties aside), against the 272,000 of the requirements.
 ## Building and testing
 
 The project needs the installed ASAP7 platform (`FLOW_HOME`), the synthesis, layout, simulation and equivalence
-tools described in [tools/README.rst](tools/README.rst), Verilator, Python 3 with pytest, and the `signoff`
+tools described in [tools/README.rst](tools/README.rst), Verilator, Python 3 with pytest, sby with Yices and Z3
+for the proofs, and the `signoff`
 command, which is the project's sign-off and checks what the build makes.
 
 The test command, which CI runs through `.ci/run`, is
@@ -165,7 +166,7 @@ It runs the model's tests, the macro model test, the approved-cell checks, both 
 `signoff run --early` on each placed layout, and the project's own checks of withdrawn cells, SLVT share,
 floorplan and scan, the routed-level check (`make check-route`), the scan shift run through every chain
 (`make scan-shift`), flat timing across the levels (`make flat-timing`) and the clock report (`make clock-report`),
-each with failing cases of its own. `make proofs`, also in `make ci`, runs the sby proofs that the read store, dispatchers and band slices lose no beat and that partition mutants 93 and 111 change no output, each beside a seeded fault that must fail. `make synth-partition`, `make synth-top` and the layout stages (`make place-partition`,
+each with failing cases of its own. `make proofs`, also in `make ci`, runs the sby proofs that the read store, dispatchers and band slices lose no beat and that partition mutants 93 and 111 and top mutant 99 change no output, each beside a seeded fault that must fail. `make synth-partition`, `make synth-top` and the layout stages (`make place-partition`,
 `make route-top`, `make eco-top` and so on) build single steps into `build/`. Each level's last stage is an ECO on
 its routed database (`flow/eco.tcl`, set up by `flow/LEVEL/eco.tcl`). It extracts the layout as sign-off does,
 times both modes at SS and FF, and mends any setup, hold, slew or capacitance miss below its margins by a Vt swap,
