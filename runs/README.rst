@@ -201,6 +201,16 @@ until sign-off. The records beside this file give the causes and fixes.
      - 0
      - 40,433 placed at the top
      - SIGNOFF PASS at the top, on the layout of ``r12``; DRC draws 2 to 5 at the top and 7 at the partition clean
+   * - make signoff, clean clone (``r15``)
+     - f6d654e
+     - both
+     - whole sign-off
+     - +24.0 partition, +16.9 top (SS, func)
+     - +8.9, +13.7 FF
+     - 0
+     - 0
+     - 40,433 placed at the top
+     - SIGNOFF PASS at both levels, on the layouts of ``r12``
 
 Records
 -------
@@ -225,3 +235,4 @@ Records
 - ``r13_top_signoff_drc_draws.rst``: the top's whole run to SIGNOFF PASS, the DRC draws of both levels and their
   union, the checks for the top's mutant survivors, and the proofs for the lost beats.
 - ``r14_bank_mutant_proof.rst``: the proof that the top's mutant 99 changes no output of its partition.
+- ``r15_clean_signoff.rst``: ``make signoff`` from a clean checkout at f6d654e, SIGNOFF PASS at both levels.

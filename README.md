@@ -10,9 +10,9 @@ hardened partition `lre_partition`, with 70 SRAMs in all.
 
 ## Targets and results
 
-Both levels are signed off at their current layouts. The partition's whole sign-off at commit 7359261 and the
-top's at commit 3efe564 gave SIGNOFF PASS, each with `--record`, and the layouts they judged are byte-identical to
-those that CI builds from a clean checkout. Release 1.0 has not been made, because sign-off's release run allows
+Both levels are signed off at their current layouts. `make signoff` from a clean checkout of commit f6d654e gave
+SIGNOFF PASS at both levels ([r15](runs/r15_clean_signoff.rst)), on layouts byte-identical to those of the whole
+runs with `--record` at commits 7359261 (partition) and 3efe564 (top). Release 1.0 has not been made, because sign-off's release run allows
 no open item and the items under Status stay open. Figures come from the runs named beside them. The SRAMs have
 typical-only views, so timing, power and IR figures are estimates.
 
@@ -32,7 +32,7 @@ typical-only views, so timing, power and IR figures are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 30 and 19 | CI at f90cd6b (the top caught 29 and 19 in its whole run at 3efe564) |
 | Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% | whole runs at 7359261 and 3efe564 |
 | Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.8% | CI at f90cd6b |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | whole runs at 7359261 (partition) and 3efe564 (top) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | `make signoff` from a clean checkout at f6d654e, whole runs at 7359261 (partition) and 3efe564 (top) |
 
 ## Status
 
@@ -44,7 +44,8 @@ did not move. Both levels are built from a clean checkout to GDS and hand-off vi
 gds handoff`), and each ends in an ECO stage by rule that found nothing to mend on these layouts
 ([r10](runs/r10_eco_by_rule.rst)). The project's own checks, the gate-level port probe run included, passed on
 these layouts, and CI passed on a clean clone of commit f90cd6b, as on a99a5de before, whose layouts are
-byte-identical to the ones that the whole runs judged. `make signoff` itself was not run from a clean checkout after the intake fix.
+byte-identical to the ones that the whole runs judged. `make signoff` from a clean checkout of f6d654e passed at both
+levels in 1 h 50 min ([r15](runs/r15_clean_signoff.rst)).
 
 `signoff/pending` keeps two of the project's own items open, and release 1.0 waits on them
 ([release notes](doc/release_notes.rst)). The top bench's ten runs take 55 to 57 s, over the 40 s that sign-off
