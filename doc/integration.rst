@@ -279,24 +279,26 @@ DRC and LVS
 
 In the whole sign-off at 7359261, sign-off's DRC ran on its default draw of windows, 88 of the partition's 440 and
 467 of the top's 2,332, and found nothing beyond a stock block's markers (115,119 in 14 rules at the partition and
-860,181 in 16 rules at the top), and LVS passed at both levels. The whole die has not been checked.
+860,181 in 16 rules at the top), and LVS passed at both levels. Further draws with ``--seed`` 2 to 7 at the
+partition and 2 to 5 at the top found nothing either, and bring the union to about 231 of the partition's windows
+and 1,225 of the top's, about half of each die (estimates from the markers' positions, run record
+"Top sign-off at the closure layout, DRC draws and the lost-beat proofs"). The rest of each die has not been
+checked.
 
 Open items
 ----------
 
-``signoff/pending`` lists two items of the project's own at commit 623570f:
+``signoff/pending`` lists one item of the project's own. A dispatcher lost two beats in an early
+unit run of the top at commit 09b9516, whose bench, case and seed were not kept. A rebuilt unit bench of the
+intake, the read store and the dispatchers lost none in about 300 million beats, proofs by k-induction show that
+these units and the band's slices deliver every group once and in order at every version since, also when a slot
+is refilled while its previous region's last beat waits, and a unit bench of the real units reached that refill
+1.9 million times without a loss. The cause is still unknown.
 
-- The top bench's ten runs took 77 s in the whole sign-off at 7359261, against the 40 s that sign-off
-  advises. Three changes to the bench's structure would bring it to about 53 s (an estimate) and were
-  not taken in, because they change the cases' seeds and break the port probes' and build-cycle checks. The
-  rest is bound by the RTL: the merge takes each result whole from one partition and is busy in about two
-  thirds of the cycles, and about 40% of the simulation's evaluation is in the 849 clock gates.
-- A dispatcher lost two beats in an early unit run of the top at commit 09b9516, whose bench, case and seed were
-  not kept. A rebuilt unit bench of the intake, the read store and the dispatchers lost none in 110, 83 and 74
-  million beats at commits 09b9516, 0efa365 and 2c3c298, while a seeded dispatcher fault lost beats in all of
-  its 20 runs, so the cause is still unknown.
+The top bench's ten runs took 29.8 s in ``make signoff`` at f6d654e and 39.5 s in CI at 0b34c72, against the
+40 s that sign-off advises, and 55 to 77 s in earlier runs on a busier machine.
 
-Neither changes the layout or the block's behaviour at its ports as far as we have run it. The top has been laid
+Neither changes the layout, and the lost beats were not seen at the block's ports in any run. The top has been laid
 out again after the intake changes, and every figure above comes from that layout.
 
 The known weak point of the strip is hold on the band slices, which cross from one clock tap to the next. In the

@@ -84,3 +84,6 @@ before the merge has anything to take. The bubbles run holds the merge for 71,90
 Reordering its regions would save at most the 3,200 cycles in which its merge is idle, and the workload's first
 result could come about 2,300 cycles earlier with another order, which would also move its throughput figure.
 Neither was done. ``signoff/pending`` keeps ``bench_seconds_top`` open.
+
+The unchanged bench took 29.8 to 39.5 s in later runs, and the row was closed then (run record "Sign-off of both
+levels from a clean checkout at f6d654e").

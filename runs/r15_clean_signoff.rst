@@ -50,8 +50,10 @@ run record ``r14``).
 
 The top bench's ten runs took 29.8 s, under the 40 s that sign-off advises, against 55 s in the whole run at
 3efe564 and 57 s in CI at f90cd6b. The bench and the RTL are the same as in those runs. The figure fell because the
-runs were faster on this machine, where the ten runs took 34.1 s again in ``signoff run --only bench -j 4`` at
-commit 8a344c5. On a machine as loaded as in the earlier runs the figure can exceed 40 s again.
+runs were faster on this machine, where the ten runs took 34.1 s in ``signoff run --only bench -j 4`` at commit
+8a344c5 and 39.5 s in CI at commit 0b34c72, whose bench ran beside the coverage and mutant checks at ``-j 6``.
+Since every run at the current commits stays under 40 s, ``bench_seconds_top`` is closed. The margin rests on the
+machine and its load, and on a machine as loaded as in the earlier runs the figure can exceed 40 s again.
 
 The DRC deck ran on its default draw in this run. The draws of ``r13`` cover about half of each die's windows, on
 the same layouts.
