@@ -10,6 +10,7 @@ in the interface specification, and the design itself in the design plan.
 The figures that our scripts derive come from the layouts of commit 623570f, through ``make block-figures``, ``make
 strip-timing``, ``make approved-cost``, ``make flat-timing`` and ``make clock-report``, and each command refreshes
 them. At that commit the top had been laid out again after two intake changes, and both levels end in an ECO stage.
+The RTL, constraints and flow have not changed since, so these are the layouts of release 1.0 (commit 587992f).
 The partition's layout is the one of commit cb4cda9 byte for byte, so its figures are unchanged. Sign-off's own
 figures (IR drop, power, DRC windows, LVS, its timing and its port references) come from the whole sign-off of both
 levels at commit 7359261, whose layouts are those of 623570f, and each of them says "from the whole sign-off at

@@ -4,10 +4,12 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 has not been made. Sign-off's release run fails while any item stays open, and the items listed
-under "Open items" below are open. This page lists what changed since the first full pass, the clean ``make
-signoff`` of both levels at commit cb4cda9 (run record ``r08``), and is the release's notes once the open items
-close.
+Release 1.0 is commit 587992f. Sign-off's release run gave SIGNOFF PASS at both levels there (run record
+``r16``), CI passed on a clean clone of it, and ``make signoff`` from a clean checkout passed at both levels at
+commit f6d654e, whose design, constraints and flow the release keeps (``r15``). The hand-off package is built by
+``make handoff`` and listed in the README. This page lists what changed since the first full pass, the clean
+``make signoff`` of both levels at commit cb4cda9 (run record ``r08``), the item that stays open and the known
+weaknesses.
 
 Changes since the first full pass
 ---------------------------------
@@ -64,14 +66,14 @@ Sign-off at this point
 ----------------------
 
 Both levels give SIGNOFF PASS at their current layouts: the partition in its whole run at commit 7359261 and the
-top in its whole run at commit 3efe564 (run records ``r12`` and ``r13``), and both in ``make signoff`` from a clean
-checkout of commit f6d654e (``r15``). The deck's DRC draws cover about half of each die's windows in their union,
+top in its whole run at commit 3efe564 (run records ``r12`` and ``r13``), both in ``make signoff`` from a clean
+checkout of commit f6d654e (``r15``), and both in the release run at commit 587992f (``r16``). The deck's DRC draws cover about half of each die's windows in their union,
 with no violation.
 
 Open items
 ----------
 
-This stands in ``signoff/pending`` and keeps the release run from passing.
+This stands in ``signoff/pending`` as an item of the project's own, which sign-off's release run does not judge.
 
 - ``dispatch_lost_beat``: an early unit run lost two beats, and its bench is gone. A rebuilt bench lost none in
   300 million beats, and the proofs find no loss at any commit since, also when a slot is filled again while its
@@ -86,3 +88,5 @@ Known weaknesses
   the machine and its load, not on a change of the bench (``r11``, ``r15``).
 - Sign-off's own mutant check still counts partition mutants 93 and 111 and top mutant 99 as survivors. Proofs of
   the project's stand in for them (``tb/README.rst``).
+- ``make signoff`` from a clean clone of 587992f itself had not finished when the release was recorded. The release
+  rests on the run at f6d654e and on the release runs at 587992f (``r15``, ``r16``).

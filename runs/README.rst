@@ -211,6 +211,16 @@ until sign-off. The records beside this file give the causes and fixes.
      - 0
      - 40,433 placed at the top
      - SIGNOFF PASS at both levels, on the layouts of ``r12``
+   * - release runs (``r16``)
+     - 587992f
+     - both
+     - whole sign-off with ``--release``
+     - +24.0 partition, +16.9 top (SS, func)
+     - +8.9, +13.7 FF
+     - 0
+     - 0
+     - 40,433 placed at the top
+     - SIGNOFF PASS at both levels, release 1.0
 
 Records
 -------
@@ -236,3 +246,4 @@ Records
   union, the checks for the top's mutant survivors, and the proofs for the lost beats.
 - ``r14_bank_mutant_proof.rst``: the proof that the top's mutant 99 changes no output of its partition.
 - ``r15_clean_signoff.rst``: ``make signoff`` from a clean checkout at f6d654e, SIGNOFF PASS at both levels.
+- ``r16_release.rst``: sign-off's release run at 587992f, SIGNOFF PASS at both levels, and CI there.

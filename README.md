@@ -10,10 +10,12 @@ hardened partition `lre_partition`, with 70 SRAMs in all.
 
 ## Targets and results
 
-Both levels are signed off at their current layouts. `make signoff` from a clean checkout of commit f6d654e gave
-SIGNOFF PASS at both levels ([r15](runs/r15_clean_signoff.rst)), on layouts byte-identical to those of the whole
-runs with `--record` at commits 7359261 (partition) and 3efe564 (top). Release 1.0 has not been made, because sign-off's release run allows
-no open item and the items under Status stay open. Figures come from the runs named beside them. The SRAMs have
+Release 1.0 is commit 587992f. Sign-off's release run gave SIGNOFF PASS at both levels at that commit
+([r16](runs/r16_release.rst)), and CI passed on a clean clone of it. `make signoff` from a clean checkout of commit
+f6d654e gave SIGNOFF PASS at both levels ([r15](runs/r15_clean_signoff.rst)), on layouts byte-identical to those
+of the whole runs with `--record` at commits 7359261 (partition) and 3efe564 (top). The commits from f6d654e to the
+release change only tests, proofs, the CI script, the Makefile's CI and proof targets and documents. One item of the project's own stays open (see Status and the
+[release notes](doc/release_notes.rst)). Figures come from the runs named beside them. The SRAMs have
 typical-only views, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Run |
@@ -32,7 +34,7 @@ typical-only views, so timing, power and IR figures are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 30 and 19 | CI at f90cd6b (the top caught 29 and 19 in its whole run at 3efe564) |
 | Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% | whole runs at 7359261 and 3efe564 |
 | Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.8% | CI at f90cd6b |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | `make signoff` from a clean checkout at f6d654e, whole runs at 7359261 (partition) and 3efe564 (top) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release run included | release runs at 587992f, `make signoff` from a clean checkout at f6d654e, whole runs at 7359261 (partition) and 3efe564 (top) |
 
 ## Status
 
@@ -47,7 +49,7 @@ these layouts, and CI passed on a clean clone of commit f90cd6b, as on a99a5de b
 byte-identical to the ones that the whole runs judged. `make signoff` from a clean checkout of f6d654e passed at both
 levels in 1 h 50 min ([r15](runs/r15_clean_signoff.rst)).
 
-`signoff/pending` keeps one of the project's own items open, and release 1.0 waits on it
+`signoff/pending` keeps one of the project's own items open, which sign-off's release run does not judge
 ([release notes](doc/release_notes.rst)). A dispatcher lost two beats
 in an early unit run whose bench is gone. A rebuilt unit bench did not lose any, and proofs by k-induction show
 that the intake, read store, dispatchers and band slices of every version since deliver each group once and in
