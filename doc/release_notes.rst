@@ -88,5 +88,6 @@ Known weaknesses
   the machine and its load, not on a change of the bench (``r11``, ``r15``).
 - Sign-off's own mutant check still counts partition mutants 93 and 111 and top mutant 99 as survivors. Proofs of
   the project's stand in for them (``tb/README.rst``).
-- ``make signoff`` from a clean clone of 587992f itself had not finished when the release was recorded. The release
-  rests on the run at f6d654e and on the release runs at 587992f (``r15``, ``r16``).
+- ``make signoff`` from a clean clone of 587992f itself passed the project's checks and the partition's sign-off,
+  but the top's sign-off had not finished when the release was recorded. The release rests on the run at f6d654e
+  and on the release runs at 587992f (``r15``, ``r16``).

@@ -34,5 +34,7 @@ CI passed on a clean clone of 587992f in 36 minutes (``.ci/run``, empty home fol
 and the partition bench at 12.5 s, the proofs of ``make proofs`` (the refill case and top mutant 99 included) and
 the refill unit bench.
 
-A ``make signoff`` from a clean clone of 587992f itself was started beside these runs. It had reached the
-partition's sign-off when this record was written, and its result is not part of it.
+A ``make signoff SIGNOFF_JOBS=6`` from a clean clone of 587992f itself was started beside these runs. It rebuilt
+both levels to the same routed DEFs (sha256 1434d657 top, 44f87e30 partition), passed the project's checks, and
+gave SIGNOFF PASS at the partition. The top's sign-off had reached its mutant check when this record was written,
+and its result is not part of it.
