@@ -89,5 +89,6 @@ Known weaknesses
 - Sign-off's own mutant check still counts partition mutants 93 and 111 and top mutant 99 as survivors. Proofs of
   the project's stand in for them (``tb/README.rst``).
 - ``make signoff`` from a clean clone of 587992f itself passed the project's checks and the partition's sign-off,
-  but the top's sign-off had not finished when the release was recorded. The release rests on the run at f6d654e
-  and on the release runs at 587992f (``r15``, ``r16``).
+  but the top's sign-off had not finished when the release was recorded. A later ``make signoff`` from a clean
+  checkout of b85641e, which differs from 587992f only in documents, gave SIGNOFF PASS at both levels in 1 h 47 min
+  on the same DEFs (``r16``).

@@ -38,3 +38,12 @@ A ``make signoff SIGNOFF_JOBS=6`` from a clean clone of 587992f itself was start
 both levels to the same routed DEFs (sha256 1434d657 top, 44f87e30 partition), passed the project's checks, and
 gave SIGNOFF PASS at the partition. The top's sign-off had reached its mutant check when this record was written,
 and its result is not part of it.
+
+A later ``make signoff`` from a clean checkout of b85641e, with the lock beside it, gave SIGNOFF PASS at both levels
+in 1 h 47 min, on the release's DEFs and with the figures of ``runs/signoff.csv`` (setup +24.0 and +16.9 ps, hold
++8.9 and +13.7 ps, power 114.74 and 508.72 mW). The top's DRC ran on the default 467 of 2,332 windows::
+
+    SIGNOFF PASS lre_partition: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS lre_top: 32 passed; not applicable: frozen, antenna
+
+The commits from 587992f to b85641e change only documents, so this run answers for release 1.0 itself.
