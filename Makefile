@@ -424,12 +424,14 @@ test: ci
 
 # Whole sign-off of both levels from the routed layouts, with the project's own checks. The partition
 # goes first, because the top's levels check reads the partition's verdict on the same GDS.
+# A release is signed off with SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds handoff
 	$(MAKE) fourstate equiv check-cells check-floorplan check-route scan-shift scan-shift-fault gate-probe gate-probe-fault \
 		flat-timing clock-report
-	$(SIGNOFF) run signoff/lre_partition.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/lre_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/lre_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/lre_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Integration figures
 # Cells by origin, Vt split, utilization, clock gating, scan share, channels and pins of each level,
