@@ -349,7 +349,7 @@ ci-model:
 	$(PYTHON) model/gen_cases.py --check
 	tests/macros/run.sh
 	$(PYTHON) tests/units/refill.py --out $(BUILD)/units/refill
-	$(MAKE) check-cells-cases
+	$(MAKE) check-cells-cases hold-buffers-cases
 	$(MAKE) proofs
 
 # Proofs that stand in for tests: the read store, dispatchers and slices lose no beat, also when a slot is
@@ -441,7 +441,7 @@ FIGURES_OUT := $(BUILD)/figures
 FIGURES_CASE := tests/cases/figures/undriven_clock
 figure_lefs = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(call macro_lefs,$(1)) $($(1)_view_lef)
 .PHONY: block-figures block-figures-cases
-block-figures: $(FIGURES_OUT)/lre_partition.txt $(FIGURES_OUT)/lre_top.txt
+block-figures: $(FIGURES_OUT)/lre_partition.txt $(FIGURES_OUT)/lre_top.txt hold-buffers
 
 $(FIGURES_OUT)/%.txt: $(BUILD)/%/floorplan.def $(BUILD)/%/synth.v flow/block_figures.py FORCE
 	@mkdir -p $(@D)
@@ -454,6 +454,41 @@ block-figures-cases:
 		--synth $(FIGURES_CASE).v --chains $(FIGURES_CASE)_chains.tsv --lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
 		2> $(BUILD)/figures_case.txt
 	grep -q "clock net floating_clock has no driver and no port" $(BUILD)/figures_case.txt
+
+# Added buffers
+# The buffers and inverter pairs that the layout added to data paths, counted by the pins that they reach,
+# and the clock cells that it added, from one stage's DEF of each level (HOLD_STAGE, the final stage unless
+# given). The case's counts are known by hand. Each bad input must stop the script for its own reason.
+HOLD_STAGE ?=
+HOLD_CASES := tests/cases/hold_buffers
+HOLD_CASE_OUT := $(BUILD)/hold_cases
+hold_stage = $(or $(HOLD_STAGE),$(call final_stage,$(1)))
+hold_report = $(FIGURES_OUT)/$(1)_hold$(if $(HOLD_STAGE),_$(HOLD_STAGE)).txt
+hold_case = $(PYTHON) flow/hold_buffers.py --level case --synth $(HOLD_CASES)/hold_case.v \
+	--chains $(HOLD_CASES)/hold_case_chains.tsv --lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(LEF_DIR)/fakeram_256x64.lef
+.PHONY: hold-buffers hold-buffers-cases
+hold-buffers: $(foreach level,lre_partition lre_top,$(call hold_report,$(level)))
+
+define hold_level
+$(call hold_report,$(1)): flow/hold_buffers.py flow/block_figures.py FORCE
+	@mkdir -p $$(@D)
+	$$(PYTHON) flow/hold_buffers.py --level $(1) --def $(BUILD)/$(1)/$$(call hold_stage,$(1)).def --synth $(BUILD)/$(1)/synth.v \
+		--chains $(BUILD)/$(1)/scan_chains.tsv $$(addprefix --lef ,$$(call figure_lefs,$(1))) \
+		$$(addprefix --partition ,$$($(1)_blackbox)) > $$@.next
+	mv $$@.next $$@
+endef
+$(foreach level,lre_partition lre_top,$(eval $(call hold_level,$(level))))
+
+hold-buffers-cases:
+	@mkdir -p $(HOLD_CASE_OUT)
+	$(hold_case) --def $(HOLD_CASES)/hold_case.def > $(HOLD_CASE_OUT)/hold_case.txt
+	diff $(HOLD_CASES)/hold_case_expected.txt $(HOLD_CASE_OUT)/hold_case.txt
+	! $(hold_case) --def $(HOLD_CASES)/unknown_master.def 2> $(HOLD_CASE_OUT)/unknown_master.txt
+	grep -q "masters in no LEF read: BUFx99_ASAP7_75t_R" $(HOLD_CASE_OUT)/unknown_master.txt
+	! $(hold_case) --def $(HOLD_CASES)/undriven_input.def 2> $(HOLD_CASE_OUT)/undriven_input.txt
+	grep -q "net floating has no driver and reaches added cell hold1" $(HOLD_CASE_OUT)/undriven_input.txt
+	! $(hold_case) --def $(HOLD_CASES)/unparsed_net.def 2> $(HOLD_CASE_OUT)/unparsed_net.txt
+	grep -q "cannot read the terminals of net held" $(HOLD_CASE_OUT)/unparsed_net.txt
 
 tool-versions:
 	@$(SYNTH_VERSION); $(LAYOUT_VERSION); $(SIMULATE_VERSION); $(EQUIVALENCE_VERSION); $(SIGNOFF) --version
