@@ -527,6 +527,14 @@ def main():
         if kind != "total":
             add_row(total, row)
 
+    # Hold buffers
+    # The project's hold figure: cells on the data rows that hold repair or the ECO stage added, by class.
+    held = collections.Counter()
+    for (kind, group), row in rows:
+        held[kind] += row["origins"]["hold"] + row["origins"]["eco"]
+    classes = "\t".join(f"{kind} {count}" for kind, count in held.items() if count)
+    print(f"hold\t{sum(held.values())}\t{classes}")
+
     # Clock paths
     print(f"clock\tkind\tclock pins\tcells\t{origin_header}")
     for kind, row in clock_rows(level, clock):
