@@ -304,3 +304,196 @@ proc write_scan_chains {path chains} {
 proc chain_elements {insts} {
   return [lmap inst $insts {list flop [$inst getName]}]
 }
+
+# Clock-tree order
+# Once the tree is built the chains are stitched again in the order of a walk
+# of the tree from the clock port, depth first and latest branch first at the
+# fast corner. Consecutive flops then share all of their clock path but the
+# last branch, and a hop mostly runs from a later clock arrival to an earlier
+# one, where skew helps hold. Within a leaf net the flops are walked from the
+# one farthest from the leaf buffer to its nearest neighbours. A branch is
+# ranked by the mean arrival of its leaf nets, each measured at one register.
+proc clock_walk {net corner} {
+  set branches {}
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set name [$master getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
+      set branch [clock_walk [[$inst findITerm Y] getNet] $corner]
+    } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set branch [clock_walk [[$inst findITerm GCLK] getNet] $corner]
+    } else {
+      if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $inst
+      }
+      continue
+    }
+    if {[llength [lindex $branch 1]] > 0} {
+      lappend branches $branch
+    }
+  }
+  if {[llength $flops] > 0} {
+    set key [clock_arrival [get_pins [[lindex $flops 0] getName]/CLK] $corner]
+    lappend branches [list $key [leaf_walk $net $flops]]
+  }
+  if {[llength $branches] == 0} {
+    return {0 {}}
+  }
+  set branches [lsort -real -decreasing -index 0 $branches]
+  set sum 0.0
+  set walk {}
+  foreach branch $branches {
+    set sum [expr {$sum + [lindex $branch 0]}]
+    lappend walk {*}[lindex $branch 1]
+  }
+  return [list [expr {$sum / [llength $branches]}] $walk]
+}
+
+# Nearest-neighbour walk over the flops of one leaf net, from the flop
+# farthest from the net's driver
+proc leaf_walk {net flops} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set points {}
+  foreach inst $flops {
+    lappend points [concat [instance_point $inst] [list $inst]]
+  }
+  if {$driver eq "NULL"} {
+    lassign [lindex $points 0] x y
+  } else {
+    lassign [instance_point $driver] x y
+  }
+  set walk {}
+  while {[llength $points] > 0} {
+    set best 0
+    set best_distance -1
+    for {set i 0} {$i < [llength $points]} {incr i} {
+      lassign [lindex $points $i] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      set better [expr {[llength $walk] == 0 ? $distance > $best_distance : $distance < $best_distance}]
+      if {$best_distance < 0 || $better} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $points $best] x y inst
+    lappend walk $inst
+    set points [lreplace $points $best $best]
+  }
+  return $walk
+}
+
+# The scan flops of one clock in walk order, cut into chains of equal length
+proc clock_order {port chains corner} {
+  set walk [lindex [clock_walk [port_net $port] $corner] 1]
+  set total [llength $walk]
+  set order {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend order [lrange $walk [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+  }
+  return $order
+}
+
+# The net that feeds the SI pin of a chain's first flop, found from the
+# chain's start (a port, or a partition's output pin) through buffers
+proc chain_head_net {start} {
+  set net [$start getNet]
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  error "no scan flop follows the chain start on net [[$start getNet] getName]"
+}
+
+# Stitch the chains again: each start's head net feeds its flops in order,
+# and the last flop feeds the chain's lockup latch, which moves to it and
+# takes its clock. Buffers that fed only scan inputs are removed.
+proc restitch_chains {starts order latches} {
+  set block [ord::get_db_block]
+  set heads [lmap start $starts {chain_head_net $start}]
+  set old_nets {}
+  foreach inst [scan_flops] {
+    set iterm [$inst findITerm SI]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend old_nets [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+  foreach name $latches {
+    set latch [$block findInst $name]
+    lappend old_nets [[[$latch findITerm D] getNet] getName]
+    [$latch findITerm D] disconnect
+  }
+  foreach head $heads flops $order name $latches {
+    set net [connect_chain $head $flops]
+    set latch [$block findInst $name]
+    set last [lindex $flops end]
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] disconnect
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    $latch setLocation {*}[$last getLocation]
+    $latch setPlacementStatus PLACED
+  }
+  set removed 0
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      incr removed [remove_unloaded_net $net]
+    }
+  }
+  puts "scan: [llength $order] chains stitched again in clock order, $removed buffers removed"
+}
+
+proc remove_unloaded_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return 0
+    }
+  }
+  set removed 0
+  if {$driver ne "NULL"} {
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    incr removed
+    if {$input ne "NULL"} {
+      incr removed [remove_unloaded_net $input]
+    }
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  return $removed
+}

@@ -14,6 +14,24 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Scan chains in clock order
+set order [keep_synchronizers_together [clock_order core_clk $scan_chains fast] {*}$synchronizer_stages]
+set starts {}
+set latches {}
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend starts [[ord::get_db_block] findBTerm "scan_in\[$chain\]"]
+  lappend latches scan_lockup_$chain
+  lappend chains $chain [concat [chain_elements [lindex $order $chain]] [list [list latch scan_lockup_$chain]]]
+}
+if {[llength [concat {*}$order]] != [llength [scan_flops]]} {
+  error "the clock walk reached [llength [concat {*}$order]] of [llength [scan_flops]] scan flops"
+}
+restitch_chains $starts $order $latches
+write_scan_chains $out_dir/scan_chains.tsv $chains
+legalize_placement
+estimate_parasitics -placement
+
 # Timing repair
 repair_timing -setup
 repair_hold $hold_margin

@@ -6,7 +6,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # Scan chains
 # Chain c runs from scan_in[c] on the west edge through its band of flops to
-# a lockup latch that drives scan_out[c] on the east edge.
+# a lockup latch that drives scan_out[c] on the east edge. This first stitch
+# by location lets placement see the chains, and the clock tree stage
+# stitches them again in clock order.
 set order [keep_synchronizers_together [chain_order [scan_flops] $scan_chains] {*}$synchronizer_stages]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

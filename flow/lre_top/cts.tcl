@@ -145,6 +145,35 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Scan chains in clock order
+# Chains 0 to 7 keep their run through the partitions and start again at
+# the last partition's scan_out, and chain 8 holds the apb_clk flops.
+set order [concat [clock_order core_clk $scan_chains fast] [clock_order apb_clk 1 fast]]
+set order [keep_synchronizers_together $order {*}$synchronizer_stages]
+set starts {}
+set latches {}
+set chains {}
+for {set chain 0} {$chain <= $scan_chains} {incr chain} {
+  set elements {}
+  if {$chain < $scan_chains} {
+    lappend starts [[lindex $partitions end] findITerm "scan_out\[$chain\]"]
+    foreach partition $partitions {
+      lappend elements [list partition [$partition getName]]
+    }
+  } else {
+    lappend starts [$block findBTerm "scan_in\[$chain\]"]
+  }
+  lappend latches scan_lockup_$chain
+  lappend chains $chain [concat $elements [chain_elements [lindex $order $chain]] [list [list latch scan_lockup_$chain]]]
+}
+if {[llength [concat {*}$order]] != [llength [scan_flops]]} {
+  error "the clock walks reached [llength [concat {*}$order]] of [llength [scan_flops]] scan flops"
+}
+restitch_chains $starts $order $latches
+write_scan_chains $out_dir/scan_chains.tsv $chains
+legalize_placement
+estimate_parasitics -placement
+
 # Timing repair
 repair_timing -setup
 repair_hold $hold_margin

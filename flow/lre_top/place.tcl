@@ -21,6 +21,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # partitions' scan_in pins then keep their RTL drivers, and the long return
 # from the east end starts at u_part3's falling-edge latch and ends at a flop,
 # with half a shift period to cross the strip. Chain 8 holds the apb_clk flops.
+# The clock tree stage stitches the top's flops again in clock order.
 set core_flops {}
 set apb_flops {}
 foreach inst [scan_flops] {
