@@ -232,10 +232,20 @@ Scan and clock gating
 Every flop is on a scan chain. The x1 scan flop is withdrawn, so scan flops are SDFH x2 and larger, and their QN
 output inverts along the chain. A partition has eight chains, each ending in a lockup latch, with ``scan_in`` on
 its west edge and ``scan_out`` on its east edge at matching heights. At the top, chain c (0 to 7) runs from
-``scan_in[c]`` through chain c of ``u_part0`` to ``u_part3`` and returns west through its share of the top's own
-``core_clk`` flops, walked from east to west, to a lockup latch and ``scan_out[c]``. The partitions' ``scan_in``
-pins then keep the drivers that the RTL gives them, and the long return from the east end runs from ``u_part3``'s
-falling-edge latch to a flop, with half a shift period to cross the strip. Chain 8 holds the ``apb_clk`` registers alone. Integrated clock gates, with their test pin on ``scan_en``, stop idle
+``scan_in[c]`` through chain c of ``u_part0`` to ``u_part3`` and returns through its share of the top's own
+``core_clk`` flops to a lockup latch and ``scan_out[c]``. The partitions' ``scan_in`` pins then keep the drivers
+that the RTL gives them, and the long return from the east end runs from ``u_part3``'s falling-edge latch to a
+flop, with half a shift period to cross the strip. Chain 8 holds the ``apb_clk`` registers alone.
+
+The chains are stitched twice. After global placement they are stitched by location, so that placement sees them.
+Once the clock tree is built, and before hold repair, they are stitched again in clock order: a depth-first walk of
+each clock's tree from its port, taking the latest branch first at FF, is cut into chains of equal length. A shift
+hop has no logic, so its hold slack is the launch flop's clock to output less the capture flop's hold, the hold
+uncertainty and the skew between the two. Consecutive flops in clock order share all of their clock path but the
+last branch, and most hops run from a later arrival to an earlier one, where the skew helps. In release 1.0 the
+chains were stitched by location alone, so that consecutive flops often sat behind different clock gates and leaf
+buffers, and 5,889 of a partition's 6,133 hold buffers sat on shift hops. At 100 MHz a hop has nearly 10 ns of
+setup, so the longer hops between branches cost nothing in shift. Integrated clock gates, with their test pin on ``scan_en``, stop idle
 lanes, banks and the search engine in the partition and idle units at the top. A bank's gate is open only
 while the bank has work (a k-mer queued for it or in its pipeline, an insert in its write buffer, its clear or the
 search), during reset and in the cycle that reports its clear done, so every bank's clock stays stopped through the idle phase
