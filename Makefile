@@ -350,6 +350,7 @@ ci-model:
 	tests/macros/run.sh
 	$(PYTHON) tests/units/refill.py --out $(BUILD)/units/refill
 	$(MAKE) check-cells-cases hold-buffers-cases
+	$(MAKE) hold-margins-cases
 	$(MAKE) proofs
 
 # Proofs that stand in for tests: the read store, dispatchers and slices lose no beat, also when a slot is
@@ -501,6 +502,7 @@ include flow/scan_shift.mk
 include flow/gate_probe.mk
 include flow/check_route.mk
 include flow/flat_timing.mk
+include flow/hold_margins.mk
 
 # Strip hops
 # Worst setup and hold slack of every hop of the base and result streams and their readies, between
