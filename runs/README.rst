@@ -221,6 +221,16 @@ until sign-off. The records beside this file give the causes and fixes.
      - 0
      - 40,433 placed at the top
      - SIGNOFF PASS at both levels, release 1.0
+   * - hold margins (``r17``)
+     - ea0c6c0
+     - both
+     - hold timing of the ECO databases of ``r16``
+     - --
+     - +8.9, +13.8 FF extracted
+     - --
+     - --
+     - 40,433 placed at the top
+     - route stage estimates up to 7.1 ps (partition) and 5.3 ps (top) optimistic near the margin
 
 Records
 -------
@@ -247,3 +257,5 @@ Records
 - ``r14_bank_mutant_proof.rst``: the proof that the top's mutant 99 changes no output of its partition.
 - ``r15_clean_signoff.rst``: ``make signoff`` from a clean checkout at f6d654e, SIGNOFF PASS at both levels.
 - ``r16_release.rst``: sign-off's release run at 587992f, SIGNOFF PASS at both levels, and CI there.
+- ``r17_hold_margins.rst``: how far the clock tree and route stages' wire estimates read hold from extracted timing,
+  by class of endpoint, and the repair margins that follow.
