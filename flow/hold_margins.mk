@@ -37,61 +37,61 @@ hold-margins:
 # The summary must pass the small sessions of the cases folder and fail each faulty copy for its own
 # reason, and a session must stop on a missing SPEF or database before it loads anything. None needs
 # a layout, so ci runs them.
-HOLD_CASE_OUT := $(HOLD_MARGINS_OUT)/cases
-hold_case = $(HOLD_CASE_OUT)/$(1)
-hold_case_summary = $(call hold_summary,$(call hold_files,$(call hold_case,$(1))),shift register macro output,$(2))
+MARGIN_CASE_OUT := $(HOLD_MARGINS_OUT)/cases
+margin_case = $(MARGIN_CASE_OUT)/$(1)
+margin_case_summary = $(call hold_summary,$(call hold_files,$(call margin_case,$(1))),shift register macro output,$(2))
 
 # A copy of the small sessions, with the estimates once more as if timed with the extracted registers
-define hold_case_copy
-rm -rf $(call hold_case,$(1)); mkdir -p $(call hold_case,$(1))
-cp $(foreach source,$(HOLD_SOURCES),$(HOLD_MARGINS_CASES)/$(source).tsv) $(call hold_case,$(1))/
-$(foreach source,$(HOLD_ESTIMATES),sed '1a pinned\textracted.tsv' $(HOLD_MARGINS_CASES)/$(source).tsv > $(call hold_case,$(1))/$(source)_pinned.tsv;)
+define margin_case_copy
+rm -rf $(call margin_case,$(1)); mkdir -p $(call margin_case,$(1))
+cp $(foreach source,$(HOLD_SOURCES),$(HOLD_MARGINS_CASES)/$(source).tsv) $(call margin_case,$(1))/
+$(foreach source,$(HOLD_ESTIMATES),sed '1a pinned\textracted.tsv' $(HOLD_MARGINS_CASES)/$(source).tsv > $(call margin_case,$(1))/$(source)_pinned.tsv;)
 endef
 
 hold-margins-cases:
-	$(call hold_case_copy,good)
-	$(call hold_case_summary,good,$(call hold_case,good)/report.rpt) > /dev/null
-	grep -qx "clock tree (placement): shift 3.0, register 3.0, macro 3.0, from inputs 6.0" $(call hold_case,good)/report.rpt
-	grep -qx "route (global routes): shift 3.0, register 1.5, macro 1.5, from inputs 3.0" $(call hold_case,good)/report.rpt
-	grep -qx "clock tree (placement): 4 ps; own: from inputs 7 ps" $(call hold_case,good)/report.rpt
-	$(call hold_case_copy,unparsed)
-	sed -i '5s/\t60\.000$$/\tn\/a/' $(call hold_case,unparsed)/extracted.tsv
-	! $(call hold_case_summary,unparsed,/dev/null) 2> $(call hold_case,unparsed)/error.txt
-	grep -q "extracted.tsv:5: unparsed line" $(call hold_case,unparsed)/error.txt
-	$(call hold_case_copy,empty_class)
-	sed -i '/\tmacro\t/d' $(call hold_files,$(call hold_case,empty_class))
-	! $(call hold_case_summary,empty_class,/dev/null) 2> $(call hold_case,empty_class)/error.txt
-	grep -q "class macro has no endpoint in func_slow" $(call hold_case,empty_class)/error.txt
-	$(call hold_case_copy,unfinished)
-	sed -i '/^done/d' $(call hold_case,unfinished)/global_route.tsv
-	! $(call hold_case_summary,unfinished,/dev/null) 2> $(call hold_case,unfinished)/error.txt
-	grep -q "global_route.tsv ends before its done line" $(call hold_case,unfinished)/error.txt
-	$(call hold_case_copy,lost_end)
-	sed -i '/^end\tshift_fast\tmacro\tu_ram\/we_in/d' $(call hold_case,lost_end)/placement.tsv
-	! $(call hold_case_summary,lost_end,/dev/null) 2> $(call hold_case,lost_end)/error.txt
+	$(call margin_case_copy,good)
+	$(call margin_case_summary,good,$(call margin_case,good)/report.rpt) > /dev/null
+	grep -qx "clock tree (placement): shift 3.0, register 3.0, macro 3.0, from inputs 6.0" $(call margin_case,good)/report.rpt
+	grep -qx "route (global routes): shift 3.0, register 1.5, macro 1.5, from inputs 3.0" $(call margin_case,good)/report.rpt
+	grep -qx "clock tree (placement): 4 ps; own: from inputs 7 ps" $(call margin_case,good)/report.rpt
+	$(call margin_case_copy,unparsed)
+	sed -i '5s/\t60\.000$$/\tn\/a/' $(call margin_case,unparsed)/extracted.tsv
+	! $(call margin_case_summary,unparsed,/dev/null) 2> $(call margin_case,unparsed)/error.txt
+	grep -q "extracted.tsv:5: unparsed line" $(call margin_case,unparsed)/error.txt
+	$(call margin_case_copy,empty_class)
+	sed -i '/\tmacro\t/d' $(call hold_files,$(call margin_case,empty_class))
+	! $(call margin_case_summary,empty_class,/dev/null) 2> $(call margin_case,empty_class)/error.txt
+	grep -q "class macro has no endpoint in func_slow" $(call margin_case,empty_class)/error.txt
+	$(call margin_case_copy,unfinished)
+	sed -i '/^done/d' $(call margin_case,unfinished)/global_route.tsv
+	! $(call margin_case_summary,unfinished,/dev/null) 2> $(call margin_case,unfinished)/error.txt
+	grep -q "global_route.tsv ends before its done line" $(call margin_case,unfinished)/error.txt
+	$(call margin_case_copy,lost_end)
+	sed -i '/^end\tshift_fast\tmacro\tu_ram\/we_in/d' $(call margin_case,lost_end)/placement.tsv
+	! $(call margin_case_summary,lost_end,/dev/null) 2> $(call margin_case,lost_end)/error.txt
 	grep -q "the endpoints of shift_fast differ between placement and extracted, 1 in one only, such as u_ram/we_in" \
-		$(call hold_case,lost_end)/error.txt
-	$(call hold_case_copy,other_register)
-	sed -i '/^reference\tfunc_fast/s/u_b\.q_reg/u_a.q_reg/' $(call hold_case,other_register)/global_route_pinned.tsv
-	! $(call hold_case_summary,other_register,/dev/null) 2> $(call hold_case,other_register)/error.txt
+		$(call margin_case,lost_end)/error.txt
+	$(call margin_case_copy,other_register)
+	sed -i '/^reference\tfunc_fast/s/u_b\.q_reg/u_a.q_reg/' $(call margin_case,other_register)/global_route_pinned.tsv
+	! $(call margin_case_summary,other_register,/dev/null) 2> $(call margin_case,other_register)/error.txt
 	grep -q "global_route with the extracted registers counts its port delays from other registers" \
-		$(call hold_case,other_register)/error.txt
-	mkdir -p $(call hold_case,missing)
-	! $(call hold_session,lre_partition,extracted,extracted,$(call hold_case,missing),SPEF=$(HOLD_MARGINS_CASES)/missing.spef) \
-		> $(call hold_case,missing)/spef.txt 2>&1
-	grep -q "no SPEF at $(HOLD_MARGINS_CASES)/missing.spef" $(call hold_case,missing)/spef.txt
-	! $(call hold_session,lre_partition,placement,placement,$(call hold_case,missing),DATABASE=$(HOLD_MARGINS_CASES)/missing.odb) \
-		> $(call hold_case,missing)/database.txt 2>&1
-	grep -q "no database at $(HOLD_MARGINS_CASES)/missing.odb" $(call hold_case,missing)/database.txt
+		$(call margin_case,other_register)/error.txt
+	mkdir -p $(call margin_case,missing)
+	! $(call hold_session,lre_partition,extracted,extracted,$(call margin_case,missing),SPEF=$(HOLD_MARGINS_CASES)/missing.spef) \
+		> $(call margin_case,missing)/spef.txt 2>&1
+	grep -q "no SPEF at $(HOLD_MARGINS_CASES)/missing.spef" $(call margin_case,missing)/spef.txt
+	! $(call hold_session,lre_partition,placement,placement,$(call margin_case,missing),DATABASE=$(HOLD_MARGINS_CASES)/missing.odb) \
+		> $(call margin_case,missing)/database.txt 2>&1
+	grep -q "no database at $(HOLD_MARGINS_CASES)/missing.odb" $(call margin_case,missing)/database.txt
 
 # Cases on the partition's layout, outside ci: a port delay that counts from no register, and
 # constraints that the timer refuses.
 hold-margins-layout-cases:
-	mkdir -p $(call hold_case,layout)
-	! $(call hold_session,lre_partition,placement,no_reference,$(call hold_case,layout),SDC=$(HOLD_MARGINS_CASES)/no_reference.sdc) \
-		> $(call hold_case,layout)/no_reference.txt 2>&1
+	mkdir -p $(call margin_case,layout)
+	! $(call hold_session,lre_partition,placement,no_reference,$(call margin_case,layout),SDC=$(HOLD_MARGINS_CASES)/no_reference.sdc) \
+		> $(call margin_case,layout)/no_reference.txt 2>&1
 	grep -q "a port delay of func_slow has no reference register: set_input_delay .*hap_ready" \
-		$(call hold_case,layout)/no_reference.txt
-	! $(call hold_session,lre_partition,placement,bad_value,$(call hold_case,layout),SDC=$(HOLD_MARGINS_CASES)/bad_value.sdc) \
-		> $(call hold_case,layout)/bad_value.txt 2>&1
-	grep -q "constraints of func_slow: " $(call hold_case,layout)/bad_value.txt
+		$(call margin_case,layout)/no_reference.txt
+	! $(call hold_session,lre_partition,placement,bad_value,$(call margin_case,layout),SDC=$(HOLD_MARGINS_CASES)/bad_value.sdc) \
+		> $(call margin_case,layout)/bad_value.txt 2>&1
+	grep -q "constraints of func_slow: " $(call margin_case,layout)/bad_value.txt
