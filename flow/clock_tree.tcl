@@ -49,11 +49,13 @@ proc row_height {} {
   return [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 }
 
-# Clock arrival at a pin, midway between early and late, at one corner (ps)
+# Arrival of the clock's rising edge at a pin, midway between early and late,
+# at one corner (ps). Behind an odd number of inverters it is a falling one.
 proc clock_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin] in $corner"
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]
+      && ![regexp {\(\S+ \^\) r ---:--- f (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin] in $corner"
   }
   return [expr {($early + $late) / 2.0}]
 }
@@ -120,6 +122,37 @@ proc tap_registers {tap} {
   return $found
 }
 
+# Registers that drive the given instance pins through logic alone
+proc fanin_registers {iterms} {
+  set registers {}
+  set seen {}
+  set nets [lmap iterm $iterms {$iterm getNet}]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set registers [$inst getName] $inst
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
 # Hardened block whose clock pin a tap drives alone, or NULL
 proc tap_block_pin {tap} {
   set net [[[[ord::get_db_block] findInst $tap] findITerm Y] getNet]
@@ -132,15 +165,20 @@ proc tap_block_pin {tap} {
 }
 
 # Latency of a tap's group at one corner (ps): the mean over its registers,
-# or over about a hundred of them in a large group, or for a hardened block
-# its clock pin plus the tree inside it, which its timing view gives
+# or over about a hundred of them in a large group, or for an SRAM its clock
+# pin, or for a hardened partition its clock pin plus the tree inside it,
+# which its timing view gives
 proc group_latency {tap corner} {
-  global view_libs
+  global view_libs partition_master
   set block_pin [tap_block_pin $tap]
   if {$block_pin ne "NULL"} {
     set pin [get_pins [[$block_pin getInst] getName]/[[$block_pin getMTerm] getName]]
-    set lib [dict get $view_libs [dict get {slow SS typical TT fast FF} $corner]]
-    return [expr {[clock_arrival $pin $corner] + [view_insertion $lib [get_property $pin slew_max_rise]]}]
+    set latency [clock_arrival $pin $corner]
+    if {[[[$block_pin getInst] getMaster] getName] eq $partition_master} {
+      set lib [dict get $view_libs [dict get {slow SS typical TT fast FF} $corner]]
+      set latency [expr {$latency + [view_insertion $lib [get_property $pin slew_max_rise]]}]
+    }
+    return $latency
   }
   set registers [tap_registers $tap]
   set step [expr {max(1, [llength $registers] / 100)}]
@@ -161,10 +199,12 @@ proc tap_latencies {taps corner} {
 
 # Matching of the taps' groups
 # Within each group of taps, every tap is brought to the latest tap without a
-# delay line, at the slow corner, by a delay line ahead of it. The first round
-# counts the given delay for a buffer, and the later ones what the first
-# measured, and lengthen or shorten each line by the rest. Wires are
-# estimated from the placement or, once routed, from the global routes.
+# delay line, at the slow corner, by a delay line ahead of it. A tap with a
+# lead is brought that much ahead of the registers of the tap that it names
+# instead, and is never the anchor. The first round counts the given delay for
+# a buffer, and the later ones what the first measured, and lengthen or
+# shorten each line by the rest. Wires are estimated from the placement or,
+# once routed, from the global routes.
 proc match_taps {groups delay_buffer first_step rounds {wires placement}} {
   set step $first_step
   for {set round 0} {$round < $rounds} {incr round} {
@@ -176,7 +216,7 @@ proc match_taps {groups delay_buffer first_step rounds {wires placement}} {
       set latencies [tap_latencies $group slow]
       set anchors {}
       dict for {tap latency} $latencies {
-        if {[llength [delay_line $tap]] == 0} {
+        if {[llength [delay_line $tap]] == 0 && [llength [clock_lead $tap]] == 0} {
           lappend anchors $latency
         }
       }
@@ -184,11 +224,20 @@ proc match_taps {groups delay_buffer first_step rounds {wires placement}} {
       puts [format "clock: round %d, target %.1f ps at the slow corner" $round $target]
       dict for {tap latency} $latencies {
         set length [llength [delay_line $tap]]
-        set count [expr {max(0, $length + int(floor(($target - $latency) / $step + 0.5)))}]
-        puts [format "  %-24s %7.1f ps, %2d delay buffers" $tap $latency $count]
+        set aim $target
+        set note ""
+        if {[llength [set lead [clock_lead $tap]]] > 0} {
+          lassign $lead reference ahead
+          set aim [expr {[dict exists $latencies $reference] ? [dict get $latencies $reference] \
+            : [group_latency $reference slow]}]
+          set aim [expr {$aim - $ahead}]
+          set note [format ", %.0f ps ahead of %s" $ahead $reference]
+        }
+        set count [expr {max(0, $length + int(floor(($aim - $latency) / $step + 0.5)))}]
+        puts [format "  %-24s %7.1f ps, %2d delay buffers%s" $tap $latency $count $note]
         if {$count != $length} {
           set_delay_line $tap $count $delay_buffer
-          dict set changed $tap [list [expr {$count - $length}] $latency]
+          lappend changed $tap
         }
       }
     }
@@ -196,19 +245,12 @@ proc match_taps {groups delay_buffer first_step rounds {wires placement}} {
     if {$wires eq "global_routing"} {
       global_route -end_incremental
     }
-    if {[dict size $changed] == 0} {
+    if {[llength $changed] == 0} {
       break
     }
     estimate_parasitics -$wires
     if {$round == 0} {
-      set gained 0.0
-      set count 0
-      dict for {tap entry} $changed {
-        lassign $entry n before
-        set gained [expr {$gained + [group_latency $tap slow] - $before}]
-        incr count $n
-      }
-      set step [expr {$gained / $count}]
+      set step [delay_line_step $changed $step]
       puts [format "clock: a delay buffer adds %.1f ps at the slow corner" $step]
     }
   }
@@ -224,6 +266,25 @@ proc report_taps {taps corners} {
       puts [format "  %-24s %7.1f ps" $tap $latency]
     }
   }
+}
+
+# Mean delay of a buffer in the taps' delay lines at the slow corner (ps),
+# from the head of each line to its tap, or the given one where no line is
+# left. It is taken along the lines alone, because a line ahead of a node
+# also moves the taps below it.
+proc delay_line_step {taps step} {
+  set delay 0.0
+  set count 0
+  foreach tap $taps {
+    set line [delay_line $tap]
+    if {[llength $line] == 0} {
+      continue
+    }
+    set head [get_pins [[lindex $line end] getName]/A]
+    set delay [expr {$delay + [clock_arrival [get_pins $tap/A] slow] - [clock_arrival $head slow]}]
+    incr count [llength $line]
+  }
+  return [expr {$count > 0 ? $delay / $count : $step}]
 }
 
 # Buffers of a tap's delay line, from the tap back toward the trunk
@@ -288,16 +349,19 @@ proc hold_clock_structure {{hold 1}} {
   }
 }
 
-# Taps grouped by the partition whose index ends their names; taps of the
-# top region join the first partition's group
+# Taps grouped by the partition whose index ends their names. The top
+# region's taps hang on one node and form a group of their own, which comes
+# first, and the node joins the first partition's group.
 proc clock_groups {} {
-  set groups {}
+  set groups [dict create region {}]
   foreach tap [clock_taps] {
-    if {![regexp {(partition|north|south)([0-9]+)$} $tap -> kind index]} {
-      set index 0
+    if {[regexp {(partition|north|south)([0-9]+)$} $tap -> kind index]} {
+      dict lappend groups $index $tap
+    } else {
+      dict lappend groups region $tap
     }
-    dict lappend groups $index $tap
   }
+  dict lappend groups 0 clock_region
   return [dict values $groups]
 }
 
@@ -309,4 +373,56 @@ proc clock_taps {} {
     }
   }
   return [lsort $taps]
+}
+
+# A tap that is matched to run a lead (ps at the slow corner) ahead of the
+# registers of another tap. Both are kept in the database, so that a later
+# stage matches to them too.
+proc set_clock_lead {tap reference lead} {
+  set inst [[ord::get_db_block] findInst $tap]
+  odb::dbStringProperty_create $inst clock_reference $reference
+  odb::dbDoubleProperty_create $inst clock_lead $lead
+}
+
+# The tap and the lead that a tap is matched to, or an empty list
+proc clock_lead {tap} {
+  set inst [[ord::get_db_block] findInst $tap]
+  set reference [odb::dbStringProperty_find $inst clock_reference]
+  if {$reference eq "NULL"} {
+    return {}
+  }
+  return [list [$reference getValue] [[odb::dbDoubleProperty_find $inst clock_lead] getValue]]
+}
+
+# Setup and hold of the SRAMs of each kind at every corner: writes end at
+# their pins and reads start at their clock pins. Worst slack and total
+# negative slack (ps)
+proc report_sram_timing {} {
+  global partition_master
+  set srams {}
+  foreach inst [macro_instances] {
+    set master [[$inst getMaster] getName]
+    if {$master ne $partition_master} {
+      dict lappend srams $master [$inst getName]
+    }
+  }
+  foreach corner [timing_corners] {
+    set scene [corner_name $corner]
+    dict for {master names} $srams {
+      set cells [get_cells $names]
+      foreach {kind direction} {writes -to reads -from} {
+        set line [format "sram %s %s at %s:" $master $kind $scene]
+        foreach {side check} {max setup min hold} {
+          set worst [get_property [lindex [find_timing_paths $direction $cells -path_delay $side -scenes $scene] 0] slack]
+          set total 0.0
+          foreach path [find_timing_paths $direction $cells -path_delay $side -scenes $scene \
+              -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            set total [expr {$total + [get_property $path slack]}]
+          }
+          append line [format " %s %.1f ps (total %.1f)" $check $worst $total]
+        }
+        puts $line
+      }
+    }
+  }
 }

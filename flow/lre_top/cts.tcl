@@ -39,20 +39,20 @@ for {set k 0} {$k < $partition_count} {incr k} {
 }
 
 # Top region
-# The top region's registers and its clock gates take their clock from the
-# root, each kind through a node in the middle of the region, and are matched
-# with the first partition.
+# The top region's registers and its clock gates hang on one node in the
+# middle of the region. A delay line from the root to the node matches the
+# region with the first partition, and each tap below the node gets at most
+# a short line of its own. Hold paths between the region's taps then share
+# all of the clock path but that residue, so the derates cost little.
 set region_x [expr {($core_x0 + $row_x0 - $channel) / 2}]
 set region_y [expr {($core_y0 + $core_y1) / 2}]
 set region_node [clock_buffer clock_region $trunk_cell $region_x $region_y $root]
-set gate_node [clock_buffer clock_gates $trunk_cell $region_x [expr {$region_y + 2 * [row_height]}] $root]
 
 # Taps
 # Each partition's pin has a buffer of its own above it, and each of its
 # stretches of the north and the south band a tap beside it, whose tree
 # reaches the south band over the partition. The top region's registers
-# hang on one tap, and each clock gate on a tap of its own, so that every
-# group can be matched on its own below.
+# hang on one tap, and each clock gate on a tap of its own beside it.
 set taps {}
 for {set k 0} {$k < $partition_count} {incr k} {
   set x [lindex $pin_x $k]
@@ -72,10 +72,60 @@ foreach iterm $sinks {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set tap gate[llength $gates]
     lassign [instance_box $inst] x0 y0 x1 y1
-    set tap_net($tap) [clock_tap clock_tap_$tap $x0 $y0 $gate_node $tap_buffer $tap_inverter]
+    set tap_net($tap) [clock_tap clock_tap_$tap $x0 $y0 $region_node $tap_buffer $tap_inverter]
     lappend gates [list $tap $inst]
     lappend taps $tap
   }
+}
+
+# SRAM taps
+# An SRAM is clocked from the branch of the registers that write it: the tap
+# of the clock gate behind most of the registers that drive its write enable
+# and data, or the region node where those are not gated. It has a tap of its
+# own beside its clock pin, which shares the clock path of those registers
+# down to that branch, and a delay line that sets it the lead given here
+# ahead of them (ps at the slow corner). The haplotype buffers' writes have
+# setup to spare and the least hold, so their clock runs about two delay
+# buffers early. The read store's writes have no setup to spare.
+set sram_lead [dict create $read_store_master 0 $buffer_master 70]
+set srams {}
+foreach inst [macro_instances] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    continue
+  }
+  set write_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match w?_in* [[$iterm getMTerm] getName]]} {
+      lappend write_pins $iterm
+    }
+  }
+  set votes {}
+  foreach register [fanin_registers $write_pins] {
+    set net [[$register findITerm CLK] getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      dict incr votes [[[$net getFirstOutput] getInst] getName]
+    }
+  }
+  set branch region
+  set most 0
+  foreach gate $gates {
+    lassign $gate tap gate_inst
+    if {[dict exists $votes [$gate_inst getName]] && [dict get $votes [$gate_inst getName]] > $most} {
+      set branch $tap
+      set most [dict get $votes [$gate_inst getName]]
+    }
+  }
+  set clock_pin [$inst findITerm clk]
+  lassign [iterm_point $clock_pin] pin_x pin_y
+  lassign [instance_box $inst] x0 y0 x1 y1
+  set x [expr {[microns $pin_x] < ($x0 + $x1) / 2 ? $x0 - $macro_halo - 1 : $x1 + $macro_halo + 1}]
+  set input [expr {$branch eq "region" ? $region_node : $tap_net($branch)}]
+  set tap sram[llength $srams]
+  set tap_net($tap) [clock_tap clock_tap_$tap $x [microns $pin_y] $input $tap_buffer $tap_inverter]
+  set_clock_lead clock_tap_$tap clock_tap_$branch [dict get $sram_lead [[$inst getMaster] getName]]
+  puts "clock: [$inst getName] on clock_tap_$tap behind clock_tap_$branch"
+  lappend srams [list $tap $inst]
+  lappend taps $tap
 }
 
 # Sinks to taps by place
@@ -84,6 +134,8 @@ foreach iterm $sinks {
   set master [[$inst getMaster] getName]
   if {$master eq $partition_master} {
     set tap partition[name_index $inst $partition_index_pattern]
+  } elseif {[lsearch -index 1 $srams $inst] >= 0} {
+    set tap [lindex [lsearch -inline -index 1 $srams $inst] 0]
   } elseif {[string match ICG* $master]} {
     set tap [lindex [lsearch -inline -index 1 $gates $inst] 0]
   } else {
@@ -120,7 +172,7 @@ legalize_placement
 # builder. The trunk, the taps and the partition pins' buffers stay as placed.
 set tree_nets [lmap entry $gates {[[[lindex $entry 1] findITerm GCLK] getNet] getName}]
 foreach tap $taps {
-  if {![string match partition* $tap] && ![string match gate* $tap]} {
+  if {![string match partition* $tap] && ![string match gate* $tap] && ![string match sram* $tap]} {
     lappend tree_nets [$tap_net($tap) getName]
   }
 }
@@ -130,8 +182,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Matching
-# Each partition is one group with the taps of its stretches of the bands,
-# and the first one with the top region's taps too.
+# Each partition is one group with the taps of its stretches of the bands.
+# The region's taps are matched among themselves, and the region node with
+# the first partition's group.
 match_taps [clock_groups] $delay_buffer $delay_estimate 3
 hold_clock_structure
 
@@ -182,5 +235,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew
 report_stage_timing cts
+report_sram_timing
 
 save_stage cts
