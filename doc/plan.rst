@@ -221,6 +221,37 @@ not clocked at one latency: each one is 90 to 110 ps later than its west neighbo
 the slice hops between them, which have slack to spare. The top region and its ports then sit at about 610 ps at
 SS, where a single tree across the strip gave 950 ps and cost about 100 ps of derate on every port path.
 
+The top region hangs on one node in its middle, ``clock_region``. A delay line from the root to that node matches
+the region with ``u_part0`` and the bands beside it. Below the node, the tap of the region's registers and the tap
+of each clock gate keep only a short line of their own, at most four delay buffers, which evens out the different
+depths of the trees below them. A hold path between two of these taps therefore shares its clock path down to the
+node, and the 5% derates act only on the residue and the trees. In release 1.0 every tap had its own line of five
+to nine buffers from the root and shared nothing below it, so the derates acted on more than 500 ps of each clock
+path, and the clock-tree stage added 5,291 hold buffers where it now adds 1,791.
+
+Each SRAM is clocked from the branch of the registers that write it. The flow traces its write enable and write
+data pins back to the registers that drive them and takes the clock gate behind most of them, which is the
+intake's for the read store and the merge's for the haplotype buffers. The SRAM has a tap of its own beside its
+clock pin, fed from that gate's tap, with a delay line that sets its clock a chosen lead ahead of the writing
+registers. An earlier SRAM clock gives its inputs more hold and less setup, and its read data more setup and less
+hold. The SRAMs' hold time is 50 ps at every input, so the inputs need the hold most. The haplotype buffers take a
+lead of two delay buffers, since their inputs have setup to spare. The read store's inputs do not, because the
+ready of each partition's first base slice reaches the enable of its SRAM, so the read store is matched to the
+intake's registers without a lead. The routing stage matches the SRAMs again to the same leads, which the database
+keeps. The figures below are the worst slacks at the clock-tree stage before repair, in ps. They rest on the
+SRAMs' typical-only views, so they are estimates.
+
+======================== ================= =========== ========== ========== ==========
+SRAMs                    Lead, SS / FF     Input       Input      Read data  Read data
+                                           setup, SS   hold, FF   setup, SS  hold, FF
+======================== ================= =========== ========== ========== ==========
+haplotype buffers        none              +211.9      -9.1       +376.1     +166.5
+haplotype buffers        58 / 45 (chosen)  +152.4      +25.4      +443.0     +135.6
+read store               16 / 13           +10.4       +16.0      +461.6     +161.5
+======================== ================= =========== ========== ========== ==========
+
+The read store's lead of 16 ps is what remains of matching it in steps of one delay buffer (about 35 ps at SS).
+
 The only crossings are the APB bridge and the reset synchronizers. A short core reset can fall between two
 ``apb_clk`` edges, so the APB side never sees it. We keep the core side's request synchronizer running through
 reset, and after reset a request that is already high is answered with an error and no register access, which

@@ -394,9 +394,9 @@ proc clock_lead {tap} {
   return [list [$reference getValue] [[odb::dbDoubleProperty_find $inst clock_lead] getValue]]
 }
 
-# Setup and hold of the SRAMs of each kind at every corner: writes end at
-# their pins and reads start at their clock pins. Worst slack and total
-# negative slack (ps)
+# Setup and hold of the SRAMs of each kind at every corner, into their input
+# pins and from their clock pins to the read data's registers. Worst slack
+# and total negative slack (ps)
 proc report_sram_timing {} {
   global partition_master
   set srams {}
@@ -410,7 +410,7 @@ proc report_sram_timing {} {
     set scene [corner_name $corner]
     dict for {master names} $srams {
       set cells [get_cells $names]
-      foreach {kind direction} {writes -to reads -from} {
+      foreach {kind direction} {inputs -to reads -from} {
         set line [format "sram %s %s at %s:" $master $kind $scene]
         foreach {side check} {max setup min hold} {
           set worst [get_property [lindex [find_timing_paths $direction $cells -path_delay $side -scenes $scene] 0] slack]
