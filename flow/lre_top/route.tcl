@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 
 # Repair on the routed wires
 repair_timing -setup
-repair_hold $hold_margin
+repair_hold $route_hold_margin
 legalize_placement
 report_stage_timing global_route
 global_route -start_incremental

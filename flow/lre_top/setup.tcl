@@ -62,12 +62,16 @@ set delay_buffer BUFx4_ASAP7_75t_R
 set delay_estimate 36.0
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-# Hold is repaired with 15 ps in hand at both corners. With 30 ps, sign-off
-# still found a 1.4 ps hold miss at an SRAM pin and a 1 ps setup miss, so the
-# last misses are left to the ECO stage.
-set hold_margin 15
-# Inputs keep 8 ps more, as the partition's did on extracted wires.
-set input_hold_margin 8
+# Hold margins (ps)
+# make hold-margins on the release 1.1 layout read the clock tree stage's
+# placement estimate at most 15.7 ps optimistic near the margin (SRAM pins)
+# and the global routes at most 21.4 ps (SRAM pins again), against sign-off
+# style extraction. Each stage repairs with that plus 1 ps, rounded up. The
+# inputs read at most 10.7 ps optimistic, which the route stage's margin
+# covers, so they keep no margin of their own and stay at release 1.0's 23 ps.
+set hold_margin 17
+set route_hold_margin 23
+set input_hold_margin 0
 
 # Routing
 set signal_layers {M2 M7}
