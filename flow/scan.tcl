@@ -449,7 +449,7 @@ proc restitch_chains {starts order latches} {
     [$latch findITerm D] disconnect
   }
   foreach head $heads flops $order name $latches {
-    set net [connect_chain $head $flops]
+    set net [connect_hops $head $flops]
     set latch [$block findInst $name]
     set last [lindex $flops end]
     [$latch findITerm D] connect $net
@@ -466,6 +466,42 @@ proc restitch_chains {starts order latches} {
     }
   }
   puts "scan: [llength $order] chains stitched again in clock order, $removed buffers removed"
+}
+
+# Thread a chain in clock order. A hop longer than scan_hop_reach (um) gets a
+# buffer beside the flop that launches it, so that its wire loads no
+# functional net; the stitch comes after setup repair.
+proc connect_hops {net insts} {
+  global scan_hop_buffer scan_hop_reach
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $scan_hop_buffer]
+  if {$master eq "NULL" || [is_withdrawn $scan_hop_buffer]} {
+    error "scan hop buffer $scan_hop_buffer is not an approved cell"
+  }
+  set previous NULL
+  foreach inst $insts {
+    if {$previous ne "NULL"} {
+      lassign [instance_point $previous] x0 y0
+      lassign [instance_point $inst] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) > [dbu $scan_hop_reach]} {
+        set buffer [odb::dbInst_create $block $master scan_hop_[$previous getId]]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block scan_hop_[$previous getId]_y]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$previous getLocation]
+        $buffer setPlacementStatus PLACED
+      }
+    }
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block scan_[$inst getId]_qn]
+      $output connect $net
+    }
+    set previous $inst
+  }
+  return $net
 }
 
 proc remove_unloaded_net {net} {

@@ -14,6 +14,9 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Timing repair
+repair_timing -setup
+
 # Scan chains in clock order
 set order [keep_synchronizers_together [clock_order core_clk $scan_chains fast] {*}$synchronizer_stages]
 set starts {}
@@ -32,8 +35,7 @@ write_scan_chains $out_dir/scan_chains.tsv $chains
 legalize_placement
 estimate_parasitics -placement
 
-# Timing repair
-repair_timing -setup
+# Hold repair
 repair_hold $hold_margin
 legalize_placement
 check_placement -verbose

@@ -30,6 +30,9 @@ set tap_distance 25
 # Scan
 set scan_chains 8
 set lockup_latch DLLx2_ASAP7_75t_R
+# Hops of the clock-order chains longer than this (um) get a buffer of their own.
+set scan_hop_buffer BUFx2_ASAP7_75t_R
+set scan_hop_reach 20.0
 set synchronizer_stages {sync_stage1 sync_stage2}
 
 # Pins
