@@ -198,6 +198,9 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Timing repair
+repair_timing -setup
+
 # Scan chains in clock order
 # Chains 0 to 7 keep their run through the partitions and start again at
 # the last partition's scan_out, and chain 8 holds the apb_clk flops.
@@ -227,8 +230,7 @@ write_scan_chains $out_dir/scan_chains.tsv $chains
 legalize_placement
 estimate_parasitics -placement
 
-# Timing repair
-repair_timing -setup
+# Hold repair
 repair_hold $hold_margin
 legalize_placement
 check_placement -verbose
