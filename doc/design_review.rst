@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked
 concrete cases through it (R1 to R12). A second set of cases came later from a reading of the plan and the
 requirements (S1 to S5), and a third from a reading of the interface specification against the RTL of the top's data
-path (L1 to L3). Every case below was checked against the plan and holds for it, and the plan and the
+path (L1 to L3). A fourth set (P1 to P4) came from tracing release 1.0's hold buffers to the pins that they
+end at. Every case below was checked against the plan and holds for it, and the plan and the
 specification now carry each fix. The last column names the test or run that covers the case. The benches' runs
 are listed in ``tb/README.rst``.
 
@@ -117,3 +118,23 @@ are listed in ``tb/README.rst``.
      - medium
      - None found.
      - Probes bound into the top bench by ``tb/run_bench.sh`` (RTL only): every region's beats at the partition ports against the model's dispatch, and assertions in each dispatcher on the beat count against the slot's end, the descriptor, the prefetch entries and the held output. The partition bench checks its own beats at the port, and ``make gate-probe`` runs the port probes on the routed netlists. No run has lost a beat, and a rebuilt unit bench of the early run did not reproduce it. ``make proofs`` proves by k-induction that the intake, read store, dispatchers and band slices deliver every group once and in order, also when a slot is refilled while its previous region's last beat waits, and ``tests/units/refill.py`` drives that refill on the real units in ``make ci`` (run record "The dispatcher's lost beats").
+   * - P1
+     - The scan chains were stitched by location alone, after global placement, so consecutive flops of a chain sat behind different clock gates and leaf buffers. A hop has no logic, so it missed hold at FF by the skew between them, and 5,889 of a partition's 6,133 hold buffers and 1,914 of the top's 8,618 sat on shift hops.
+     - medium
+     - Once the clock tree is built, and before hold repair, the chains are stitched again in clock order: a depth-first walk of each clock's tree, latest branch first at FF, cut into chains of equal length (commit 1fd06cc).
+     - ``make hold-buffers`` gives the hold buffers of each level by class, with the shift row. ``make scan-shift`` runs every chain in its new order on the routed netlists. Run record "Release 1.1".
+   * - P2
+     - At the top, the region's registers and each clock gate took their clock from the root through a delay line of their own, of five to nine buffers. A path between two of those taps shared almost none of its clock path, and the 5% derates on more than 500 ps of it cost tens of ps of hold at SS.
+     - medium
+     - One delay line from the root matches the region with ``u_part0``, and the region's taps and gate taps hang on one node behind it with at most a short line each (commit cc9937c).
+     - ``make hold-buffers`` (functional rows) and the clock-tree log's tap report. Run record "Release 1.1".
+   * - P3
+     - The read store and haplotype buffer SRAMs were clocked from whichever tap their place fell under, so every write pin paid the unshared spread on top of the SRAM's 50 ps of hold, with a chain of BUFx2 and BUFx4 cells for each pin.
+     - medium
+     - Each SRAM has a tap of its own on the branch of the registers that write it, and the haplotype buffers' clock leads their writers by two delay buffers, whose trade the plan's clocking section states (commit cc9937c).
+     - ``make hold-buffers`` (macro rows) and the clock-tree stage's SRAM report. Run record "Release 1.1".
+   * - P4
+     - The hold repair margins (6 ps in the partition, 15 ps at the top) act on the flow's own estimates at the clock-tree and global-route stages, but had only been compared with sign-off on routed extractions.
+     - low
+     - ``make hold-margins`` times every hold endpoint of a level's final database on the placement estimate, on the global routes and on sign-off-style extraction, and gives each estimate's optimism by class and corner. The margins are set from it.
+     - ``make hold-margins`` and its failing cases in ``make ci``. Run records "Hold repair margins against extracted timing" and "Release 1.1".

@@ -17,9 +17,9 @@ CLOCK_PASS = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 # Cells that the layout adds, by the names that its steps give them
 ORIGINS = [
-    ("scan", re.compile(r"^scan_lockup_")),
+    ("scan", re.compile(r"^scan_(lockup|hop)_")),
     ("clock tree", re.compile(r"^(clkbuf_|clkload|clock_)")),
-    ("hold buffers", re.compile(r"^hold\d")),
+    ("hold buffers", re.compile(r"^(hold\d|eco_hold_)")),
     ("other repair", re.compile(r"^(rebuffer|remap|load_slew|split|wire|max_cap|max_length|place|input|output)\d")),
 ]
 
