@@ -269,8 +269,11 @@ that the RTL gives them, and the long return from the east end runs from ``u_par
 flop, with half a shift period to cross the strip. Chain 8 holds the ``apb_clk`` registers alone.
 
 The chains are stitched twice. After global placement they are stitched by location, so that placement sees them.
-Once the clock tree is built, and before hold repair, they are stitched again in clock order: a depth-first walk of
-each clock's tree from its port, taking the latest branch first at FF, is cut into chains of equal length. A shift
+Once the clock tree is built and setup is repaired, and before hold repair, they are stitched again in clock order:
+a depth-first walk of each clock's tree from its port, taking the latest branch first at FF, is cut into chains of
+equal length. A hop longer than 20 um, which happens where the walk moves from one branch to the next, gets a
+BUFx2 beside the flop that launches it, so that its wire does not load the flop's functional net. Stitched before
+setup repair, those wires cost the partition about 650 repair buffers and 2,100 more LVT cells. A shift
 hop has no logic, so its hold slack is the launch flop's clock to output less the capture flop's hold, the hold
 uncertainty and the skew between the two. Consecutive flops in clock order share all of their clock path but the
 last branch, and most hops run from a later arrival to an earlier one, where the skew helps. In release 1.0 the
