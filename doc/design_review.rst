@@ -121,7 +121,7 @@ are listed in ``tb/README.rst``.
    * - P1
      - The scan chains were stitched by location alone, after global placement, so consecutive flops of a chain sat behind different clock gates and leaf buffers. A hop has no logic, so it missed hold at FF by the skew between them, and 5,889 of a partition's 6,133 hold buffers and 1,914 of the top's 8,618 sat on shift hops.
      - medium
-     - Once the clock tree is built, and before hold repair, the chains are stitched again in clock order: a depth-first walk of each clock's tree, latest branch first at FF, cut into chains of equal length (commit 1fd06cc).
+     - Once the clock tree is built, and before hold repair, the chains are stitched again in clock order: a depth-first walk of each clock's tree, latest branch first at FF, cut into chains of equal length. The stitch follows setup repair, and a hop longer than 20 um gets a buffer of its own, so that its wire loads no functional net (commits 1fd06cc, ad5f58b and 84fc990).
      - ``make hold-buffers`` gives the hold buffers of each level by class, with the shift row. ``make scan-shift`` runs every chain in its new order on the routed netlists. Run record "Release 1.1".
    * - P2
      - At the top, the region's registers and each clock gate took their clock from the root through a delay line of their own, of five to nine buffers. A path between two of those taps shared almost none of its clock path, and the 5% derates on more than 500 ps of it cost tens of ps of hold at SS.
@@ -136,5 +136,5 @@ are listed in ``tb/README.rst``.
    * - P4
      - The hold repair margins (6 ps in the partition, 15 ps at the top) act on the flow's own estimates at the clock-tree and global-route stages, but had only been compared with sign-off on routed extractions.
      - low
-     - ``make hold-margins`` times every hold endpoint of a level's final database on the placement estimate, on the global routes and on sign-off-style extraction, and gives each estimate's optimism by class and corner. The margins are set from it.
+     - ``make hold-margins`` times every hold endpoint of a level's final database on the placement estimate, on the global routes and on sign-off-style extraction, and gives each estimate's optimism by class and corner. On the 1.1 layout it gave 6 ps in the partition, which keeps its margin, and 17 and 23 ps at the top's clock-tree and route stages, both from SRAM pins (commit 00fca00).
      - ``make hold-margins`` and its failing cases in ``make ci``. Run records "Hold repair margins against extracted timing" and "Release 1.1".
