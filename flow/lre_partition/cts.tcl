@@ -32,6 +32,8 @@ if {[llength [concat {*}$order]] != [llength [scan_flops]]} {
 }
 restitch_chains $starts $order $latches
 write_scan_chains $out_dir/scan_chains.tsv $chains
+estimate_parasitics -placement
+repair_design
 legalize_placement
 estimate_parasitics -placement
 

@@ -199,7 +199,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Timing repair
-repair_timing -setup
+# Setup repair keeps to sizes and buffers here. With threshold swaps it took
+# the top from 804 LVT cells to 1,592 while it ended with slack in hand.
+repair_timing -setup -skip_vt_swap
 
 # Scan chains in clock order
 # Chains 0 to 7 keep their run through the partitions and start again at
@@ -227,6 +229,8 @@ if {[llength [concat {*}$order]] != [llength [scan_flops]]} {
 }
 restitch_chains $starts $order $latches
 write_scan_chains $out_dir/scan_chains.tsv $chains
+estimate_parasitics -placement
+repair_design
 legalize_placement
 estimate_parasitics -placement
 
