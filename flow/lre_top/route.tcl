@@ -17,7 +17,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Repair on the routed wires
-repair_timing -setup
+# Setup repair here keeps to sizes and buffers. With threshold swaps it took
+# 841 of the partition's cells to LVT to keep slack in hand on the global
+# routes, where it had started at +1.8 ps.
+repair_timing -setup -skip_vt_swap
 repair_hold $route_hold_margin
 legalize_placement
 report_stage_timing global_route
