@@ -162,6 +162,7 @@ LAYOUT_CHAIN := floorplan:synth.v pins:floorplan.odb pdn:pins.odb place:pdn.odb 
 LAYOUT_KNOBS := UTILIZATION PLACE_DENSITY CORE_WIDTH REGION_WIDTH
 LAYOUT_SCRIPTS := flow/common.tcl flow/strip.tcl flow/scan.tcl flow/clock_tree.tcl flow/path_summary.py
 eco_scripts := flow/eco.tcl flow/extract.tcl
+lre_top_pins_scripts := flow/lre_top/pins.tsv
 stage_settings = flow/$(1)/setup.tcl$(if $(filter eco,$(2)),,:before-eco)
 layout_env = OUT=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).sdc DONT_USE=$(CELLS)/withdrawn.txt \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PYTHON=$(PYTHON) $($(1)_layout_env)
@@ -171,7 +172,7 @@ lre_top_layout_inputs = $(PARTITION_LEF) $(call partition_lib,slow) $(call parti
 
 define layout_stage
 $(BUILD)/$(1)/$(2).sha256: flow/$(1)/$(2).tcl $(BUILD)/$(1)/$(3) $($(1)_layout_inputs) $(CELLS)/withdrawn.txt FORCE
-	$$(call stamp,flow/$(1)/$(2).tcl $(call stage_settings,$(1),$(2)) $(LAYOUT_SCRIPTS) $($(2)_scripts) $(BUILD)/$(1)/$(3) constraints/$(1).sdc \
+	$$(call stamp,flow/$(1)/$(2).tcl $(call stage_settings,$(1),$(2)) $(LAYOUT_SCRIPTS) $($(2)_scripts) $($(1)_$(2)_scripts) $(BUILD)/$(1)/$(3) constraints/$(1).sdc \
 		$(CELLS)/withdrawn.txt $($(1)_layout_inputs),$$(call layout_env,$(1)) \
 		$$(foreach knob,$$(LAYOUT_KNOBS),$$(knob)=$$($$(knob))) $$(shell $$(LAYOUT_VERSION) 2>&1))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256

@@ -32,12 +32,6 @@ set scan_hop_buffer BUFx2_ASAP7_75t_R
 set scan_hop_reach 20.0
 set synchronizer_stages {sync_stage1 sync_stage2}
 
-# Pins
-set horizontal_pin_layer M4
-set vertical_pin_layer M5
-set north_pins {s_axis_read_*}
-set south_pins {m_axis_hap_*}
-set west_pins {core_clk core_rst_n apb_clk apb_rst_n apb_p* scan_*}
 
 # Power grid
 set strap_pitch 5.4
