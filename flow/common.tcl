@@ -593,3 +593,51 @@ proc check_frozen_outline {frozen width height} {
   }
   error $message
 }
+
+# Threshold recovery
+# Repair takes cells to LVT on paths that end with slack to spare. Each LVT
+# cell outside the clock goes back to RVT, those with the most slack first,
+# where the worst path through it keeps the given setup slack (ps).
+proc instance_setup_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach path [sta::find_timing_paths -through $pin -path_delay max -group_path_count 1] {
+      set worst [expr {min($worst, [$path slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
+
+proc recover_threshold_voltage {keep} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master] || [string match ICG* $master] \
+          || [regexp {^(clock_|clkbuf_|clkload)} [$inst getName]]} {
+      continue
+    }
+    set twin [string replace $master end end R]
+    if {[[ord::get_db] findMaster $twin] eq "NULL" || [is_withdrawn $twin]} {
+      continue
+    }
+    lappend candidates [list [instance_setup_slack $inst] $inst $master $twin]
+  }
+  set swapped 0
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    lassign $entry slack inst master twin
+    if {$slack < $keep} {
+      break
+    }
+    replace_cell [$inst getName] $twin
+    if {[instance_setup_slack $inst] < $keep} {
+      replace_cell [$inst getName] $master
+      continue
+    }
+    incr swapped
+  }
+  puts "threshold recovery: $swapped of [llength $candidates] LVT cells back to RVT, with $keep ps kept"
+}

@@ -61,6 +61,11 @@ set hold_margin 6
 # wires than in the flow.
 set input_hold_margin 8
 
+# LVT cells go back to RVT after repair on the global routes wherever their
+# paths keep this setup slack (ps). Release 1.0's top lost 6 ps from global
+# routes to sign-off, and the partition gained 9.
+set recovery_slack 30.0
+
 # Routing
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}

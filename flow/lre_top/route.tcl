@@ -22,6 +22,7 @@ set_propagated_clock [all_clocks]
 # routes, where it had started at +1.8 ps.
 repair_timing -setup -skip_vt_swap
 repair_hold $route_hold_margin
+recover_threshold_voltage $recovery_slack
 legalize_placement
 report_stage_timing global_route
 global_route -start_incremental
