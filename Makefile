@@ -417,6 +417,9 @@ check-floorplan:
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/lre_top/place.def --lef $(PARTITION_LEF)
 	$(PYTHON) flow/check_floorplan.py $(call final_db,lre_top).def --lef $(PARTITION_LEF)
 	$(PYTHON) tests/cases/floorplan/faults.py $(BUILD)/lre_partition/place.def
+	$(PYTHON) flow/pin_table.py $(call final_db,lre_top).def --check flow/lre_top/pins.tsv
+	! $(PYTHON) flow/pin_table.py tests/cases/pins/three_pins.def --check tests/cases/pins/three_pins.tsv > $(BUILD)/pins_case.txt
+	grep -q "^FAIL pin apb_paddr\[10\]: apb_paddr\[10\].*105.9960" $(BUILD)/pins_case.txt
 
 ci-early: ci-layout
 	$(SIGNOFF) run signoff/lre_partition.toml --early $(BUILD)/lre_partition/place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_lre_partition
