@@ -431,7 +431,8 @@ proc chain_head_net {start} {
 
 # Stitch the chains again: each start's head net feeds its flops in order,
 # and the last flop feeds the chain's lockup latch, which moves to it and
-# takes its clock. Buffers that fed only scan inputs are removed.
+# takes its clock. Buffers and inverters left without a load, on the scan
+# inputs' old nets or on a latch's old clock leaf, are removed.
 proc restitch_chains {starts order latches} {
   set block [ord::get_db_block]
   set heads [lmap start $starts {chain_head_net $start}]
@@ -445,7 +446,9 @@ proc restitch_chains {starts order latches} {
   }
   foreach name $latches {
     set latch [$block findInst $name]
-    lappend old_nets [[[$latch findITerm D] getNet] getName]
+    foreach pin {D CLK} {
+      lappend old_nets [[[$latch findITerm $pin] getNet] getName]
+    }
     [$latch findITerm D] disconnect
   }
   foreach head $heads flops $order name $latches {
@@ -518,7 +521,7 @@ proc remove_unloaded_net {net} {
   }
   set removed 0
   if {$driver ne "NULL"} {
-    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
       return 0
     }
     set input [[$driver findITerm A] getNet]
