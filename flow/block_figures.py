@@ -20,7 +20,7 @@ ORIGINS = [
     ("scan", re.compile(r"^scan_(lockup|hop)_")),
     ("clock tree", re.compile(r"^(clkbuf_|clkload|clock_)")),
     ("hold buffers", re.compile(r"^(hold\d|eco_hold_)")),
-    ("other repair", re.compile(r"^(rebuffer|remap|load_slew|split|wire|max_cap|max_length|place|input|output)\d")),
+    ("other repair", re.compile(r"^(rebuffer|remap|load_slew|split|wire|max_cap|max_length|place|input|output)_?\d")),
 ]
 
 

@@ -23,7 +23,7 @@ CLASSES = ("shift", "scan enable", "functional", "macro", "partition", "port", "
 ORIGINS = [
     ("hold", re.compile(r"^hold\d")),
     ("eco", re.compile(r"^eco_")),
-    ("ports", re.compile(r"^(input|output)\d")),
+    ("ports", re.compile(r"^(input|output)_?\d")),
     ("rebuffer", re.compile(r"^rebuffer\d")),
     ("tree builder", re.compile(r"^(clkbuf_|clkload)")),
     ("clock delay", re.compile(r"^clock_\w*_delay")),

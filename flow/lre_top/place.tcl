@@ -75,6 +75,42 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
+
+# Inputs without a buffer
+# The incremental placement's repair once took the buffer off an input, so
+# each input that still meets logic gets a buffer of its own here.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx3_ASAP7_75t_R]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set logic [lmap iterm $loads {expr {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+  if {[llength $logic] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer input_[$bterm getId]]
+  set buffered [odb::dbNet_create $block input_[$bterm getId]_y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "port buffer: [$bterm getName] had none"
+}
 legalize_placement
 check_placement -verbose
 report_design_area
