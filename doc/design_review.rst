@@ -136,5 +136,5 @@ are listed in ``tb/README.rst``.
    * - P4
      - The hold repair margins (6 ps in the partition, 15 ps at the top) act on the flow's own estimates at the clock-tree and global-route stages, but had only been compared with sign-off on routed extractions.
      - low
-     - ``make hold-margins`` times every hold endpoint of a level's final database on the placement estimate, on the global routes and on sign-off-style extraction, and gives each estimate's optimism by class and corner. On the 1.1 layout it gave 6 ps in the partition, which keeps its margin, and 17 and 23 ps at the top's clock-tree and route stages, both from SRAM pins (commit 00fca00).
+     - ``make hold-margins`` times every hold endpoint of a level's final database on the placement estimate, on the global routes and on sign-off-style extraction, and gives each estimate's optimism by class and corner. On a first 1.1 layout it gave 6 ps in the partition, which keeps its margin, and 17 and 23 ps at the top's clock-tree and route stages, both from SRAM pins (commit 00fca00). On the released layout it gives 7 ps at the partition's route stage, 1 ps over its margin, which the ECO stage's timing on extracted wires covers.
      - ``make hold-margins`` and its failing cases in ``make ci``. Run records "Hold repair margins against extracted timing" and "Release 1.1".
