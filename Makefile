@@ -429,7 +429,8 @@ test: ci
 
 # Whole sign-off of both levels from the routed layouts, with the project's own checks. The partition
 # goes first, because the top's levels check reads the partition's verdict on the same GDS.
-# A release is signed off with SIGNOFF_FLAGS="--release --record".
+# SIGNOFF_FLAGS=--record writes a layout's figures to runs/signoff.csv, and SIGNOFF_FLAGS=--release then applies
+# the release bars, which compare the figures with that record. Sign-off takes the two in separate runs.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds handoff
