@@ -13,16 +13,16 @@ lre_partition,synth_cells,63427
 lre_partition,timed_endpoints,101102
 lre_partition,wire_length_um,765926
 lre_top,bench_kmer_rate_permille,662
-lre_top,cell_area_um2,6010.98
+lre_top,cell_area_um2,5462.44
 lre_top,core_area_um2,221860
 lre_top,die_area_um2,224603
 lre_top,excepted_endpoints,310
 lre_top,exceptions,11
-lre_top,hold_slack_ns,0.013677
+lre_top,hold_slack_ns,0.001291
 lre_top,max_delays_ns,0.87
 lre_top,period_ns,0.87
-lre_top,power_mw,508.722
-lre_top,setup_slack_ns,0.016891
-lre_top,synth_cells,27587
+lre_top,power_mw,508.477
+lre_top,setup_slack_ns,0.011262
+lre_top,synth_cells,26760
 lre_top,timed_endpoints,33212
-lre_top,wire_length_um,430368
+lre_top,wire_length_um,422471
