@@ -18,6 +18,17 @@ levels at commit 7359261, whose layouts are those of 623570f, and each of them s
 and the top times the partitions through their timing views and abstract, so every timing, power and IR figure
 below is an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the outline, the pins, the floorplan, the ports and the RTL of release 1.0, so nothing that the
+chip connects has moved. ``make check-floorplan`` compares all 565 pins of the top with release 1.0's places. What
+changes is inside: fewer hold buffers, the order of the scan chains, the top's clock structure below its
+``core_clk`` pin and the Vt split. The hand-off views, the committed views in ``views/lre_top`` and the scan
+description are those of release 1.1, and the chip should take them again. The figures below are release 1.0's,
+and ``make block-figures``, ``make clock-report``, ``make flat-timing`` and ``make strip-timing`` give them anew
+from a build of release 1.1. Run record "Release 1.1" gives its cells, hold buffers, chains and sign-off figures.
+
 Outline and placement
 ---------------------
 
@@ -186,8 +197,8 @@ while shifting.
 Chain Clock         Path                                                    Length (flops)
 ===== ============= ======================================================= ===================
 0     core_clk      ``scan_in[0]``, chain 0 of ``u_part0`` to ``u_part3``,  13,132
-                    932 flops of the top walked east to west, latch,
-                    ``scan_out[0]``
+                    932 flops of the top (in clock order from release
+                    1.1, east to west before), latch, ``scan_out[0]``
 1-7   core_clk      the same for chain c, with 931 to 933 flops of the top  13,135 to 13,137
 8     apb_clk       the 61 ``apb_clk`` flops, latch, ``scan_out[8]``        61
 ===== ============= ======================================================= ===================

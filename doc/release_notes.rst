@@ -1,6 +1,76 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the layout of commit bbd19ce, with the partition's sign-off figures recorded at commit 9226b15.
+``make signoff`` from a clean checkout of bbd19ce built both levels and passed the project's checks. On that build
+the partition gave SIGNOFF PASS in its whole run with the release bars at 9226b15, and the top SIGNOFF PASS in its whole run with
+``--record``, whose figures commit 8e3913a holds. The top's run with the release bars was started at 8e3913a and
+had not finished when these notes were written. CI
+passed on clean clones of bbd19ce and 9226b15 (run record ``r18``). The RTL, the outline, the pins and the
+floorplan are those of release 1.0. The layout removes most of release 1.0's hold buffers where they were
+caused.
+
+Changes
+~~~~~~~
+
+- The scan chains are stitched again in clock order once the tree is built and setup is repaired, before hold
+  repair, with a buffer on each hop longer than 20 um. The chain lengths are unchanged, and the scan description
+  in the views follows the new order.
+- The top region's registers and clock gates share one clock node behind one matching delay line, and each SRAM
+  is clocked from the branch of the registers that write it. The haplotype buffers' clock leads their writers by
+  about 58 ps at SS (plan, clocking section).
+- The top repairs hold with 17 ps in hand at the clock-tree stage and 23 ps at the route stage, from the measured
+  optimism of each stage's wire estimate (``make hold-margins``, run record ``r17``). The partition keeps 6 ps.
+- Setup repair keeps to sizes and buffers on the global routes and after the top's tree, and LVT cells go back to
+  RVT after repair wherever their paths keep 30 ps of setup.
+- The top's pins are placed from a table of release 1.0's places, which ``make check-floorplan`` also checks.
+- ``make hold-buffers`` gives each level's hold buffers by class of end pin, and ``make hold-margins`` measures the
+  stages' hold estimates against extracted timing. Both have failing cases in ``make ci``.
+
+Figures
+~~~~~~~
+
+====================================  ==============  ==============  ==============  ==============
+Figure                                Partition 1.0   Partition 1.1   Top 1.0         Top 1.1
+====================================  ==============  ==============  ==============  ==============
+Hold buffers (``make hold-buffers``)  6,133           783             8,618           2,621
+Placed logic cells                    76,081          71,674          40,433          33,706
+LVT share                             3.6%            1.6%            2.4%            0.9%
+Cell area (um2)                       15,114.2        14,783.4        6,010.98        5,462.44
+Power (mW, estimate)                  114.742         114.743         508.722         508.477
+Setup at SS (ps)                      +24.0           +22.4           +16.9           +11.3
+Hold, worst at FF (ps)                +8.9            +12.1           +13.7           +1.3
+Wire length (um)                      673,567         765,926         430,368         422,471
+====================================  ==============  ==============  ==============  ==============
+
+The targets of the release were at most 1,500 hold buffers in a partition and 4,300 at the top, and less cell
+area and power than release 1.0 at both levels. The hold buffers and the cell area meet them. The partition's
+power misses by 0.001 mW, and the top's is 0.245 mW lower. Power is sign-off's estimate, most of which
+is the SRAMs'.
+
+Open items
+~~~~~~~~~~
+
+These stand in ``signoff/pending`` as items of the project's own, which sign-off's release run does not judge.
+
+- ``power_partition``: 114.743 mW against release 1.0's 114.742 mW. The SRAMs' estimate, about 101 mW, is most of
+  it, and where the logic's share went was not traced. One attempt so far.
+- ``dispatch_lost_beat`` stays open as in release 1.0 (below).
+
+Known weaknesses of release 1.1:
+
+- The top's worst hold is +1.3 ps at FF, against +13.7 in release 1.0, on a layout whose repair used margins
+  of 17 and 23 ps. The ECO stage's margin of 1 ps found nothing below it.
+- On the released layout the margin measurement gives the partition's route stage 7 ps, 1 ps over its margin of
+  6 ps. The ECO stage covers it, and the margin was not raised since the release run had started.
+- The read port's capture registers keep 1,710 of the top's hold buffers, and the register files' write data 193
+  of the partition's (35 in release 1.0). Neither was traced further.
+- The top bench's ten runs took 58 to 61 s in CI while a sign-off ran beside it, over the 40 s that sign-off
+  advises. The bench is unchanged since release 1.0.
+
 Release 1.0
 -----------
 

@@ -231,6 +231,16 @@ until sign-off. The records beside this file give the causes and fixes.
      - --
      - 40,433 placed at the top
      - route stage estimates up to 7.1 ps (partition) and 5.3 ps (top) optimistic near the margin
+   * - release 1.1 (``r18``)
+     - bbd19ce, 9226b15, 8e3913a
+     - both
+     - whole sign-off (partition with ``--release``, top with ``--record``)
+     - +22.4 partition, +11.3 top (SS, func)
+     - +12.1, +1.3 FF
+     - 0
+     - 0
+     - 33,706 placed at the top
+     - SIGNOFF PASS at both levels; hold buffers 783 and 2,621 (release 1.0 6,133 and 8,618)
 
 Records
 -------
@@ -259,3 +269,5 @@ Records
 - ``r16_release.rst``: sign-off's release run at 587992f, SIGNOFF PASS at both levels, and CI there.
 - ``r17_hold_margins.rst``: how far the clock tree and route stages' wire estimates read hold from extracted timing,
   by class of endpoint, and the repair margins that follow.
+- ``r18_release_1_1.rst``: release 1.1, release 1.0's hold buffers by class, their causes and fixes, the figures
+  before and after, and the sign-off runs.

@@ -10,35 +10,53 @@ hardened partition `lre_partition`, with 70 SRAMs in all.
 
 ## Targets and results
 
-Release 1.0 is commit 587992f. Sign-off's release run gave SIGNOFF PASS at both levels at that commit
-([r16](runs/r16_release.rst)), and CI passed on a clean clone of it. `make signoff` from a clean checkout of commit
-f6d654e gave SIGNOFF PASS at both levels ([r15](runs/r15_clean_signoff.rst)), on layouts byte-identical to those
-of the whole runs with `--record` at commits 7359261 (partition) and 3efe564 (top). The commits from f6d654e to the
-release change only tests, proofs, the CI script, the Makefile's CI and proof targets and documents. One item of the project's own stays open (see Status and the
-[release notes](doc/release_notes.rst)). Figures come from the runs named beside them. The SRAMs have
-typical-only views, so timing, power and IR figures are estimates.
+Release 1.1 is commit bbd19ce. `make signoff` from a clean checkout of it built both levels and passed the project's
+checks. On that build the partition gave SIGNOFF PASS in its whole run with the release bars at commit 9226b15,
+which records its figures, and the top gave SIGNOFF PASS in its whole run with `--record` (commit 8e3913a holds
+its figures), since sign-off takes the two flags only in separate runs. The top's run with the release bars was
+started at 8e3913a and had not finished when this was written. CI passed on clean clones of bbd19ce and 9226b15
+([r18](runs/r18_release_1_1.rst)). Release 1.1 keeps the RTL, outline, pins and floorplan of
+release 1.0, and removes most of its hold buffers where they were caused: the scan chains are stitched in clock
+order, the top region's registers and clock gates share one clock node, each SRAM is clocked from the branch of
+its writers, and the top's repair margins come from a measurement of the stages' estimates. Release 1.0 is commit
+587992f, and it is rebuilt from there. `make signoff` from a clean checkout of b85641e, which differs from it only
+in documents, gave SIGNOFF PASS at both levels on release 1.0's DEFs ([r16](runs/r16_release.rst)). Two items of
+the project's own stay open (see Status and the [release notes](doc/release_notes.rst)). Figures come from the
+runs named beside them. The SRAMs have typical-only views, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| k-mer insertions per lane and build cycle, lowest partition | at least 650 permille | 662 (top bench), 694 (partition bench) | [whole runs at 7359261](runs/r12_closure_signoff.rst) |
+| k-mer insertions per lane and build cycle, lowest partition | at least 650 permille | 662 (top bench), 694 (partition bench) | sign-off runs of [r18](runs/r18_release_1_1.rst) |
 | 11-cycle k-mer latency | every k-mer without conflict or probe | within 10 cycles on the benches' traffic | latency assertion in every bench run |
 | SRAMs | 70 | 70 (16 a partition, 6 at the top) | synthesis |
-| Cells | about 60,000 a partition, 32,000 at the top, 272,000 in all | 63,427 and 27,587 synthesized, 280,547 in all levels at sign-off | whole runs at 7359261 |
-| Outline (frozen) | 5:1, top at most 224,700 um2, partition at most 40,400 um2 | top die 1059.696 x 211.950 um (5.000:1, 224,603 um2), partition die 210.384 x 191.700 um (40,331 um2) | pinned in the floorplan scripts, commit e60991d; goals pass in the whole runs |
+| Cells | about 60,000 a partition, 32,000 at the top, 272,000 in all | 71,674 and 33,706 placed logic cells (+19.5% and +5.3%, against +26.8% and +26.4% in release 1.0) | `make block-figures` at bbd19ce |
+| Outline (frozen) | 5:1, top at most 224,700 um2, partition at most 40,400 um2 | top die 1059.696 x 211.950 um (5.000:1, 224,603 um2), partition die 210.384 x 191.700 um (40,331 um2) | pinned in the floorplan scripts, commit e60991d |
+| Pins | unchanged | all 565 of the top's pins in release 1.0's places, the partition's unchanged | `make check-floorplan` at bbd19ce |
 | Withdrawn cells | 0 in every netlist | 0 in every netlist and DEF built | `make check-cells` |
-| SLVT share | at most 35% a level | 0% | `make check-cells` |
-| Setup at SS, 870 ps | met at sign-off | partition +24.0 ps, top +16.9 ps | whole runs at 7359261 (partition) and 3efe564 (top), [r13](runs/r13_top_signoff_drc_draws.rst) |
-| Hold at SS and FF | met at sign-off | partition +8.9 ps, top +13.7 ps (FF) | same runs |
+| SLVT share | at most 35% a level | 0% (LVT 1.6% and 0.9%, against 3.6% and 2.4% in release 1.0) | `make check-cells`, `make block-figures` |
+| Setup at SS, 870 ps | met at sign-off | partition +22.4 ps, top +11.3 ps | sign-off runs of [r18](runs/r18_release_1_1.rst) |
+| Hold at SS and FF | met at sign-off | partition +12.1 ps, top +1.3 ps (FF); +30.5 and +42.3 ps at SS | sign-off runs of [r18](runs/r18_release_1_1.rst) |
 | Router violations | 0 | 0 at both levels | route stage reports, `make check-route` |
-| DRC beyond a stock block | none | none at either level, in draws covering about 231 of the partition's 440 windows and 1,225 of the top's 2332 (estimates) | whole runs, `--only drc --seed 2` to `7` at the partition and `2` to `5` at the top, [r13](runs/r13_top_signoff_drc_draws.rst) |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 30 and 19 | CI at f90cd6b (the top caught 29 and 19 in its whole run at 3efe564) |
-| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.97%, top 1.47% | whole runs at 7359261 and 3efe564 |
-| Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.8% | CI at f90cd6b |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, release run included | release runs at 587992f, `make signoff` from a clean checkout at f6d654e, whole runs at 7359261 (partition) and 3efe564 (top) |
+| DRC beyond a stock block | none | none at either level, in the default draws of 88 of the partition's 440 windows and 467 of the top's 2,332 (release 1.0's draws covered about half of each die on its own layouts) | sign-off runs of [r18](runs/r18_release_1_1.rst) |
+| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.95% and 0.97%, top 1.16% and 1.47% (VDD, VSS) | sign-off runs of [r18](runs/r18_release_1_1.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 30 and 19 | sign-off runs of [r18](runs/r18_release_1_1.rst) |
+| Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.8% | sign-off runs of [r18](runs/r18_release_1_1.rst) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, the partition's with the release bars; the top's release run had not finished | sign-off runs of [r18](runs/r18_release_1_1.rst) |
+
+The release's own targets, which the specification does not set:
+
+| Target | Bound | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Hold buffers in a partition (`make hold-buffers`) | at most 1,500 | 6,133 | 783 | `make hold-buffers` at bbd19ce |
+| Hold buffers at the top | at most 4,300 | 8,618 | 2,621 | same |
+| Cell area (um2) | below release 1.0's | 15,114.2 partition, 6,010.98 top | 14,783.4 and 5,462.44 | sign-off runs of [r18](runs/r18_release_1_1.rst) |
+| Power (mW, estimate) | below release 1.0's | 114.742 partition, 508.722 top | 114.743 (0.001 over, open) and 508.477 | sign-off runs of [r18](runs/r18_release_1_1.rst) |
 
 ## Status
 
-The RTL was frozen at commit e60991d. Two faults of the intake, found by a reading of the interface specification
+Release 1.1 (commit bbd19ce) changes the layout flow alone. Both levels are built from a clean checkout in about
+ten minutes, the ECO stage found nothing to mend on either level, and the project's checks and the sign-off runs of
+[r18](runs/r18_release_1_1.rst) passed. The RTL was frozen at commit e60991d. Two faults of the intake, found by a reading of the interface specification
 against the RTL (L1 and L2 in [doc/design_review.rst](doc/design_review.rst)), were then fixed at their cause in
 commits a5e5948 and bb429d9: a partial beat inside a read is appended at code level and only a read is rounded up
 to eight codes, and the registered ready stays low between regions while no read-store slot is free. The outline
@@ -49,8 +67,10 @@ these layouts, and CI passed on a clean clone of commit f90cd6b, as on a99a5de b
 byte-identical to the ones that the whole runs judged. `make signoff` from a clean checkout of f6d654e passed at both
 levels in 1 h 50 min ([r15](runs/r15_clean_signoff.rst)).
 
-`signoff/pending` keeps one of the project's own items open, which sign-off's release run does not judge
-([release notes](doc/release_notes.rst)). A dispatcher lost two beats
+`signoff/pending` keeps two of the project's own items open, which sign-off's release run does not judge
+([release notes](doc/release_notes.rst)). The partition's power reads 114.743 mW, 0.001 mW over release 1.0's, so the
+release's power target is missed there, by an estimate that the SRAMs' 101 mW dominates ([r18](runs/r18_release_1_1.rst)).
+A dispatcher lost two beats
 in an early unit run whose bench is gone. A rebuilt unit bench did not lose any, and proofs by k-induction show
 that the intake, read store, dispatchers and band slices of every version since deliver each group once and in
 order, also when a slot is refilled while its last beat waits, but the cause is not named
@@ -67,7 +87,10 @@ on a busier machine, and three attempts on its structure had reached about 53 s 
 
 ## Integration figures
 
-These figures serve the chip team, whose notes are in [doc/integration.rst](doc/integration.rst). The top's
+These figures serve the chip team, whose notes are in [doc/integration.rst](doc/integration.rst). They describe
+release 1.0's layouts, and the tables below have not been taken again on release 1.1's. Release 1.1's cells by
+origin, hold buffers by class, Vt split, chain lengths and sign-off figures are in
+[r18](runs/r18_release_1_1.rst), and `make block-figures` and `make hold-buffers` give them from a build. The top's
 figures come from the layouts of commit 623570f, after the top was laid out again with the intake changes and
 with an ECO stage at both levels, and the commands named below refresh them from the build folder. The
 partition's layout at 623570f is the one of commit cb4cda9 byte for byte, so its figures are unchanged. Sign-off's
@@ -152,9 +175,8 @@ Synthesis alone comes close to the estimates: 63,427 cells at the partition (+5.
 Synthesis keeps every register under its own name and polarity, which equivalence and sign-off's register
 matching need, at a cost in cells that we have not measured. The approved list adds 2,119 cells at the top and
 saves 3,623 at the partition, but adds area at both (above). The rest of the deviation is layout repair, chiefly
-hold buffers. At the top they are a fifth of the placed logic, because the partitions and their band slices are
-clocked 46.5 to 77.3 ps apart and hold is repaired with 15 ps in hand at SS and FF. The hold buffers have not been
-broken down by path. Sign-off counted 280,547 cells in all levels in the whole sign-off at 7359261 (buffers and
+hold buffers. At the top they were a fifth of the placed logic. `make hold-buffers` now breaks them down by class
+of end pin, and release 1.1 removes most of them at their causes ([r18](runs/r18_release_1_1.rst)). Sign-off counted 280,547 cells in all levels in the whole sign-off at 7359261 (buffers and
 ties aside), against the 272,000 of the requirements.
 
 ## Building and testing
@@ -178,7 +200,12 @@ each with failing cases of its own. `make proofs`, also in `make ci`, runs the s
 its routed database (`flow/eco.tcl`, set up by `flow/LEVEL/eco.tcl`). It extracts the layout as sign-off does,
 times both modes at SS and FF, and mends any setup, hold, slew or capacitance miss below its margins by a Vt swap,
 a resize or a hold buffer, and writes what it changed. The GDS, hand-off views and checks read its database.
-`make signoff` adds the gate-level run of the port probes (`make gate-probe`) to the project's own checks.
+`make signoff` adds the gate-level run of the port probes (`make gate-probe`) to the project's own checks, and
+`make signoff SIGNOFF_FLAGS=--record` records a layout's figures in `runs/signoff.csv`, and a later run with
+`SIGNOFF_FLAGS=--release` signs off a release against them. `make hold-buffers` (`HOLD_STAGE=cts` for
+the clock-tree stage) gives each level's hold buffers by class of end pin, and `make hold-margins` measures how far
+the clock-tree and route stages' wire estimates read hold from extracted timing, by class and corner. The failing
+cases of both run in `make ci`.
 
 ## Hand-off package
 
