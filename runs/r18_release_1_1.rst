@@ -152,6 +152,10 @@ proved equivalent by the project, as in release 1.0), and sign-off counts 279,72
 280,547 in release 1.0. The top's whole run with ``--release`` at 8e3913a was started after it and had not
 finished when this record was written.
 
+The clean checkout's ``make handoff`` manifest (``build/handoff.sha256``) names commit bbd19ce and lists the 28
+hand-off files, among them ``lre_partition/lre_partition.gds`` (sha256 a9613ae5) and ``lre_top/lre_top.gds``
+(a3a4eae1).
+
 CI passed on clean clones of bbd19ce and of 9226b15 with an empty home folder (``.ci/run``, 44 minutes each, beside
 the sign-off runs). The top bench's ten runs took 61 and 58 s there, over the 40 s that sign-off advises, on a
 machine that ran a sign-off beside them.
