@@ -7,8 +7,8 @@ Release 1.1
 Release 1.1 is the layout of commit bbd19ce, with the partition's sign-off figures recorded at commit 9226b15.
 ``make signoff`` from a clean checkout of bbd19ce built both levels and passed the project's checks. On that build
 the partition gave SIGNOFF PASS in its whole run with the release bars at 9226b15, and the top SIGNOFF PASS in its whole run with
-``--record``, whose figures commit 8e3913a holds. The top's run with the release bars was started at 8e3913a and
-had not finished when these notes were written. CI
+``--record``, whose figures commit 8e3913a holds. The top's run with the release bars at 8e3913a then gave
+SIGNOFF PASS, its record check included. CI
 passed on clean clones of bbd19ce and 9226b15 (run record ``r18``). The RTL, the outline, the pins and the
 floorplan are those of release 1.0. The layout removes most of release 1.0's hold buffers where they were
 caused.

@@ -234,7 +234,7 @@ until sign-off. The records beside this file give the causes and fixes.
    * - release 1.1 (``r18``)
      - bbd19ce, 9226b15, 8e3913a
      - both
-     - whole sign-off (partition with ``--release``, top with ``--record``)
+     - whole sign-off (partition with ``--release``, top with ``--record``, then ``--release``)
      - +22.4 partition, +11.3 top (SS, func)
      - +12.1, +1.3 FF
      - 0

@@ -149,8 +149,12 @@ PASS in about 51 minutes at ``-j 8``, and commit 8e3913a holds its figures::
 
 Its IR drop is 1.16% on VDD and 1.47% on VSS, it catches 30 of 30 mutants and 19 of 20 in control (mutant 99 is
 proved equivalent by the project, as in release 1.0), and sign-off counts 279,720 cells in all levels against
-280,547 in release 1.0. The top's whole run with ``--release`` at 8e3913a was started after it and had not
-finished when this record was written.
+280,547 in release 1.0. The top's whole run with ``--release`` at 8e3913a, on the same build, then gave SIGNOFF PASS
+in about 60 minutes at ``-j 8``::
+
+    PASS  drc          3 of 3 items passed, 3367 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lre_top: 32 passed; not applicable: frozen, antenna
 
 The clean checkout's ``make handoff`` manifest (``build/handoff.sha256``) names commit bbd19ce and lists the 28
 hand-off files, among them ``lre_partition/lre_partition.gds`` (sha256 a9613ae5) and ``lre_top/lre_top.gds``

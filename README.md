@@ -13,8 +13,8 @@ hardened partition `lre_partition`, with 70 SRAMs in all.
 Release 1.1 is commit bbd19ce. `make signoff` from a clean checkout of it built both levels and passed the project's
 checks. On that build the partition gave SIGNOFF PASS in its whole run with the release bars at commit 9226b15,
 which records its figures, and the top gave SIGNOFF PASS in its whole run with `--record` (commit 8e3913a holds
-its figures), since sign-off takes the two flags only in separate runs. The top's run with the release bars was
-started at 8e3913a and had not finished when this was written. CI passed on clean clones of bbd19ce and 9226b15
+its figures), since sign-off takes the two flags only in separate runs. The top's run with the release bars at
+8e3913a then gave SIGNOFF PASS, its record check included. CI passed on clean clones of bbd19ce and 9226b15
 ([r18](runs/r18_release_1_1.rst)). Release 1.1 keeps the RTL, outline, pins and floorplan of
 release 1.0, and removes most of its hold buffers where they were caused: the scan chains are stitched in clock
 order, the top region's registers and clock gates share one clock node, each SRAM is clocked from the branch of
@@ -41,7 +41,7 @@ runs named beside them. The SRAMs have typical-only views, so timing, power and 
 | Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.95% and 0.97%, top 1.16% and 1.47% (VDD, VSS) | sign-off runs of [r18](runs/r18_release_1_1.rst) |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 30 and 19 | sign-off runs of [r18](runs/r18_release_1_1.rst) |
 | Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.8% | sign-off runs of [r18](runs/r18_release_1_1.rst) |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, the partition's with the release bars; the top's release run had not finished | sign-off runs of [r18](runs/r18_release_1_1.rst) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars | sign-off runs of [r18](runs/r18_release_1_1.rst) |
 
 The release's own targets, which the specification does not set:
 
