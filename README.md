@@ -54,36 +54,28 @@ The release's own targets, which the specification does not set:
 
 ## Status
 
-Release 1.1 (commit bbd19ce) changes the layout flow alone. Both levels are built from a clean checkout in about
-ten minutes, the ECO stage found nothing to mend on either level, and the project's checks and the sign-off runs of
-[r18](runs/r18_release_1_1.rst) passed. The RTL was frozen at commit e60991d. Two faults of the intake, found by a reading of the interface specification
-against the RTL (L1 and L2 in [doc/design_review.rst](doc/design_review.rst)), were then fixed at their cause in
-commits a5e5948 and bb429d9: a partial beat inside a read is appended at code level and only a read is rounded up
-to eight codes, and the registered ready stays low between regions while no read-store slot is free. The outline
-did not move. Both levels are built from a clean checkout to GDS and hand-off views in about ten minutes (`make
-gds handoff`), and each ends in an ECO stage by rule that found nothing to mend on these layouts
-([r10](runs/r10_eco_by_rule.rst)). The project's own checks, the gate-level port probe run included, passed on
-these layouts, and CI passed on a clean clone of commit f90cd6b, as on a99a5de before, whose layouts are
-byte-identical to the ones that the whole runs judged. `make signoff` from a clean checkout of f6d654e passed at both
-levels in 1 h 50 min ([r15](runs/r15_clean_signoff.rst)).
+Release 1.1 is the layout of commit bbd19ce. It keeps the RTL, outline, pins and floorplan of release 1.0
+(commit 587992f) and removes most of its hold buffers where they were caused, so a partition holds 783 of them
+instead of 6,133 and the top 2,621 instead of 8,618. `make signoff` from a clean checkout of bbd19ce built both
+levels to GDS and hand-off views and passed the project's own checks. On that build sign-off's release runs gave
+SIGNOFF PASS at both levels, the partition's at commit 9226b15 and the top's at 8e3913a, which hold the figures
+that the release bars compare with. CI passed on clean clones of bbd19ce and 9226b15
+([r18](runs/r18_release_1_1.rst)). The [release notes](doc/release_notes.rst) list the changes and the known
+weaknesses.
 
-`signoff/pending` keeps two of the project's own items open, which sign-off's release run does not judge
-([release notes](doc/release_notes.rst)). The partition's power reads 114.743 mW, 0.001 mW over release 1.0's, so the
-release's power target is missed there, by an estimate that the SRAMs' 101 mW dominates ([r18](runs/r18_release_1_1.rst)).
-A dispatcher lost two beats
-in an early unit run whose bench is gone. A rebuilt unit bench did not lose any, and proofs by k-induction show
-that the intake, read store, dispatchers and band slices of every version since deliver each group once and in
-order, also when a slot is refilled while its last beat waits, but the cause is not named
-([r09](runs/r09_dispatch_lost_beat.rst)). The top's mutant 3 is now caught by the registers run, and a proof
-shows that mutant 99 changes no output of its partition ([r14](runs/r14_bank_mutant_proof.rst)). The DRC draws now
-cover about half of each die's windows ([r13](runs/r13_top_signoff_drc_draws.rst)). The mutant survivors and
-their reasons are listed in [tb/README.rst](tb/README.rst).
+Two items of the project's own stay open in `signoff/pending`, which sign-off's release run does not judge. The
+partition's power reads 114.743 mW, 0.001 mW over release 1.0's, so the release's power target is missed there.
+The SRAMs' estimate of about 101 mW is most of it, and where the logic's share went has not been traced
+([r18](runs/r18_release_1_1.rst)). A dispatcher lost two beats in an early unit run whose bench is gone. No run
+since has lost a beat, and proofs by k-induction show that the intake, read store, dispatchers and band slices
+deliver every group once and in order, also when a slot is refilled while its last beat waits, but the cause is
+not named ([r09](runs/r09_dispatch_lost_beat.rst)).
 
-The top bench's ten runs took 29.8 s in `make signoff` at f6d654e and 39.5 s in CI at 0b34c72, under the 40 s
-that sign-off advises, so `bench_seconds_top` is closed. The bench is the one that took 55 to 57 s in earlier runs
-on a busier machine, and three attempts on its structure had reached about 53 s there
-([r11](runs/r11_top_bench_time.rst)), so the margin rests on the machine and its load
-([r15](runs/r15_clean_signoff.rst)).
+Release 1.2 is a functional ECO on release 1.1's routed partition, and the top keeps release 1.1's netlist and
+layout. Once a bank has set its table-full flag, a later key of that bank that meets a full bucket is dropped at
+once instead of probing the rest of the bank, and the build-cycle count saturates at 2^20 - 1 instead of
+wrapping. The RTL change is the patch `eco/early_drop.patch` (commit a47b4c1), and release 1.1's RTL and scripts
+stay as they are. Nothing of release 1.2 has been built or signed off yet.
 
 ## Integration figures
 
