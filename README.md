@@ -80,96 +80,97 @@ stay as they are. Nothing of release 1.2 has been built or signed off yet.
 ## Integration figures
 
 These figures serve the chip team, whose notes are in [doc/integration.rst](doc/integration.rst). They describe
-release 1.0's layouts, and the tables below have not been taken again on release 1.1's. Release 1.1's cells by
-origin, hold buffers by class, Vt split, chain lengths and sign-off figures are in
-[r18](runs/r18_release_1_1.rst), and `make block-figures` and `make hold-buffers` give them from a build. The top's
-figures come from the layouts of commit 623570f, after the top was laid out again with the intake changes and
-with an ECO stage at both levels, and the commands named below refresh them from the build folder. The
-partition's layout at 623570f is the one of commit cb4cda9 byte for byte, so its figures are unchanged. Sign-off's
-rows come from the whole sign-off of both levels at commit 7359261, whose layouts are those of 623570f, and say
-"from the whole sign-off at 7359261". The top's timing rests on the partitions' timing views and every figure that
+release 1.1's layouts (commit bbd19ce). The commands named below ran at commit a47b4c1, whose design, constraints
+and flow are those of bbd19ce, on a build whose hand-off files match release 1.1's manifest
+([r18](runs/r18_release_1_1.rst)), and they refresh the tables from any build. Sign-off's rows come from release
+1.1's whole sign-off runs on these layouts, the partition's at commit 9226b15 and the top's at 8e3913a, and say
+"from release 1.1's sign-off". The top's timing rests on the partitions' timing views and every figure that
 passes an SRAM on its typical-only view, so all timing and IR figures are estimates.
 
-**Cost of the approved list** (`make approved-cost` at 623570f, synthesis only, no layout). Both levels were
+**Cost of the approved list** (`make approved-cost` at a47b4c1, synthesis only, no layout). Both levels were
 synthesized again with the same script, constraints and Vt flavours and an empty withdrawn list. The estimated
-slack is the synthesis tool's estimate of the layout. Worst slack on ideal clocks before repair is worse with the
-whole kit (-340 against -146 ps at the partition, -255 against -86 ps at the top), because it picks weak
-fractional drives that repair would size up.
+slack is the synthesis tool's estimate of the layout. The RTL, synthesis script and constraints have not changed
+since commit 623570f, where the table was last taken, and the partition's rows are the same as there. The top's
+synthesis also reads the partition's slow view, which release 1.1's layout changed, so the top's rows are new
+(27,587 approved cells at 623570f). Worst slack on ideal clocks before repair is worse with the whole
+kit (-340 against -146 ps at the partition, -246 against -127 ps at the top), because it picks weak fractional
+drives that repair would size up.
 
 | Level | Build | Standard cells | Area (um2) | Estimated slack (ps) | Withdrawn cells chosen |
 |---|---|---|---|---|---|
 | partition | approved list | 63,427 | 12,014 | +2.1 | 0 |
 | partition | whole kit | 67,050 | 11,079 | +4.6 | 38,721 |
-| top | approved list | 27,587 | 4,237 | +2.7 | 0 |
-| top | whole kit | 25,468 | 3,730 | +2.1 | 16,895 |
+| top | approved list | 26,760 | 4,222 | +0.2 | 0 |
+| top | whole kit | 25,715 | 3,743 | +0.1 | 17,121 |
 
-The list costs 8.4% of cell area at the partition and 13.6% at the top. It costs the partition 2.4 ps of
-estimated slack, while the top's approved netlist estimates 0.6 ps more than the whole kit's. Fractional drives
-make up nearly all of the withdrawn cells that the whole kit chose (38,572 and 16,698), then complex AOI and OAI
-forms (4,412 and 1,677) and adder and majority cells (171 and 220). In their place the approved netlists use
-AO32 and OA332 at both levels where the whole kit used OAI22xp5, and OA22 at the partition.
+The list costs 8.4% of cell area at the partition and 12.8% at the top. It costs the partition 2.4 ps of
+estimated slack, and the top's two estimates differ by less than 0.1 ps. Fractional drives make up nearly all of
+the withdrawn cells that the whole kit chose (38,572 and 16,928), then complex AOI and OAI forms (4,412 and 1,531)
+and adder and majority cells (171 and 214). In their place the approved netlists use AO32 and OA332 at both levels
+where the whole kit used OAI22, OA22 at the partition and inverters at the top.
 
-**Per level** (`make block-figures` on the ECO stage's DEF at 623570f, and sign-off's figures from the whole
-sign-off at 7359261). Utilization counts cells and macros over the core, and the top counts its partitions as
-macros.
+**Per level** (`make block-figures` on the ECO stage's DEF at a47b4c1, and sign-off's figures from release 1.1's
+sign-off). Utilization counts cells and macros over the core, and the top counts its partitions as macros.
 
 | Figure | Partition | Top | Source |
 |---|---|---|---|
-| IR drop VDD, VSS (estimate) | 0.95%, 0.97% | 1.16%, 1.47% | sign-off, from the whole sign-off at 7359261 |
-| IR drop summed over both levels | VDD 2.11%, VSS 2.44% against 3% | | sign-off, from the whole sign-off at 7359261 |
-| SLVT share | 0% (LVT 3.6%) | 0% (LVT 2.4%) | block-figures, check-cells |
-| Utilization at the floorplan | 62.0% | 80.5% (rows 14.5%) | block-figures |
-| Utilization after routing | 65.3% (rows 57.6%) | 81.1% (rows 18.2%) | block-figures |
+| IR drop VDD, VSS (estimate) | 0.95%, 0.97% | 1.16%, 1.47% | sign-off, from release 1.1's sign-off |
+| IR drop summed over both levels | VDD 2.11%, VSS 2.44% against 3% | | sign-off, from release 1.1's sign-off |
+| SLVT share | 0% (LVT 1.6%) | 0% (LVT 0.9%) | block-figures |
+| Utilization at the floorplan | 62.0% | 80.5% (rows 14.4%) | block-figures |
+| Utilization after routing | 64.5% (rows 56.4%) | 80.8% (rows 16.5%) | block-figures |
 | Channels | 19.45 and 19.46 um between bank columns, 93.75 um centre | 12.00 um between partitions, 11.99 um to the top region, bands 10.27 and 9.98 um | block-figures |
 | Flops behind a clock gate | 23,856 of 24,407 (97.7%) | 4,613 of 7,519 (61.4%) | block-figures |
 | Flops on a scan chain | 24,407 of 24,407 | 7,519 of 7,519 | block-figures |
 
-**Strip hops** (`make strip-timing` at 623570f, top with the partitions' timing views on the router's
+**Strip hops** (`make strip-timing` at a47b4c1, top with the partitions' timing views on the router's
 extraction). Each cell gives the worst hop of that stream, its ready included, between the spine, the band slices
-and the partition.
+and the partition. The last column names the hop of the worst hold at FF.
 
 | Partition | Stream | Setup SS (ps) | Setup FF (ps) | Hold SS (ps) | Hold FF (ps) | Worst hold hop |
 |---|---|---|---|---|---|---|
-| u_part0 | base | +140.3 | +474.2 | +97.1 | +56.0 | slice 0 ready into dispatch |
-| u_part0 | result | +245.8 | +524.4 | +69.6 | +37.7 | slice 0 into merge |
-| u_part1 | base | +136.6 | +477.4 | +92.0 | +54.8 | slice 0 ready into dispatch |
-| u_part1 | result | +131.0 | +483.2 | +80.9 | +25.0 | u_part1 into slice 1 |
-| u_part2 | base | +105.3 | +459.8 | +90.8 | +38.3 | slice 1 into slice 2 |
-| u_part2 | result | +143.4 | +487.5 | +107.9 | +42.5 | u_part2 into slice 2 |
-| u_part3 | base | +139.3 | +477.6 | +113.7 | +42.7 | slice 1 into slice 2 |
-| u_part3 | result | +147.9 | +482.0 | +82.8 | +37.4 | u_part3 into slice 3 |
+| u_part0 | base | +99.7 | +452.0 | +193.0 | +83.4 | dispatch into slice 0 |
+| u_part0 | result | +151.6 | +484.5 | +43.4 | +32.9 | slice 0 into merge |
+| u_part1 | base | +106.6 | +448.4 | +124.0 | +43.6 | slice 0 into slice 1 |
+| u_part1 | result | +121.6 | +475.1 | +75.9 | +47.9 | slice 0 into merge |
+| u_part2 | base | +131.8 | +459.6 | +86.6 | +26.3 | slice 1 into slice 2 |
+| u_part2 | result | +102.4 | +455.6 | +112.6 | +47.0 | u_part2 into slice 2 |
+| u_part3 | base | +105.8 | +443.2 | +110.0 | +38.7 | slice 1 into slice 2 |
+| u_part3 | result | +106.4 | +472.0 | +114.8 | +46.3 | u_part3 into slice 3 |
 
-Setup has at least 105.3 ps on every hop. Hold is the risk. In the whole sign-off at 7359261, sign-off's hold
-report at FF reads the tightest hop into `u_base_slice_p3[*]` at +24.9 ps (`u_base_slice_p3[1]` into
-`u_base_slice_p3[2]`, 17.8 ps less than the router's +42.7 ps above) and the tightest into `u_merge` from outside
-it at +27.7 ps (`u_hap_slice_p0[0]` into `u_merge`, 10.0 ps less than the router's +37.7 ps). The report keeps only
-the worst path of each endpoint, so a slice path into a merge endpoint whose worst path starts inside the merge is
-not shown. Over the whole top, sign-off's worst hold at FF is +13.7 ps, on a write-data path of the read store, and
-the top's ECO stage, which extracts as sign-off does, read +13.8 ps and changed nothing. The flat sessions, with
-the partitions' routed netlists, agree with the views to 3.1 ps.
+Setup has at least 99.7 ps on every hop. Hold is the risk, and on these layouts the router's extraction reads it
+optimistically on the base slices. Sign-off's timing at FF, which keeps the worst path of each endpoint, reads
+`u_base_slice_p2[1]` into `u_base_slice_p2[2]` at +1.3 ps, 25.0 ps less than the router's +26.3 ps above, and
+this is the worst hold of the whole top. The top's ECO stage, which extracts as sign-off does, read the same
++1.3 ps, which is above its 1 ps margin, and changed nothing. Sign-off reads `u_base_slice_p3[1]` into
+`u_base_slice_p3[2]` at +20.3 ps (router +38.7 ps) and `u_hap_slice_p0[0]` into `u_merge` at +31.1 ps (router
++32.9 ps), all from release 1.1's sign-off. A hop into an endpoint whose worst path starts elsewhere is not shown
+there. The flat sessions, with the partitions' routed netlists, agree with the views to 2.5 ps.
 
-**Cells by origin** (`make block-figures` at 623570f, placed cells of the ECO stage's DEF).
+**Cells by origin** (`make block-figures` at a47b4c1, placed cells of the ECO stage's DEF).
 
 | Origin | Partition | Top |
 |---|---|---|
-| logic from synthesis | 62,927 | 27,262 |
-| scan lockup latches | 8 | 9 |
-| clock tree | 1,408 | 552 |
-| hold buffers | 6,133 | 8,618 |
-| other repair (rebuffering, port buffers, tie cells, remapping) | 5,605 | 3,992 |
-| placed logic | 76,081 | 40,433 |
+| logic from synthesis | 62,904 | 26,694 |
+| scan cells (lockup latches, hop buffers) | 924 (8, 916) | 129 (9, 120) |
+| clock tree | 1,402 | 472 |
+| hold buffers | 783 | 2,621 |
+| other repair (rebuffering, port buffers, tie cells, remapping) | 5,661 | 3,790 |
+| placed logic | 71,674 | 33,706 |
 | estimate of the requirements | 60,000 | 32,000 |
-| deviation | +26.8% | +26.4% |
-| physical only: taps, fill | 5,123, 260,988 | 5,186, 619,544 |
+| deviation | +19.5% | +5.3% |
+| physical only: taps, fill | 5,123, 268,206 | 5,186, 632,226 |
 
-Synthesis alone comes close to the estimates: 63,427 cells at the partition (+5.7%) and 27,587 at the top
-(-13.8%), and 500 of the partition's synthesized cells no longer appear under their names after layout.
+Synthesis alone gives 63,427 cells at the partition (+5.7% on the estimate) and 26,760 at the top (-16.4%), and
+523 of the partition's synthesized cells and 66 of the top's no longer appear under their names after layout.
 Synthesis keeps every register under its own name and polarity, which equivalence and sign-off's register
-matching need, at a cost in cells that we have not measured. The approved list adds 2,119 cells at the top and
-saves 3,623 at the partition, but adds area at both (above). The rest of the deviation is layout repair, chiefly
-hold buffers. At the top they were a fifth of the placed logic. `make hold-buffers` now breaks them down by class
-of end pin, and release 1.1 removes most of them at their causes ([r18](runs/r18_release_1_1.rst)). Sign-off counted 280,547 cells in all levels in the whole sign-off at 7359261 (buffers and
-ties aside), against the 272,000 of the requirements.
+matching need, at a cost in cells that we have not measured. The approved list saves 3,623 cells at the partition
+and adds 1,045 at the top, but adds area at both (above). The rest of the deviation is layout repair. Release 1.1
+removed most hold buffers at their causes ([r18](runs/r18_release_1_1.rst)), so rebuffering is now the largest
+share, with 4,910 cells at the partition and 2,858 at the top (`make hold-buffers`, which breaks the added buffers
+down by class of end pin). Sign-off counted 279,720 synthesized cells in all levels, buffers and ties aside
+(63,246 a partition and 26,736 at the top), against the 272,000 of the requirements (from release 1.1's
+sign-off).
 
 ## Building and testing
 
