@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had only the requireme
 concrete cases through it (R1 to R12). A second set of cases came later from a reading of the plan and the
 requirements (S1 to S5), and a third from a reading of the interface specification against the RTL of the top's data
 path (L1 to L3). A fourth set (P1 to P4) came from tracing release 1.0's hold buffers to the pins that they
-end at. Every case below was checked against the plan and holds for it, and the plan and the
-specification now carry each fix. The last column names the test or run that covers the case. The benches' runs
+end at, and a fifth (E1 to E4) from a review of the plan of release 1.2, the early-drop ECO, against the released
+node bank, partition controller, interface specification and cycle model. Every case below was checked against
+the plan and holds for it, and the plan and the specification now carry each fix. The fifth set belongs to
+release 1.2, whose changes are made in a patched copy of the tree, so its fixes and tests are not in release 1.1's
+own files. The last column names the test or run that covers the case. The benches' runs
 are listed in ``tb/README.rst``.
 
 .. list-table::
@@ -138,3 +141,23 @@ are listed in ``tb/README.rst``.
      - low
      - ``make hold-margins`` times every hold endpoint of a level's final database on the placement estimate, on the global routes and on sign-off-style extraction, and gives each estimate's optimism by class and corner. On a first 1.1 layout it gave 6 ps in the partition, which keeps its margin, and 17 and 23 ps at the top's clock-tree and route stages, both from SRAM pins (commit 00fca00). On the released layout it gives 7 ps at the partition's route stage, 1 ps over its margin, which the ECO stage's timing on extracted wires covers.
      - ``make hold-margins`` and its failing cases in ``make ci``. Run records "Hold repair margins against extracted timing" and "Release 1.1".
+   * - E1
+     - A region that fills no bank can still build for more than 2^20 cycles, and then the 20-bit build-cycle count wraps. At k = 25 a reference puts 511 keys into bank 0 and leaves its free slot 200 buckets past bucket 0, and a read of 5,324 A bases follows. The all-A key (hash 0) is stored 200 buckets from its home, so each of its 5,300 lookups takes 201 passes, 1,065,300 cycles in all, and word 2 of this region (status cycle, for the all-A self-loop) is wrong. The early drop does not help here, because no bank has set its flag.
+     - high
+     - The count in ``lre_part_ctrl`` saturates at 2^20 - 1 in every region, not only in a table-full one (commit a47b4c1), and the specification says that a saturated word 2 means at least that many cycles. The ECO stage makes this change too, and its timing is read there, because the saturation joins the count's one-cycle increment.
+     - Case ``long_chain`` on the partition bench, with a make target of its own. With the ECO, word 2 must read 2^20 - 1. On release 1.1 it must equal the cycle model's count modulo 2^20, which shows the wrap.
+   * - E2
+     - The cycle model sets its full flag while the dropping key is still in the compare stage, two cycles before the RTL's ``table_full`` reads 1. A model drop that reads that flag drops the key that reaches compare in the next cycle, while the RTL sends it round once more and drops it three cycles later, so word 2 is 3 cycles off when that key is the bank's last.
+     - medium
+     - The model's drop reads a flag of its own that is set as the RTL's is, one cycle after the dropping key's count stage. The model's existing flag still gives the status.
+     - Case ``early_drop``, run without input gaps so that word 2 is compared at all. It holds copies of the table-full regions of ``table_full`` and ``bank_limit``, and word 2 must equal the model's exactly, since the bench's usual tolerance of 4 cycles would pass a difference of 3. Also the cycle model's unit tests.
+   * - E3
+     - Placing the ECO's new cells in the routed partition removes fill, and possibly taps, beside the gates that the patch frees. The frozen placement check of the ECO configuration fails on every start cell that is removed.
+     - medium
+     - Every removed start cell is listed under ``except`` in the ECO configuration's ``[frozen]`` table, by the name that the check prints and with its reason, and the placement gets no other slack.
+     - Frozen check of the partition's ECO configuration, with its ``cells_removed`` figure in the ECO's run record.
+   * - E4
+     - A patched tree or new partition views in release 1.1's build folders would make the top stale. The top's synthesis stamp hashes every RTL file of its design list (``lre_node_bank.sv`` among them) and the partition's abstract and slow view, and every top layout stage hashes the partition's views, so make would synthesize and lay out the top again. Its netlist follows the partition's views (the same RTL gave 27,587 cells on release 1.0's and 26,760 on release 1.1's), so the top's frozen netlist, placement and routing checks would fail, and views written over release 1.1's would leave release 1.1's own top out of date.
+     - medium
+     - The ECO has its own build folder (``build/eco/early_drop``) and make rules, and reads release 1.1's final databases as plain inputs that it never rebuilds. The top's ECO step copies release 1.1's routed top database, runs no synthesis or layout stage, merges the GDS with the new partition's, and names the new partition's abstract, GDS and timing views in the top's ECO configuration.
+     - Release 1.1's stamps and outputs compared before and after make of the ECO, which must leave them unchanged, and the frozen check of the top's ECO configuration.
