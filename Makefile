@@ -508,6 +508,7 @@ include flow/gate_probe.mk
 include flow/check_route.mk
 include flow/flat_timing.mk
 include flow/hold_margins.mk
+include eco/early_drop.mk
 
 # Strip hops
 # Worst setup and hold slack of every hop of the base and result streams and their readies, between
