@@ -65,3 +65,44 @@ $(EARLY_DROP_PARTITION)/early_drop.sha256: $(early_drop_start).odb $(early_drop_
 
 $(EARLY_DROP_PARTITION)/early_drop.odb $(EARLY_DROP_PARTITION)/early_drop.def &: $(EARLY_DROP_PARTITION)/early_drop.sha256
 	env $(early_drop_env) $(LAYOUT) -log $(EARLY_DROP_PARTITION)/early_drop.log flow/lre_partition/early_drop.tcl
+
+# Partition views
+# The hand-off script writes the netlists, the abstract and the constraints of each mode from the
+# ECO's database. The abstract must equal release 1.1's, since the top's layout rests on it. The
+# timing views and parasitics come from a script of their own, because the views stage opens its
+# level's eco database.
+early_drop_handoff_env = $(call handoff_env,lre_partition) OUT=$(EARLY_DROP_PARTITION) FINAL_STAGE=early_drop
+early_drop_view = $(EARLY_DROP_PARTITION)/lre_partition$(1)
+early_drop_views = $(foreach suffix,.gds .lef .def .v .pg.v .scan $(foreach view,$(PARTITION_VIEWS),_$(view).lib _$(view).spef) \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc),$(call early_drop_view,$(suffix)))
+
+.PHONY: early-drop-views
+early-drop-views: $(early_drop_views)
+
+$(call early_drop_view,.v) $(call early_drop_view,.pg.v) $(call early_drop_view,.lef) &: \
+		$(EARLY_DROP_PARTITION)/early_drop.odb flow/handoff.tcl $(RELEASE)/lre_partition/lre_partition.lef
+	env $(early_drop_handoff_env) ABSTRACT=1 $(LAYOUT) -log $(EARLY_DROP_PARTITION)/handoff.log flow/handoff.tcl
+	cmp $(RELEASE)/lre_partition/lre_partition.lef $(call early_drop_view,.lef)
+
+$(call early_drop_view,_%.sdc): $(EARLY_DROP_PARTITION)/early_drop.odb flow/handoff.tcl constraints/lre_partition.sdc
+	env $(early_drop_handoff_env) MODE=$* $(LAYOUT) -log $(EARLY_DROP_PARTITION)/handoff_$*.log flow/handoff.tcl
+
+$(call early_drop_view,_%.lib) $(call early_drop_view,_%.spef) &: $(EARLY_DROP_PARTITION)/early_drop.odb \
+		flow/lre_partition/early_drop_views.tcl constraints/lre_partition.sdc
+	env $(call view_env,$*) OUT=$(EARLY_DROP_PARTITION) $(LAYOUT) -log $(EARLY_DROP_PARTITION)/views_$*.log \
+		flow/lre_partition/early_drop_views.tcl
+
+$(call early_drop_view,.def): $(EARLY_DROP_PARTITION)/early_drop.odb
+	cp $(EARLY_DROP_PARTITION)/early_drop.def $@
+
+$(call early_drop_view,.scan): $(call early_drop_view,.v) $(RELEASE)/lre_partition/scan_chains.tsv \
+		flow/scan_description.py flow/scan_shift.py
+	$(PYTHON) flow/scan_description.py $(call scan_words,lre_partition,$<,$(RELEASE)/lre_partition/scan_chains.tsv) --out $@
+
+$(call early_drop_view,.gds): $(EARLY_DROP_PARTITION)/early_drop.odb flow/gds_merge.py
+	$(call early_drop_gds,lre_partition,$(EARLY_DROP_PARTITION)/early_drop.def,,$@) 2>&1 | tee $(EARLY_DROP_PARTITION)/gds.log
+
+# GDS of a level: LEVEL, DEF, further options, output
+early_drop_gds = $(PYTHON) flow/gds_merge.py --design $(1) --def $(2) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(addprefix --lef ,$(GDS_LEFS) $(call macro_lefs,$(1))) $(addprefix --gds ,$(KIT_GDS)) $(3) \
+	--abstract '$(ABSTRACT_MACROS)' --out $(4)
