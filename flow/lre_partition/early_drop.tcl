@@ -199,6 +199,8 @@ foreach bit [lsort -integer [dict keys $elapsed]] {
   lappend endpoints [[dict get $elapsed $bit] getName]/D
 }
 
+set plain_endpoints [lmap endpoint $endpoints {string map {\\ {}} $endpoint}]
+
 # Timing before, on release 1.1's parasitics
 eco_timing_setup [env_required START_SPEF]
 
@@ -523,14 +525,18 @@ read_eco_parasitics $spef
 # Release 1.1 left nothing below the margins, so what misses now is the
 # change's. Each miss gets a faster Vt of a gate on its path, from the
 # endpoint back, which keeps every footprint and wire as routed. Registers
-# keep their cells, as the clock tree was balanced on them.
+# keep their cells, as the clock tree was balanced on them. The touched
+# endpoints are mended up to release 1.1's worst setup slack, not to the
+# margin alone, because the build count's endpoints read 5.7 ps less in flat
+# timing at the top than in the partition.
+set flow_setup_margin $eco_setup_margin
+set eco_setup_margin [tcl::mathfunc::max $eco_setup_margin [tcl::mathfunc::min \
+  {*}[lmap {scene - -} [eco_scenes] {dict get $worst_before $scene max}]]]
 set eco_changes {}
-set eco_round 0
 set eco_left {}
-for {set eco_round 1} {$eco_round <= 10} {incr eco_round} {
+for {set eco_round 1} {$eco_round <= 20} {incr eco_round} {
   set misses [eco_misses]
   report_eco_timing $eco_round
-  puts "early drop: mending round $eco_round, [llength $misses] misses below margin"
   set mended 0
   set eco_left {}
   foreach miss $misses {
@@ -538,6 +544,9 @@ for {set eco_round 1} {$eco_round <= 10} {incr eco_round} {
     set side [expr {$kind eq "hold" ? "min" : "max"}]
     set step [expr {$kind eq "hold" ? -1 : 1}]
     set slack_now [endpoint_slack $endpoint $side]
+    if {$kind eq "setup" && $slack_now >= $flow_setup_margin && [string map {\\ {}} $endpoint] ni $plain_endpoints} {
+      continue
+    }
     if {$kind in {setup hold} && $slack_now >= [margin_of $kind]} {
       continue
     }
@@ -560,16 +569,19 @@ for {set eco_round 1} {$eco_round <= 10} {incr eco_round} {
       lappend eco_left $miss
     }
   }
-  if {[llength $misses] == 0 || $mended == 0} {
+  puts "early drop: mending round $eco_round, [llength $misses] endpoints below the margins, $mended mended"
+  if {$mended == 0} {
     break
   }
 }
+set eco_setup_margin $flow_setup_margin
 write_eco_report $eco_left
 if {[llength $eco_changes] > 0} {
   save_stage early_drop
 }
-if {[llength $eco_left] > 0} {
-  puts "early drop: WARNING [llength $eco_left] misses left below the margins, in $out_dir/eco_changes.tsv"
+foreach miss $eco_left {
+  lassign $miss kind scene slack endpoint
+  puts "early drop: left [format %.1f $slack] ps of $kind at $endpoint in $scene"
 }
 
 set slacks_after [endpoint_report $endpoints]
