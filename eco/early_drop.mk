@@ -106,3 +106,55 @@ $(call early_drop_view,.gds): $(EARLY_DROP_PARTITION)/early_drop.odb flow/gds_me
 early_drop_gds = $(PYTHON) flow/gds_merge.py --design $(1) --def $(2) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	$(addprefix --lef ,$(GDS_LEFS) $(call macro_lefs,$(1))) $(addprefix --gds ,$(KIT_GDS)) $(3) \
 	--abstract '$(ABSTRACT_MACROS)' --out $(4)
+
+# Top
+# The top's layout stays release 1.1's: its routed database and DEF are copied, and no synthesis or
+# layout stage runs. Its GDS takes the new partition's, and it is timed again with the partition's new
+# views and, flat, with its new netlist and parasitics. The same sessions on release 1.1's partition
+# files give the figures before the change.
+EARLY_DROP_TOP := $(EARLY_DROP)/lre_top
+EARLY_DROP_TIMING := $(EARLY_DROP_TOP)/timing
+EARLY_DROP_TIMING_VIEWS := slow fast
+EARLY_DROP_PARTITIONS := release early_drop
+
+.PHONY: early-drop-top early-drop-top-timing
+early-drop-top: $(EARLY_DROP_TOP)/lre_top.gds early-drop-top-timing
+
+$(EARLY_DROP_TOP)/eco.odb $(EARLY_DROP_TOP)/eco.def &: $(RELEASE)/lre_top/eco.odb $(RELEASE)/lre_top/eco.def
+	@mkdir -p $(EARLY_DROP_TOP)
+	cp $(RELEASE)/lre_top/eco.odb $(RELEASE)/lre_top/eco.def $(EARLY_DROP_TOP)/
+
+$(EARLY_DROP_TOP)/lre_top.gds: $(EARLY_DROP_TOP)/eco.def $(call early_drop_view,.gds) $(call early_drop_view,.lef) flow/gds_merge.py
+	$(call early_drop_gds,lre_top,$(EARLY_DROP_TOP)/eco.def,--lef $(call early_drop_view,.lef) \
+		--block lre_partition=$(call early_drop_view,.gds),$@) 2>&1 | tee $(EARLY_DROP_TOP)/gds.log
+
+# Partition files of each timing session: release or early_drop, and the view
+early_drop_partition_dir = $(if $(filter release,$(1)),$(RELEASE)/lre_partition,$(EARLY_DROP_PARTITION))
+early_drop_partition_files = $(call early_drop_partition_dir,$(1))/lre_partition.v \
+	$(call early_drop_partition_dir,$(1))/lre_partition_$(2).spef
+early_drop_libs_flat = $(call timing_libs_flat,$(1))
+early_drop_libs_views = $(call flat_libs,$(1)) $(call macro_libs,lre_top) $(call early_drop_partition_dir,$(2))/lre_partition_$(1).lib
+
+# One session: KIND (flat or views), VIEW, MODE, PARTITION
+define early_drop_session
+$(EARLY_DROP_TIMING)/$(4)/$(1)_$(2)_$(3).tsv: flow/flat_timing.tcl flow/common.tcl flow/strip.tcl \
+		$(RELEASE)/lre_top/lre_top.v $(RELEASE)/lre_top/lre_top_$(2).spef $(RELEASE)/lre_top/lre_top_$(3).sdc \
+		$(call early_drop_partition_files,$(4),$(2)) $(if $(filter views,$(1)),$(call early_drop_partition_dir,$(4))/lre_partition_$(2).lib)
+	@mkdir -p $$(@D)
+	env $(call flat_env,$(1),$(2),$(3)) OUT=$$(@D) TOP_NETLIST=$(RELEASE)/lre_top/lre_top.v \
+		TOP_SPEF=$(RELEASE)/lre_top/lre_top_$(2).spef PARTITION_NETLIST=$(call early_drop_partition_dir,$(4))/lre_partition.v \
+		PARTITION_SPEF=$(call early_drop_partition_dir,$(4))/lre_partition_$(2).spef \
+		"LIB_FILES=$(call early_drop_libs_$(1),$(2),$(4))" SDC=$(RELEASE)/lre_top/lre_top_$(3).sdc CLOCKS=0 \
+		$$(LAYOUT) -log $$(@D)/$(1)_$(2)_$(3).log flow/flat_timing.tcl
+endef
+$(foreach kind,flat views,$(foreach view,$(EARLY_DROP_TIMING_VIEWS),$(foreach mode,$(FLAT_MODES),\
+	$(foreach partition,$(EARLY_DROP_PARTITIONS),$(eval $(call early_drop_session,$(kind),$(view),$(mode),$(partition)))))))
+
+early_drop_sessions = $(foreach view,$(EARLY_DROP_TIMING_VIEWS),$(foreach mode,$(FLAT_MODES),\
+	$(EARLY_DROP_TIMING)/$(2)/$(1)_$(view)_$(mode).tsv))
+
+early-drop-top-timing: $(foreach partition,$(EARLY_DROP_PARTITIONS),$(EARLY_DROP_TIMING)/$(partition).rpt)
+
+$(EARLY_DROP_TIMING)/%.rpt: $(call early_drop_sessions,flat,%) $(call early_drop_sessions,views,%) flow/flat_timing.py
+	$(PYTHON) flow/flat_timing.py timing --flat $(call early_drop_sessions,flat,$*) --views $(call early_drop_sessions,views,$*) \
+		--pending $(FLAT_PENDING) --out $@
