@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/eco.tcl
 
-set block_name early_drop
 set started [clock seconds]
 
 # Release 1.1's routed database
@@ -308,13 +307,13 @@ set inverted_bits [lmap bit [lsort -integer [dict keys $elapsed]] {pin_net [dict
 set any_zero [or_tree $inverted_bits early_drop_elapsed_any_zero]
 set next_low [pin_net [dict get $elapsed 0] D]
 set saturate [new_net early_drop_elapsed_saturate]
-new_cell NOR2x2_ASAP7_75t_R early_drop_elapsed_saturate [list A $any_zero B $next_low] $saturate
+new_cell NOR2x2_ASAP7_75t_R early_drop_elapsed_full [list A $any_zero B $next_low] $saturate
 foreach bit [lsort -integer [dict keys $elapsed]] {
   set flop [dict get $elapsed $bit]
   set next [pin_net $flop D]
   set held [new_net early_drop_elapsed_next_$bit]
   move_loads [list [$flop findITerm D]] $held
-  new_cell OR2x2_ASAP7_75t_R early_drop_elapsed_hold_$bit [list A $next B $saturate] $held
+  new_cell OR2x2_ASAP7_75t_R early_drop_elapsed_clamp_$bit [list A $next B $saturate] $held
 }
 puts "early drop: [llength $new_cells] cells added, [dict size $touched_nets] nets touched"
 
@@ -477,6 +476,7 @@ foreach inst $new_cells {
     [microns [expr {abs($x + $width / 2 - $tx) + abs($y + $row_height / 2 - $ty)}]] [llength $fills]]
 }
 check_placement -verbose
+write_db $out_dir/early_drop_place.odb
 
 # Routing of the touched nets
 dict for {name net} $touched_nets {
@@ -504,7 +504,7 @@ foreach inst [$block getInsts] {
     lappend refill $inst
   }
 }
-save_stage early_drop
+write_db $out_dir/early_drop_route.odb
 
 # Run record
 set channel [open $out_dir/early_drop_removed.txt w]
@@ -576,9 +576,7 @@ for {set eco_round 1} {$eco_round <= 20} {incr eco_round} {
 }
 set eco_setup_margin $flow_setup_margin
 write_eco_report $eco_left
-if {[llength $eco_changes] > 0} {
-  save_stage early_drop
-}
+save_stage early_drop
 foreach miss $eco_left {
   lassign $miss kind scene slack endpoint
   puts "early drop: left [format %.1f $slack] ps of $kind at $endpoint in $scene"
