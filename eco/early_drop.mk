@@ -158,3 +158,67 @@ early-drop-top-timing: $(foreach partition,$(EARLY_DROP_PARTITIONS),$(EARLY_DROP
 $(EARLY_DROP_TIMING)/%.rpt: $(call early_drop_sessions,flat,%) $(call early_drop_sessions,views,%) flow/flat_timing.py
 	$(PYTHON) flow/flat_timing.py timing --flat $(call early_drop_sessions,flat,$*) --views $(call early_drop_sessions,views,$*) \
 		--pending $(FLAT_PENDING) --out $@
+
+# Equivalence
+# The ECO's netlist against the patched RTL, as equiv-partition checks release 1.1's, and the same
+# seeded fault in a copy of it, which must end not equivalent.
+early_drop_equiv_words = level=lre_partition "files=$(early_drop_rtl)" \
+	"libs=$(call cell_libs,SS) $(call macro_libs,lre_partition)" "blackbox=" \
+	database=$(EARLY_DROP_PARTITION)/early_drop.odb stages=$(EARLY_DROP_PARTITION)/synth_stages \
+	"clocks=$(lre_partition_clocks)" scan_enable=scan_en scan_outputs=scan_out threads=$(THREADS)
+
+.PHONY: early-drop-equiv early-drop-equiv-fault
+early-drop-equiv: $(EARLY_DROP_PARTITION)/early_drop.odb $(EARLY_DROP_PARTITION)/synth.v early-drop-equiv-fault
+	$(EQUIV) $(early_drop_equiv_words) out=$(EARLY_DROP_PARTITION)/equiv
+
+early-drop-equiv-fault: $(EARLY_DROP_PARTITION)/early_drop.odb $(EARLY_DROP_PARTITION)/synth.v
+	status=0; $(EQUIV) $(early_drop_equiv_words) fault=1 out=$(EARLY_DROP_PARTITION)/equiv_fault || status=$$?; \
+	test $$status -eq 1
+
+# Project checks on the ECO's outputs
+# The same scripts as release 1.1's checks, on the ECO's netlists, DEFs and databases. The top's
+# layout is release 1.1's, read with the new partition's abstract and views.
+EARLY_DROP_CHECKS := $(EARLY_DROP)/checks
+early_drop_route_check = env $(call layout_env,$(1)) OUT=$(2) LEVEL=$(1) MODE=$(3) DATABASE=$(4) \
+	FLOORPLAN_DEF=$(RELEASE)/$(1)/floorplan.def REPORT_DIR=$(EARLY_DROP_CHECKS)/route_$(1)_$(3) \
+	WIRING_CHECK=tools/wiring_check.tcl $(5) $(LAYOUT) -log $(EARLY_DROP_CHECKS)/route_$(1)_$(3)/session.log \
+	flow/check_route.tcl
+early_drop_top_env = PARTITION_LEF=$(call early_drop_view,.lef) PARTITION_SLOW_LIB=$(call early_drop_view,_slow.lib) \
+	PARTITION_FAST_LIB=$(call early_drop_view,_fast.lib)
+
+.PHONY: early-drop-check-cells early-drop-check-floorplan early-drop-check-route early-drop-scan-shift early-drop-checks
+early-drop-checks: early-drop-check-cells early-drop-check-floorplan early-drop-check-route early-drop-scan-shift
+
+early-drop-check-cells: $(EARLY_DROP_PARTITION)/synth.v $(call early_drop_view,.v) $(call early_drop_view,.pg.v) \
+		$(EARLY_DROP_PARTITION)/early_drop.def $(EARLY_DROP_TOP)/eco.def
+	$(count_cells) $^
+
+early-drop-check-floorplan: $(EARLY_DROP_PARTITION)/early_drop.def $(EARLY_DROP_TOP)/eco.def $(call early_drop_view,.lef)
+	$(PYTHON) flow/check_floorplan.py $(EARLY_DROP_PARTITION)/early_drop.def
+	$(PYTHON) flow/check_floorplan.py $(EARLY_DROP_TOP)/eco.def --lef $(call early_drop_view,.lef)
+
+# Every session runs before the verdict, so that one failure hides no other. The sessions take
+# fewer threads, as release 1.1's route check does, and so the target names no file that a layout
+# session makes: a missing input fails the check.
+early-drop-check-route: THREADS = $(ROUTE_CHECK_THREADS)
+early-drop-check-route:
+	@mkdir -p $(foreach level,lre_partition lre_top,$(foreach mode,$(ROUTE_CHECK_MODES),$(EARLY_DROP_CHECKS)/route_$(level)_$(mode)))
+	status=0; \
+	$(foreach mode,$(ROUTE_CHECK_MODES),\
+	  $(call early_drop_route_check,lre_partition,$(EARLY_DROP_PARTITION),$(mode),$(EARLY_DROP_PARTITION)/early_drop.odb,\
+	    DRC_REPORT=$(EARLY_DROP_PARTITION)/early_drop_drc.rpt) || status=1; \
+	  $(call early_drop_route_check,lre_top,$(EARLY_DROP_TOP),$(mode),$(EARLY_DROP_TOP)/eco.odb,\
+	    DRC_REPORT=$(RELEASE)/lre_top/route_drc.rpt $(early_drop_top_env)) || status=1; ) \
+	cat $(foreach level,lre_partition lre_top,$(foreach mode,$(ROUTE_CHECK_MODES),$(EARLY_DROP_CHECKS)/route_$(level)_$(mode)/items.txt)) \
+	  | grep -E '^(FAIL|OPEN|ROUTE CHECK)'; \
+	exit $$status
+
+early-drop-scan-shift: $(call early_drop_view,.v) $(RELEASE)/lre_partition/scan_chains.tsv
+	@mkdir -p $(EARLY_DROP_CHECKS)/scan_shift
+	$(call scan_shift_run,lre_partition,$<,$(RELEASE)/lre_partition/scan_chains.tsv,$(EARLY_DROP_CHECKS)/scan_shift/lre_partition)
+
+# Release 1.1's hand-off files, held to their manifest after the ECO's rules have run
+.PHONY: early-drop-release-intact
+early-drop-release-intact:
+	cd $(BUILD) && sha256sum --quiet -c $(notdir $(HANDOFF_MANIFEST))
+	@echo "release 1.1's hand-off files match $(HANDOFF_MANIFEST)"
