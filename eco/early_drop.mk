@@ -222,3 +222,42 @@ early-drop-scan-shift: $(call early_drop_view,.v) $(RELEASE)/lre_partition/scan_
 early-drop-release-intact:
 	cd $(BUILD) && sha256sum --quiet -c $(notdir $(HANDOFF_MANIFEST))
 	@echo "release 1.1's hand-off files match $(HANDOFF_MANIFEST)"
+
+# Top views
+# The top's layout is release 1.1's, but its timing views pass through the partition's, so they are
+# written again from the copied database with the new partition's views. The abstract must equal
+# release 1.1's. The copies under views/lre_top drop the layout tool's first line, as the committed
+# views do, for a comparison with them.
+early_drop_top_view = $(EARLY_DROP_TOP)/lre_top$(1)
+early_drop_top_handoff_env = $(call handoff_env,lre_top) OUT=$(EARLY_DROP_TOP) $(early_drop_top_env)
+early_drop_top_views = $(foreach suffix,.lef .v .pg.v .scan $(foreach view,$(PARTITION_VIEWS),_$(view).lib _$(view).spef) \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc),$(call early_drop_top_view,$(suffix)))
+EARLY_DROP_VIEWS := $(EARLY_DROP)/views/lre_top
+
+.PHONY: early-drop-top-views
+early-drop-top-views: $(early_drop_top_views) $(addprefix $(EARLY_DROP_VIEWS)/,$(COMMITTED_VIEWS))
+
+$(call early_drop_top_view,.v) $(call early_drop_top_view,.pg.v) $(call early_drop_top_view,.lef) &: \
+		$(EARLY_DROP_TOP)/eco.odb flow/handoff.tcl $(call early_drop_view,.lef) $(RELEASE)/lre_top/lre_top.lef
+	env $(early_drop_top_handoff_env) ABSTRACT=1 $(LAYOUT) -log $(EARLY_DROP_TOP)/handoff.log flow/handoff.tcl
+	cmp $(RELEASE)/lre_top/lre_top.lef $(call early_drop_top_view,.lef)
+
+$(call early_drop_top_view,_%.sdc): $(EARLY_DROP_TOP)/eco.odb flow/handoff.tcl constraints/lre_top.sdc $(call early_drop_view,.lef) \
+		$(call early_drop_view,_slow.lib) $(call early_drop_view,_fast.lib)
+	env $(early_drop_top_handoff_env) MODE=$* $(LAYOUT) -log $(EARLY_DROP_TOP)/handoff_$*.log flow/handoff.tcl
+
+$(call early_drop_top_view,_%.lib) $(call early_drop_top_view,_%.spef) &: $(EARLY_DROP_TOP)/eco.odb flow/handoff.tcl \
+		$(call early_drop_view,.lef) $(call early_drop_view,_slow.lib) $(call early_drop_view,_fast.lib) \
+		$(call early_drop_view,_typical.lib)
+	env $(early_drop_top_handoff_env) PARTITION_TYPICAL_LIB=$(call early_drop_view,_typical.lib) VIEW=$* \
+		LIB_CORNER=$(call view_corner,$*) $(LAYOUT) -log $(EARLY_DROP_TOP)/handoff_$*.log flow/handoff.tcl
+
+$(call early_drop_top_view,.scan): $(call early_drop_top_view,.v) $(call early_drop_view,.v) $(RELEASE)/lre_top/scan_chains.tsv \
+		$(RELEASE)/lre_partition/scan_chains.tsv flow/scan_description.py flow/scan_shift.py
+	$(PYTHON) flow/scan_description.py $(subst $(call scan_netlist,lre_partition):,$(call early_drop_view,.v):,\
+		$(subst $(call scan_chains,lre_partition),$(RELEASE)/lre_partition/scan_chains.tsv,\
+		$(call scan_words,lre_top,$<,$(RELEASE)/lre_top/scan_chains.tsv))) --out $@
+
+$(EARLY_DROP_VIEWS)/%: $(EARLY_DROP_TOP)/% flow/committed_view.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/committed_view.py --generator $(call view_generator,$*) --drop '$(LAYOUT_STAMP)' $< $@
