@@ -336,54 +336,98 @@ design-files:
 	$(PYTHON) flow/design_files.py
 
 # Tests
-# ci is the README's test command. Each sign-off run gets its own folder, because a run empties it.
+# ci is the README's test command. Its steps run CI_JOBS at a time, and each step's output is printed
+# whole when it ends. A step waits only for what it reads, so the top's function run, the longest step,
+# and the layout, the longest chain, start first. Each sign-off run gets its own folder, because a run
+# empties it.
 CI_OUT := $(BUILD)/ci
+CI_JOBS ?= 8
 SIGNOFF_JOBS ?= 6
-.PHONY: ci ci-function ci-model ci-layout ci-early check-floorplan
-ci: ci-model ci-function ci-layout equiv ci-early scan-shift scan-shift-fault flat-timing clock-report flat-timing-cases
+.PHONY: ci ci-steps ci-function ci-function-partition ci-function-top ci-model ci-layout ci-early ci-early-partition \
+	ci-early-top check-floorplan
+ci:
+	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target ci-steps
 
-ci-model:
+ci-steps: ci-function ci-layout ci-early-drop ci-early equiv scan-shift scan-shift-fault flat-timing clock-report \
+	flat-timing-cases ci-model
+
+# Model, benches, unit tests and proofs
+.PHONY: design-files-check model-tests case-files-check macro-models refill
+ci-model: design-files-check fourstate benches model-tests case-files-check macro-models refill check-cells-cases \
+	hold-buffers-cases hold-margins-cases proofs
+
+design-files-check:
 	$(PYTHON) flow/design_files.py --check
-	$(MAKE) fourstate
+
+.PHONY: benches
+benches:
 	tb/run_bench.sh
+
+model-tests:
 	$(PYTHON) -m pytest -q tests/test_model.py
+
+case-files-check:
 	$(PYTHON) model/gen_cases.py --check
+
+macro-models:
 	tests/macros/run.sh
+
+refill:
 	$(PYTHON) tests/units/refill.py --out $(BUILD)/units/refill
-	$(MAKE) check-cells-cases hold-buffers-cases
-	$(MAKE) hold-margins-cases
-	$(MAKE) proofs
 
 # Proofs that stand in for tests: the read store, dispatchers and slices lose no beat, also when a slot is
 # refilled while its last beat waits, the intake keeps to what that proof assumes of its slots, two
 # partition mutants and top mutant 99 change no output. Each script also runs a seeded fault that must fail.
-.PHONY: proofs
-proofs:
-	$(PYTHON) tests/proofs/dispatch_beats.py --jobs 4 --out $(BUILD)/proofs/dispatch_beats
-	$(PYTHON) tests/proofs/intake_slots.py --jobs 4 --out $(BUILD)/proofs/intake_slots
-	$(PYTHON) tests/proofs/search_mutants.py --out $(BUILD)/proofs/search_mutants
-	$(PYTHON) tests/proofs/bank_mutant.py --jobs 2 --out $(BUILD)/proofs/bank_mutant
+PROOFS := dispatch_beats intake_slots search_mutants bank_mutant
+dispatch_beats_jobs := --jobs 4
+intake_slots_jobs := --jobs 4
+bank_mutant_jobs := --jobs 2
+.PHONY: proofs $(addprefix proof-,$(PROOFS))
+proofs: $(addprefix proof-,$(PROOFS))
 
-ci-function:
+$(addprefix proof-,$(PROOFS)): proof-%:
+	$(PYTHON) tests/proofs/$*.py $($*_jobs) --out $(BUILD)/proofs/$*
+
+# Sign-off's function checks
+ci-function: ci-function-top ci-function-partition
+
+ci-function-partition:
 	$(SIGNOFF) run signoff/lre_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_partition
+
+ci-function-top:
 	$(SIGNOFF) run signoff/lre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_top
 
-ci-layout: eco-partition views eco-top
-	$(MAKE) check-cells check-floorplan check-route check-route-cases
+# Layout and its checks
+# The checks name the files that they read without making them, so they run in a make of their own
+# once the layout is built, and take the synthesized netlists as they are. check-cells reads every
+# netlist and DEF in the levels' folders, so the hand-off netlists are written before it starts.
+ci-layout: eco-partition views eco-top $(BUILD)/lre_partition/lre_partition.v $(BUILD)/lre_top/lre_top.v
+	$(MAKE) check-cells check-floorplan check-route check-route-cases \
+		-o $(BUILD)/lre_partition/synth.v -o $(BUILD)/lre_top/synth.v
 
 # Four-state runs
 # The reset runs of both benches in four states: no control output may be unknown once reset has acted,
-# which the benches' stream assertions check.
+# which the benches' stream assertions check. The ECO's runs take the patched copy's designs and cases.
 FOURSTATE_RUNS := "+test=resets +seed=9" "+test=registers +seed=10"
-.PHONY: fourstate
+.PHONY: fourstate early-drop-fourstate
+
+# Runs of one pair of designs: PARTITION_DESIGN, TOP_DESIGN, FOLDER, further plusargs
+define fourstate_runs
+@mkdir -p $(3)
+$(PYTHON) flow/design_files.py --bench $(1) > $(3)/lre_partition.f
+$(PYTHON) flow/design_files.py --bench $(2) > $(3)/lre_top.f
+for run in $(FOURSTATE_RUNS); do \
+  $(call FOURSTATE,$(3)/lre_partition.f,lre_partition_tb) $$run $(4) +period_ns=0.87 | tail -n 1 | grep -qx "BENCH PASS"; \
+  $(call FOURSTATE,$(3)/lre_top.f,lre_top_tb) $$run $(4) +period_ns=0.87 | tail -n 1 | grep -qx "BENCH PASS"; \
+done
+endef
+
 fourstate:
-	@mkdir -p $(BUILD)/fourstate
-	$(PYTHON) flow/design_files.py --bench designs/lre_partition.json > $(BUILD)/fourstate/lre_partition.f
-	$(PYTHON) flow/design_files.py --bench design.json > $(BUILD)/fourstate/lre_top.f
-	for run in $(FOURSTATE_RUNS); do \
-	  $(call FOURSTATE,$(BUILD)/fourstate/lre_partition.f,lre_partition_tb) $$run +period_ns=0.87 | tail -n 1 | grep -qx "BENCH PASS"; \
-	  $(call FOURSTATE,$(BUILD)/fourstate/lre_top.f,lre_top_tb) $$run +period_ns=0.87 | tail -n 1 | grep -qx "BENCH PASS"; \
-	done
+	$(call fourstate_runs,designs/lre_partition.json,design.json,$(BUILD)/fourstate)
+
+early-drop-fourstate: early-drop-tree
+	$(call fourstate_runs,designs/lre_partition_early_drop.json,designs/lre_top_early_drop.json,$(BUILD)/fourstate/early_drop,\
+		+cases=$(EARLY_DROP_TREE)/tests/cases)
 
 # Equivalence
 # The routed netlist of each level against its RTL, with scan_en held at 0 and the scan outputs
@@ -421,19 +465,65 @@ check-floorplan:
 	! $(PYTHON) flow/pin_table.py tests/cases/pins/three_pins.def --check tests/cases/pins/three_pins.tsv > $(BUILD)/pins_case.txt
 	grep -q "^FAIL pin apb_paddr\[10\]: apb_paddr\[10\].*105.9960" $(BUILD)/pins_case.txt
 
-ci-early: ci-layout
+# Each level's constraints and taps, on its placed layout
+ci-early: ci-early-partition ci-early-top
+
+ci-early-partition: $(BUILD)/lre_partition/place.odb
 	$(SIGNOFF) run signoff/lre_partition.toml --early $(BUILD)/lre_partition/place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_lre_partition
+
+ci-early-top: $(BUILD)/lre_top/place.odb
 	$(SIGNOFF) run signoff/lre_top.toml --early $(BUILD)/lre_top/place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_lre_top
+
+# Early-drop ECO
+# The ECO reads release 1.1's routed partition and top as plain inputs, which its own rules never make,
+# so each of its layout steps runs in a make of its own once those are built, one after the other. Its
+# benches read the patched copy alone.
+ci_early_drop_steps := bench-partition bench-top partition top checks early-partition early-top
+.PHONY: ci-early-drop $(addprefix ci-early-drop-,$(ci_early_drop_steps))
+ci-early-drop: $(addprefix ci-early-drop-,$(ci_early_drop_steps)) early-drop-fourstate
+
+ci-early-drop-bench-partition: early-drop-tree
+	$(SIGNOFF) run signoff/lre_partition_early_drop.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/lre_partition_early_drop
+
+ci-early-drop-bench-top: early-drop-tree
+	$(SIGNOFF) run signoff/lre_top_early_drop.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_top_early_drop
+
+ci-early-drop-partition: early-drop-tree eco-partition $(CELLS)/withdrawn.tcl
+	$(MAKE) early-drop-partition early-drop-views early-drop-equiv
+
+# The top is timed again from release 1.1's hand-off netlists, parasitics and constraints.
+ci-early-drop-top: ci-early-drop-partition eco-top $(foreach view,slow fast,$(foreach mode,$(FLAT_MODES),\
+		$(call timing_inputs_views,$(view),$(mode)) $(call timing_inputs_flat,$(view),$(mode))))
+	$(MAKE) early-drop-top
+
+ci-early-drop-checks: ci-early-drop-top
+	$(MAKE) early-drop-checks
+
+ci-early-drop-early-partition: ci-early-drop-partition
+	$(SIGNOFF) run signoff/lre_partition_early_drop.toml --early $(EARLY_DROP_PARTITION)/early_drop.def -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/early_lre_partition_early_drop
+
+ci-early-drop-early-top: ci-early-drop-top
+	$(SIGNOFF) run signoff/lre_top_early_drop.toml --early $(EARLY_DROP_TOP)/eco.def -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/early_lre_top_early_drop
 
 test: ci
 
-# Whole sign-off of both levels from the routed layouts, with the project's own checks. The partition
-# goes first, because the top's levels check reads the partition's verdict on the same GDS.
+# Whole sign-off from the routed layouts, with the project's own checks
+# make signoff builds release 1.1, applies the early-drop ECO to it and signs off the ECO's configurations.
+# signoff-1.1 signs off release 1.1's own. The partition goes first, because the top's levels check reads
+# the partition's verdict on the same GDS; the ECO's top finds it through its macro's report.
 # SIGNOFF_FLAGS=--record writes a layout's figures to runs/signoff.csv, and SIGNOFF_FLAGS=--release then applies
 # the release bars, which compare the figures with that record. Sign-off takes the two in separate runs.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-1.1
 signoff: gds handoff
+	$(MAKE) early-drop-views early-drop-top early-drop-equiv early-drop-checks early-drop-fourstate
+	$(SIGNOFF) run signoff/lre_partition_early_drop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/lre_top_early_drop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-1.1: gds handoff
 	$(MAKE) fourstate equiv check-cells check-floorplan check-route scan-shift scan-shift-fault gate-probe gate-probe-fault \
 		flat-timing clock-report
 	$(SIGNOFF) run signoff/lre_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -508,6 +598,7 @@ include flow/gate_probe.mk
 include flow/check_route.mk
 include flow/flat_timing.mk
 include flow/hold_margins.mk
+include eco/early_drop.mk
 
 # Strip hops
 # Worst setup and hold slack of every hop of the base and result streams and their readies, between

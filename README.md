@@ -188,12 +188,18 @@ It runs the model's tests, the macro model test, the approved-cell checks, both 
 `signoff run --early` on each placed layout, and the project's own checks of withdrawn cells, SLVT share,
 floorplan and scan, the routed-level check (`make check-route`), the scan shift run through every chain
 (`make scan-shift`), flat timing across the levels (`make flat-timing`) and the clock report (`make clock-report`),
-each with failing cases of its own. `make proofs`, also in `make ci`, runs the sby proofs that the read store, dispatchers and band slices lose no beat and that partition mutants 93 and 111 and top mutant 99 change no output, each beside a seeded fault that must fail. `make synth-partition`, `make synth-top` and the layout stages (`make place-partition`,
+each with failing cases of its own. For the early-drop ECO it runs `signoff run --only lock,design,bench` on both
+ECO configurations, the four-state runs of the patched benches, the ECO stage on release 1.1's routed partition
+through routing, equivalence of its netlist with the patched RTL, the top's ECO step, the project's checks on the
+ECO's files, and `signoff run --early` on the ECO's DEF at both levels. `make ci` runs its steps `CI_JOBS` (8) at a
+time, each waiting only for what it reads, and prints each step's output whole when the step ends. `make proofs`, also in `make ci`, runs the sby proofs that the read store, dispatchers and band slices lose no beat and that partition mutants 93 and 111 and top mutant 99 change no output, each beside a seeded fault that must fail. `make synth-partition`, `make synth-top` and the layout stages (`make place-partition`,
 `make route-top`, `make eco-top` and so on) build single steps into `build/`. Each level's last stage is an ECO on
 its routed database (`flow/eco.tcl`, set up by `flow/LEVEL/eco.tcl`). It extracts the layout as sign-off does,
 times both modes at SS and FF, and mends any setup, hold, slew or capacitance miss below its margins by a Vt swap,
 a resize or a hold buffer, and writes what it changed. The GDS, hand-off views and checks read its database.
-`make signoff` adds the gate-level run of the port probes (`make gate-probe`) to the project's own checks, and
+`make signoff` builds release 1.1, applies the early-drop ECO (`eco/early_drop.mk`) and runs sign-off and the
+project's checks on the ECO's configurations, the partition first. `make signoff-1.1` signs off release 1.1's own
+configurations and adds the gate-level run of the port probes (`make gate-probe`) to the project's own checks.
 `make signoff SIGNOFF_FLAGS=--record` records a layout's figures in `runs/signoff.csv`, and a later run with
 `SIGNOFF_FLAGS=--release` signs off a release against them. `make hold-buffers` (`HOLD_STAGE=cts` for
 the clock-tree stage) gives each level's hold buffers by class of end pin, and `make hold-margins` measures how far
