@@ -105,7 +105,9 @@ command = "make early-drop-check-cells -o build/eco/early_drop/lre_partition/syn
 says = "FAIL withdrawn: MAJx2_ASAP7_75t_L x1"
 needs = ["build/eco/early_drop/lre_partition/lre_partition.v", "build/eco/early_drop/lre_partition/lre_partition.pg.v", "build/eco/early_drop/lre_top/eco.def"]
 
-# Back-to-back updates of one edge-count entry lose their forwarding, in the patched copy
+# Back-to-back updates of one edge-count entry lose their forwarding, in the patched copy. The patch is
+# applied from inside the copy, because patch refuses a path through the build folder's link.
 [[fault]]
-patch = "tests/faults/early_drop_count_forwarding.patch"
+name = "count_forwarding"
+build = "sh -c 'patch -p1 -d build/eco/early_drop/tree < tests/faults/count_forwarding.patch'"
 fails = "bench"
