@@ -145,13 +145,13 @@ needs = ["build/eco/early_drop/lre_partition/synth.v", "build/eco/early_drop/lre
 [[fault]]
 name = "partition_mirrored"
 build = "python3 tests/faults/move_partition.py build/eco/early_drop/lre_top/eco.def u_part1 --orient FN"
-command = "make early-drop-check-floorplan -o build/eco/early_drop/lre_partition/early_drop.def -o build/eco/early_drop/lre_top/eco.def"
+command = "make early-drop-check-floorplan -o build/eco/early_drop/lre_partition/early_drop.def -o build/eco/early_drop/lre_top/eco.def -o build/eco/early_drop/lre_partition/lre_partition.lef"
 says = "u_part1 is FN, expected N"
 needs = ["build/eco/early_drop/lre_partition/early_drop.def"]
 
 [[fault]]
 name = "channel_too_wide"
 build = "python3 tests/faults/move_partition.py build/eco/early_drop/lre_top/eco.def u_part3 --east 0.5"
-command = "make early-drop-check-floorplan -o build/eco/early_drop/lre_partition/early_drop.def -o build/eco/early_drop/lre_top/eco.def"
+command = "make early-drop-check-floorplan -o build/eco/early_drop/lre_partition/early_drop.def -o build/eco/early_drop/lre_top/eco.def -o build/eco/early_drop/lre_partition/lre_partition.lef"
 says = "channel u_part2 to u_part3 is 12.500 um"
 needs = ["build/eco/early_drop/lre_partition/early_drop.def"]
