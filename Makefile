@@ -478,7 +478,7 @@ ci-early-top: $(BUILD)/lre_top/place.odb
 # The ECO reads release 1.1's routed partition and top as plain inputs, which its own rules never make,
 # so each of its layout steps runs in a make of its own once those are built, one after the other. Its
 # benches read the patched copy alone.
-ci_early_drop_steps := bench-partition bench-top partition top checks early-partition early-top
+ci_early_drop_steps := bench-partition bench-top stage partition top checks early-partition early-top
 .PHONY: ci-early-drop $(addprefix ci-early-drop-,$(ci_early_drop_steps))
 ci-early-drop: $(addprefix ci-early-drop-,$(ci_early_drop_steps)) early-drop-fourstate
 
@@ -489,8 +489,12 @@ ci-early-drop-bench-partition: early-drop-tree
 ci-early-drop-bench-top: early-drop-tree
 	$(SIGNOFF) run signoff/lre_top_early_drop.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_top_early_drop
 
-ci-early-drop-partition: early-drop-tree eco-partition $(CELLS)/withdrawn.tcl
-	$(MAKE) early-drop-partition early-drop-views early-drop-equiv
+# The early run needs only the ECO stage's DEF, so it goes beside the views and equivalence.
+ci-early-drop-stage: early-drop-tree eco-partition $(CELLS)/withdrawn.tcl
+	$(MAKE) early-drop-partition
+
+ci-early-drop-partition: ci-early-drop-stage
+	$(MAKE) early-drop-views early-drop-equiv
 
 # The top is timed again from release 1.1's hand-off netlists, parasitics and constraints.
 ci-early-drop-top: ci-early-drop-partition eco-top $(foreach view,slow fast,$(foreach mode,$(FLAT_MODES),\
@@ -500,7 +504,7 @@ ci-early-drop-top: ci-early-drop-partition eco-top $(foreach view,slow fast,$(fo
 ci-early-drop-checks: ci-early-drop-top
 	$(MAKE) early-drop-checks
 
-ci-early-drop-early-partition: ci-early-drop-partition
+ci-early-drop-early-partition: ci-early-drop-stage
 	$(SIGNOFF) run signoff/lre_partition_early_drop.toml --early $(EARLY_DROP_PARTITION)/early_drop.def -j $(SIGNOFF_JOBS) \
 		--out $(CI_OUT)/early_lre_partition_early_drop
 
