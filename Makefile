@@ -477,10 +477,10 @@ ci-early-top: $(BUILD)/lre_top/place.odb
 # Early-drop ECO
 # The ECO reads release 1.1's routed partition and top as plain inputs, which its own rules never make,
 # so each of its layout steps runs in a make of its own once those are built, one after the other. Its
-# benches read the patched copy alone.
+# benches, the long-chain run and release 1.1's RTL on the new cases read the patched copy alone.
 ci_early_drop_steps := bench-partition bench-top stage partition top checks early-partition early-top
 .PHONY: ci-early-drop $(addprefix ci-early-drop-,$(ci_early_drop_steps))
-ci-early-drop: $(addprefix ci-early-drop-,$(ci_early_drop_steps)) early-drop-fourstate
+ci-early-drop: $(addprefix ci-early-drop-,$(ci_early_drop_steps)) early-drop-fourstate early-drop-bench early-drop-release-1-1
 
 ci-early-drop-bench-partition: early-drop-tree
 	$(SIGNOFF) run signoff/lre_partition_early_drop.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
@@ -525,7 +525,8 @@ test: ci
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.1
 signoff: gds handoff
-	$(MAKE) early-drop-views early-drop-top early-drop-equiv early-drop-checks early-drop-fourstate
+	$(MAKE) early-drop-views early-drop-top early-drop-equiv early-drop-checks early-drop-fourstate early-drop-bench \
+		early-drop-release-1-1
 	$(SIGNOFF) run signoff/lre_partition_early_drop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/lre_top_early_drop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
@@ -605,6 +606,7 @@ include flow/check_route.mk
 include flow/flat_timing.mk
 include flow/hold_margins.mk
 include eco/early_drop.mk
+include eco/early_drop_cases.mk
 
 # Strip hops
 # Worst setup and hold slack of every hop of the base and result streams and their readies, between
