@@ -189,9 +189,11 @@ It runs the model's tests, the macro model test, the approved-cell checks, both 
 floorplan and scan, the routed-level check (`make check-route`), the scan shift run through every chain
 (`make scan-shift`), flat timing across the levels (`make flat-timing`) and the clock report (`make clock-report`),
 each with failing cases of its own. For the early-drop ECO it runs `signoff run --only lock,design,bench` on both
-ECO configurations, the four-state runs of the patched benches, the ECO stage on release 1.1's routed partition
+ECO configurations, the four-state runs of the patched benches, both benches' run lists and the long-chain run
+on the patched copy (`make early-drop-bench`), release 1.1's RTL on the new cases, which must fail, the ECO stage on release 1.1's routed partition
 through routing, equivalence of its netlist with the patched RTL, the top's ECO step, the project's checks on the
-ECO's files, and `signoff run --early` on the ECO's DEF at both levels. `make ci` runs its steps `CI_JOBS` (8) at a
+ECO's files, and `signoff run --early` on the ECO partition's DEF and on the top's placed DEF with the ECO partition's
+views. `make ci` runs its steps `CI_JOBS` (8) at a
 time, each waiting only for what it reads, and prints each step's output whole when the step ends. `make proofs`, also in `make ci`, runs the sby proofs that the read store, dispatchers and band slices lose no beat and that partition mutants 93 and 111 and top mutant 99 change no output, each beside a seeded fault that must fail. `make synth-partition`, `make synth-top` and the layout stages (`make place-partition`,
 `make route-top`, `make eco-top` and so on) build single steps into `build/`. Each level's last stage is an ECO on
 its routed database (`flow/eco.tcl`, set up by `flow/LEVEL/eco.tcl`). It extracts the layout as sign-off does,
