@@ -525,8 +525,8 @@ test: ci
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.1
 signoff: gds handoff
-	$(MAKE) early-drop-views early-drop-top early-drop-equiv early-drop-checks early-drop-fourstate early-drop-bench \
-		early-drop-release-1-1
+	$(MAKE) early-drop-views early-drop-top early-drop-top-views early-drop-equiv early-drop-checks early-drop-fourstate \
+		early-drop-bench early-drop-release-1-1 early-drop-handoff early-drop-release-intact
 	$(SIGNOFF) run signoff/lre_partition_early_drop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/lre_top_early_drop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 

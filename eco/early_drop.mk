@@ -187,7 +187,19 @@ early_drop_top_env = PARTITION_LEF=$(call early_drop_view,.lef) PARTITION_SLOW_L
 	PARTITION_FAST_LIB=$(call early_drop_view,_fast.lib)
 
 .PHONY: early-drop-check-cells early-drop-check-floorplan early-drop-check-route early-drop-scan-shift early-drop-checks
-early-drop-checks: early-drop-check-cells early-drop-check-floorplan early-drop-check-route early-drop-scan-shift
+early-drop-checks: early-drop-check-cells early-drop-check-floorplan early-drop-check-route early-drop-scan-shift \
+	early-drop-top-kept
+
+# The top's layout kept
+# Sign-off's frozen check refuses a final layout that equals its start, so at the top it compares the
+# netlist with release 1.1's routed netlist, and the placement, pins, outline and wiring are held here by
+# a byte comparison of the ECO's top DEF with release 1.1's. A copy with one via moved must fail it.
+early-drop-top-kept: $(EARLY_DROP_TOP)/eco.def
+	cmp $(RELEASE)/lre_top/eco.def $(EARLY_DROP_TOP)/eco.def
+	@mkdir -p $(EARLY_DROP_CHECKS)
+	sed '0,/( [0-9]* [0-9]* ) via/s/( \([0-9]*\) \([0-9]*\) ) via/( \1 1\2 ) via/' \
+		$(EARLY_DROP_TOP)/eco.def > $(EARLY_DROP_CHECKS)/top_moved_via.def
+	! cmp -s $(RELEASE)/lre_top/eco.def $(EARLY_DROP_CHECKS)/top_moved_via.def
 
 early-drop-check-cells: $(EARLY_DROP_PARTITION)/synth.v $(call early_drop_view,.v) $(call early_drop_view,.pg.v) \
 		$(EARLY_DROP_PARTITION)/early_drop.def $(EARLY_DROP_TOP)/eco.def
@@ -216,6 +228,13 @@ early-drop-check-route:
 early-drop-scan-shift: $(call early_drop_view,.v) $(RELEASE)/lre_partition/scan_chains.tsv
 	@mkdir -p $(EARLY_DROP_CHECKS)/scan_shift
 	$(call scan_shift_run,lre_partition,$<,$(RELEASE)/lre_partition/scan_chains.tsv,$(EARLY_DROP_CHECKS)/scan_shift/lre_partition)
+	@mkdir -p $(EARLY_DROP_CHECKS)/scan_shift/lre_top
+	$(PYTHON) flow/scan_shift.py $(subst $(call scan_netlist,lre_partition):,$(call early_drop_view,.v):,\
+		$(call scan_words,lre_top,$(RELEASE)/lre_top/lre_top.v,$(RELEASE)/lre_top/scan_chains.tsv)) \
+		--out $(EARLY_DROP_CHECKS)/scan_shift/lre_top
+	$(call NETLIST_SIMULATE,$(EARLY_DROP_CHECKS)/scan_shift/lre_top/files.f,scan_shift_tb) 2>&1 \
+		| tee $(EARLY_DROP_CHECKS)/scan_shift/lre_top/sim.log
+	tail -n 1 $(EARLY_DROP_CHECKS)/scan_shift/lre_top/sim.log | grep -q "^SCAN SHIFT PASS"
 
 # Release 1.1's hand-off files, held to their manifest after the ECO's rules have run
 .PHONY: early-drop-release-intact
@@ -261,3 +280,31 @@ $(call early_drop_top_view,.scan): $(call early_drop_top_view,.v) $(call early_d
 $(EARLY_DROP_VIEWS)/%: $(EARLY_DROP_TOP)/% flow/committed_view.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/committed_view.py --generator $(call view_generator,$*) --drop '$(LAYOUT_STAMP)' $< $@
+
+# Committed views of release 1.2
+# views/lre_top keeps release 1.1's top views, which release 1.1's configurations compare, and
+# views/early_drop/lre_top holds the ECO's, whose timing views follow the new partition. The ECO's
+# configurations compare these.
+EARLY_DROP_COMMITTED := views/early_drop/lre_top
+
+.PHONY: early-drop-refresh-views early-drop-handoff
+early-drop-refresh-views: $(addprefix $(EARLY_DROP_VIEWS)/,$(COMMITTED_VIEWS))
+	@mkdir -p $(EARLY_DROP_COMMITTED)
+	cp $^ $(EARLY_DROP_COMMITTED)/
+
+# Hand-off manifest of release 1.2
+# The partition's files are the ECO's and the top's are release 1.1's layout with the new partition's
+# GDS and timing, all under build/eco/early_drop, with the sha256 of each and the commit checked out.
+EARLY_DROP_MANIFEST := $(EARLY_DROP)/handoff.sha256
+early_drop_handoff_files = $(early_drop_views) $(early_drop_top_views) $(EARLY_DROP_TOP)/lre_top.gds \
+	$(EARLY_DROP_TOP)/lre_top.def
+
+$(EARLY_DROP_TOP)/lre_top.def: $(EARLY_DROP_TOP)/eco.def
+	cp $< $@
+
+early-drop-handoff: $(early_drop_handoff_files) $(addprefix $(EARLY_DROP_VIEWS)/,$(COMMITTED_VIEWS))
+	commit=$$(git rev-parse HEAD); changes=$$(git status --porcelain); \
+	{ echo "# Arno-LRE release 1.2 hand-off views, sha256sum -c in $(EARLY_DROP)"; \
+	  echo "# commit $$commit$${changes:+ dirty}"; \
+	  cd $(EARLY_DROP) && sha256sum $(patsubst $(EARLY_DROP)/%,%,$(early_drop_handoff_files)); } > $(EARLY_DROP_MANIFEST).next
+	mv $(EARLY_DROP_MANIFEST).next $(EARLY_DROP_MANIFEST)

@@ -13,6 +13,7 @@ gds = "build/eco/early_drop/lre_partition/lre_partition.gds"
 [frozen]
 start = "build/lre_partition/eco.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the ECO adds 30 gates in place of fill and changes no start cell but four Vt swaps on the build count's path; the check counts no removed start cell, since fill is not one, so nothing is excepted"
 
 # ECO targets
 [[goal]]
@@ -87,6 +88,11 @@ reason = "the chains are swapped in and stitched during layout; until then the R
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch that passes data on the falling edge, so that the next segment, clocked later, takes it a half cycle on; they are transparent only in shift"
+
+# Committed top views of release 1.2, refreshed by make early-drop-refresh-views
+[[rebuilt]]
+committed = "views/early_drop/lre_top/lre_top*"
+built = "build/eco/early_drop/views/lre_top/lre_top*"
 
 # Faults of the project's own checks on the ECO's files
 # A withdrawn cell of each family, swapped into the ECO's netlist for a cell with the same pins, fails

@@ -10,10 +10,9 @@ gds = "build/eco/early_drop/lre_top/lre_top.gds"
 
 # Release 1.1's routed top
 [frozen]
-start = "build/lre_top/eco.def"
-keep = ["netlist", "placement", "clock_tree", "pins", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the ECO changes the partitions alone; the top is copied and only timed again with their new views"
+start = "build/lre_top/lre_top.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the ECO changes the partitions alone, and the top is copied and only timed again with their new views; its DEF is release 1.1's byte for byte, which this check refuses as a start, so it compares against release 1.1's routed netlist, and make early-drop-top-kept holds placement, pins, outline and every layer's wiring by a byte comparison of the DEFs"
 
 [[mode]]
 name = "func"
@@ -123,6 +122,11 @@ reason = "registers sit on word addresses, every writable field lies in byte 0, 
 what = "constant_output"
 names = ["m_axis_hap_tkeep[0]", "m_axis_hap_tkeep[1]", "m_axis_hap_tkeep[2]", "m_axis_hap_tkeep[3]"]
 reason = "every result beat carries at least its first word, so that word's four bytes are always kept"
+
+# Committed top views of release 1.2, refreshed by make early-drop-refresh-views
+[[rebuilt]]
+committed = "views/early_drop/lre_top/lre_top*"
+built = "build/eco/early_drop/views/lre_top/lre_top*"
 
 # Faults of the project's own checks on the ECO's files
 # A withdrawn cell of each family, swapped into the copied top's DEF for a cell with the same pins, fails
