@@ -308,3 +308,10 @@ early-drop-handoff: $(early_drop_handoff_files) $(addprefix $(EARLY_DROP_VIEWS)/
 	  echo "# commit $$commit$${changes:+ dirty}"; \
 	  cd $(EARLY_DROP) && sha256sum $(patsubst $(EARLY_DROP)/%,%,$(early_drop_handoff_files)); } > $(EARLY_DROP_MANIFEST).next
 	mv $(EARLY_DROP_MANIFEST).next $(EARLY_DROP_MANIFEST)
+
+# Picture of the ECO's partition, drawn as release 1.1's are
+.PHONY: early-drop-image
+early-drop-image: $(EARLY_DROP_PARTITION)/early_drop.png
+
+$(EARLY_DROP_PARTITION)/early_drop.png: $(EARLY_DROP_PARTITION)/early_drop.def flow/lre_partition/image.tcl
+	env $(early_drop_env) STAGE=early_drop $(PICTURE) flow/lre_partition/image.tcl > $(EARLY_DROP_PARTITION)/early_drop_image.log 2>&1
