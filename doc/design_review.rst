@@ -145,19 +145,19 @@ are listed in ``tb/README.rst``.
      - A region that fills no bank can still build for more than 2^20 cycles, and then the 20-bit build-cycle count wraps. At k = 25 a reference puts 511 keys into bank 0 and leaves its free slot 200 buckets past bucket 0, and a read of 5,324 A bases follows. The all-A key (hash 0) is stored 200 buckets from its home, so each of its 5,300 lookups takes 201 passes, 1,065,300 cycles in all, and word 2 of this region (status cycle, for the all-A self-loop) is wrong. The early drop does not help here, because no bank has set its flag.
      - high
      - The count in ``lre_part_ctrl`` saturates at 2^20 - 1 in every region, not only in a table-full one (commit a47b4c1), and the specification says that a saturated word 2 means at least that many cycles. The ECO stage makes this change too, and its timing is read there, because the saturation joins the count's one-cycle increment.
-     - Case ``long_chain`` on the partition bench, with a make target of its own. With the ECO, word 2 must read 2^20 - 1. On release 1.1 it must equal the cycle model's count modulo 2^20, which shows the wrap.
+     - Case ``long_chain`` (the all-A key stored 211 buckets from home, 212 passes a lookup, 1,128,401 cycles by the cycle model), run gap-free by ``make early-drop-bench``, where word 2 reads 1,048,575. ``make early-drop-release-1-1`` runs it on release 1.1's RTL, where word 2 reads 79,825, the model's count modulo 2^20 (run record "Release 1.2").
    * - E2
      - The cycle model sets its full flag while the dropping key is still in the compare stage, two cycles before the RTL's ``table_full`` reads 1. A model drop that reads that flag drops the key that reaches compare in the next cycle, while the RTL sends it round once more and drops it three cycles later, so word 2 is 3 cycles off when that key is the bank's last.
      - medium
      - The model's drop reads a flag of its own that is set as the RTL's is, one cycle after the dropping key's count stage. The model's existing flag still gives the status.
-     - Case ``early_drop``, run without input gaps so that word 2 is compared at all. It holds copies of the table-full regions of ``table_full`` and ``bank_limit``, and word 2 must equal the model's exactly, since the bench's usual tolerance of 4 cycles would pass a difference of 3. Also the cycle model's unit tests.
+     - Case ``early_drop``, run with ``+gaps=0`` in the ECO's sign-off bench, so that word 2 is compared. It holds copies of the table-full regions of ``table_full`` and ``bank_limit``, and the patched bench compares word 2 exactly, since a tolerance of 4 cycles would pass a difference of 3. A flag read at compare changes word 2 of its first three regions by -2, -1 and -1. The model's unit test of the flag's timing fails on release 1.1's model and on one that reads the status flag.
    * - E3
      - Placing the ECO's new cells in the routed partition removes fill, and possibly taps, beside the gates that the patch frees. The frozen placement check of the ECO configuration fails on every start cell that is removed.
      - medium
-     - Every removed start cell is listed under ``except`` in the ECO configuration's ``[frozen]`` table, by the name that the check prints and with its reason, and the placement gets no other slack.
-     - Frozen check of the partition's ECO configuration, with its ``cells_removed`` figure in the ECO's run record.
+     - Every removed start cell would be listed under ``except`` in the ECO configuration's ``[frozen]`` table, by the name that the check prints and with its reason, and the placement gets no other slack. The stage takes out 67 fill cells and frees no gate, and the check counts no removed start cell, since fill is not one, so the table excepts nothing.
+     - Frozen check of ``signoff/lre_partition_early_drop.toml``: 30 cells added, 0 removed, 0 moved, 4 resized, 79 nets rerouted (run record "Release 1.2").
    * - E4
      - A patched tree or new partition views in release 1.1's build folders would make the top stale. The top's synthesis stamp hashes every RTL file of its design list (``lre_node_bank.sv`` among them) and the partition's abstract and slow view, and every top layout stage hashes the partition's views, so make would synthesize and lay out the top again. Its netlist follows the partition's views (the same RTL gave 27,587 cells on release 1.0's and 26,760 on release 1.1's), so the top's frozen netlist, placement and routing checks would fail, and views written over release 1.1's would leave release 1.1's own top out of date.
      - medium
      - The ECO has its own build folder (``build/eco/early_drop``) and make rules, and reads release 1.1's final databases as plain inputs that it never rebuilds. The top's ECO step copies release 1.1's routed top database, runs no synthesis or layout stage, merges the GDS with the new partition's, and names the new partition's abstract, GDS and timing views in the top's ECO configuration.
-     - Release 1.1's stamps and outputs compared before and after make of the ECO, which must leave them unchanged, and the frozen check of the top's ECO configuration.
+     - ``make early-drop-release-intact`` holds release 1.1's hand-off files to their manifest after the ECO's rules, and the sha256 of all 248 files of release 1.1's build folder, its stamps among them, were equal before and after every ECO target. At the top, the frozen check of ``signoff/lre_top_early_drop.toml`` against release 1.1's routed netlist and ``make early-drop-top-kept``, which compares the DEFs byte for byte, since sign-off refuses a start equal to the final layout.

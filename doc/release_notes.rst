@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the early-drop ECO, a functional change to the partition made as a scripted
+stage on release 1.1's routed partition. The top keeps release 1.1's netlist and layout. ``make signoff`` from a
+clean checkout of commit 66d4808 built release 1.1, applied the ECO and gave SIGNOFF PASS on the ECO's
+configurations at both levels with ``--record``, whose figures commit 0d789ca holds (run record ``r19``). Release 1.1 stays
+buildable from its own files and configurations (``make signoff-1.1``).
+
+Changes
+~~~~~~~
+
+- Once a bank has set its table-full flag, a later key of that bank that meets a full bucket is dropped at once
+  instead of probing the rest of the bank. The flag is the bank's own and is cleared with the tables, and table
+  full still means more than 512 distinct keys in one bank.
+- The 20-bit build-cycle count saturates at 2^20 - 1 instead of wrapping, and a saturated word 2 means at least
+  that many cycles. A region of at most 8,192 codes builds in at most 6,280,704 cycles after the change (interface
+  specification, counts).
+- Statuses, words 0 and 1 and haplotypes are unchanged for every region. Word 2 changes for table-full regions
+  and for builds past 2^20 - 1 cycles.
+- The change is ``eco/early_drop.patch`` (RTL, cycle model, case generator and cases, partition bench and
+  interface specification), which make applies to a copy of the tree in ``build/eco/early_drop/tree``. The
+  project's own RTL, cases and bench stay release 1.1's.
+- ``flow/lre_partition/early_drop.tcl`` makes the change on release 1.1's routed partition: one AND2 per bank on
+  the probe-count side of the drop, and 26 gates for the saturation, placed in fill beside their pins with every
+  start cell locked, with the touched nets routed again and six Vt swaps on the count's path.
+- The cycle model's drop reads a flag timed as the RTL's, and the model keeps the crossbar's arbiters from region
+  to region as the RTL does. It now matches the RTL exactly in every region of every case run without input gaps,
+  and the patched bench compares word 2 exactly in such runs (``+gaps=0``).
+- New cases ``early_drop`` (in the ECO's sign-off bench, without input gaps) and ``long_chain`` (``make
+  early-drop-bench``, about a million cycles). The ECO's sign-off bench runs ``early_drop`` in place of the second
+  reset run, which ``make early-drop-bench`` keeps, since sign-off allows twelve runs.
+- Release 1.2's top views, whose timing models follow the new partition, are committed in ``views/early_drop``.
+  ``make early-drop-handoff`` writes the hand-off manifest ``build/eco/early_drop/handoff.sha256``.
+- ``make ci`` runs its steps eight at a time and adds the ECO. It took 19 min 45 s on commit 5b768fa, with a
+  whole sign-off run beside it, against 44 min at release 1.1.
+
+Figures
+~~~~~~~
+
+==========================================  ==============  ==============  ==============  ==============
+Figure                                      Partition 1.1   Partition 1.2   Top 1.1         Top 1.2
+==========================================  ==============  ==============  ==============  ==============
+Cells added by the ECO (start cells moved)  --              30 (0)          --              0 (0)
+Placed logic cells                          71,674          71,704          33,706          33,706
+Cell area (um2)                             14,783.4        14,786.3        5,462.44        5,462.44
+Power (mW, estimate)                        114.743         114.744         508.477         508.481
+Setup at SS, func (ps)                      +22.4           +22.4           +11.3           +11.3
+Setup at FF, func (ps)                      +238.7          +238.6          +240.1          +240.1
+Hold at SS (ps)                             +30.5           +30.5           +42.3           +42.3
+Hold at FF (ps)                             +12.1           +12.1           +1.3            +1.3
+Wire length (um)                            765,926         766,135         422,471         422,471
+IR drop VDD, VSS (estimate)                 0.95%, 0.97%    0.95%, 0.97%    1.16%, 1.47%    1.16%, 1.47%
+==========================================  ==============  ==============  ==============  ==============
+
+Release 1.1's figures are those of its release runs (``r18``), release 1.2's those of the ECO configurations'
+whole runs with ``--record`` (``r19``). Word 2 of the table-full regions: table_full region 1 went from 9,202 to 6,443 cycles,
+bank_limit region 2 stays 5,235 (the early drop acts on its last key alone), and early_drop's noisy whole slot
+from 305,201 to 12,672.
+
+Open items
+~~~~~~~~~~
+
+- ``power_partition`` and ``dispatch_lost_beat`` stay open as in release 1.1. The partition's power estimate is
+  114.744 mW with the ECO's 30 cells, against 114.743 mW in release 1.1 and release 1.0's 114.742 mW.
+
+Known weaknesses of release 1.2:
+
+- The saturation's branch is reached only by ``long_chain``, which runs in ``make early-drop-bench`` and not in
+  sign-off's bench, so sign-off's coverage counts it as not covered.
+- The ECO's sign-off bench leaves out the partition's second reset run (seed 11) to stay within twelve runs. The
+  run passes in ``make early-drop-bench``, outside sign-off's gate simulation, coverage and mutants.
+- Sign-off's frozen check at the top compares only ports, netlist, clock tree and logic, against release 1.1's
+  routed netlist, because it refuses a start that equals the final layout. Placement, pins, outline and wiring are
+  held by ``make early-drop-top-kept``, a byte comparison of the DEFs.
+- The router changed the wiring of one clock leaf beside the patch (``clknet_leaf_2__025863_``), and the
+  partitions' ``base_ready`` output path lost about 5.5 ps at the top. Neither was traced.
+- The top bench is not exact on word 2: six of its 128 results differ from the cycle model by -3 to +1 cycles,
+  because its regions spread over four partitions whose arbiters one model stream does not follow. It keeps its
+  tolerance of 4 cycles in gap-free runs.
+- Release 1.1's weaknesses stand: the top's hold at FF is +1.3 ps, the read port's capture registers and the
+  register files' write data keep many hold buffers, and the partition's route-stage hold margin reads 1 ps under
+  the measurement.
+
 Release 1.1
 -----------
 

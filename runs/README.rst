@@ -241,6 +241,16 @@ until sign-off. The records beside this file give the causes and fixes.
      - 0
      - 33,706 placed at the top
      - SIGNOFF PASS at both levels; hold buffers 783 and 2,621 (release 1.0 6,133 and 8,618)
+   * - release 1.2, early-drop ECO (``r19``)
+     - 66d4808, 0d789ca
+     - both
+     - ECO stage, then whole sign-off of the ECO configurations with ``--record``
+     - +22.4 partition, +11.3 top (SS, func)
+     - +12.1, +1.3 FF
+     - 0
+     - 0
+     - 30 cells added in the partition
+     - SIGNOFF PASS at both levels; table_full region 1 from 9,202 to 6,443 cycles, long_chain's word 2 1,048,575
 
 Records
 -------
@@ -271,3 +281,5 @@ Records
   by class of endpoint, and the repair margins that follow.
 - ``r18_release_1_1.rst``: release 1.1, release 1.0's hold buffers by class, their causes and fixes, the figures
   before and after, and the sign-off runs.
+- ``r19_release_1_2.rst``: release 1.2, the early-drop ECO: release 1.1's failing cases, the cycle model made exact,
+  the ECO stage, the top's step, the figures before and after, and the sign-off runs.

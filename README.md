@@ -10,47 +10,58 @@ hardened partition `lre_partition`, with 70 SRAMs in all.
 
 ## Targets and results
 
-Release 1.1 is commit bbd19ce. `make signoff` from a clean checkout of it built both levels and passed the project's
-checks. On that build the partition gave SIGNOFF PASS in its whole run with the release bars at commit 9226b15,
-which records its figures, and the top gave SIGNOFF PASS in its whole run with `--record` (commit 8e3913a holds
-its figures), since sign-off takes the two flags only in separate runs. The top's run with the release bars at
-8e3913a then gave SIGNOFF PASS, its record check included. CI passed on clean clones of bbd19ce and 9226b15
-([r18](runs/r18_release_1_1.rst)). Release 1.1 keeps the RTL, outline, pins and floorplan of
-release 1.0, and removes most of its hold buffers where they were caused: the scan chains are stitched in clock
-order, the top region's registers and clock gates share one clock node, each SRAM is clocked from the branch of
-its writers, and the top's repair margins come from a measurement of the stages' estimates. Release 1.0 is commit
-587992f, and it is rebuilt from there. `make signoff` from a clean checkout of b85641e, which differs from it only
-in documents, gave SIGNOFF PASS at both levels on release 1.0's DEFs ([r16](runs/r16_release.rst)). Two items of
-the project's own stay open (see Status and the [release notes](doc/release_notes.rst)). Figures come from the
-runs named beside them. The SRAMs have typical-only views, so timing, power and IR figures are estimates.
+Release 1.2 is release 1.1 with the early-drop ECO, a functional change to the partition made as a scripted
+stage on release 1.1's routed partition, and the top keeps release 1.1's netlist and layout. `make signoff` from a
+clean checkout of commit 66d4808 built release 1.1, applied the ECO and gave SIGNOFF PASS on the ECO's
+configurations at both levels with `--record` (commit 0d789ca holds the figures), and the project's checks passed
+([r19](runs/r19_release_1_2.rst)). Release 1.1 is the layout of commit bbd19ce, signed off with the release bars at
+9226b15 and 8e3913a ([r18](runs/r18_release_1_1.rst)), and `make signoff-1.1` rebuilds and signs it off from its own
+files and configurations. Release 1.0 is commit 587992f, and it is rebuilt from there
+([r16](runs/r16_release.rst)). Two items of the project's own stay open (see Status and the
+[release notes](doc/release_notes.rst)). Figures come from the runs named beside them. The SRAMs have typical-only
+views, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| k-mer insertions per lane and build cycle, lowest partition | at least 650 permille | 662 (top bench), 694 (partition bench) | sign-off runs of [r18](runs/r18_release_1_1.rst) |
+| k-mer insertions per lane and build cycle, lowest partition | at least 650 permille | 662 (top bench), 694 (partition bench) | sign-off runs of [r19](runs/r19_release_1_2.rst) |
 | 11-cycle k-mer latency | every k-mer without conflict or probe | within 10 cycles on the benches' traffic | latency assertion in every bench run |
 | SRAMs | 70 | 70 (16 a partition, 6 at the top) | synthesis |
-| Cells | about 60,000 a partition, 32,000 at the top, 272,000 in all | 71,674 and 33,706 placed logic cells (+19.5% and +5.3%, against +26.8% and +26.4% in release 1.0) | `make block-figures` at bbd19ce |
+| Cells | about 60,000 a partition, 32,000 at the top, 272,000 in all | 71,704 and 33,706 placed logic cells (+19.5% and +5.3%, against +26.8% and +26.4% in release 1.0) | sign-off's placement check in [r19](runs/r19_release_1_2.rst) |
 | Outline (frozen) | 5:1, top at most 224,700 um2, partition at most 40,400 um2 | top die 1059.696 x 211.950 um (5.000:1, 224,603 um2), partition die 210.384 x 191.700 um (40,331 um2) | pinned in the floorplan scripts, commit e60991d |
-| Pins | unchanged | all 565 of the top's pins in release 1.0's places, the partition's unchanged | `make check-floorplan` at bbd19ce |
+| Pins | unchanged | all 565 of the top's pins in release 1.0's places; the partition's abstract and the top's DEF equal release 1.1's byte for byte | `make check-floorplan`, `make early-drop-views`, `make early-drop-top-kept` |
 | Withdrawn cells | 0 in every netlist | 0 in every netlist and DEF built | `make check-cells` |
-| SLVT share | at most 35% a level | 0% (LVT 1.6% and 0.9%, against 3.6% and 2.4% in release 1.0) | `make check-cells`, `make block-figures` |
-| Setup at SS, 870 ps | met at sign-off | partition +22.4 ps, top +11.3 ps | sign-off runs of [r18](runs/r18_release_1_1.rst) |
-| Hold at SS and FF | met at sign-off | partition +12.1 ps, top +1.3 ps (FF); +30.5 and +42.3 ps at SS | sign-off runs of [r18](runs/r18_release_1_1.rst) |
-| Router violations | 0 | 0 at both levels | route stage reports, `make check-route` |
-| DRC beyond a stock block | none | none at either level, in the default draws of 88 of the partition's 440 windows and 467 of the top's 2,332 (release 1.0's draws covered about half of each die on its own layouts) | sign-off runs of [r18](runs/r18_release_1_1.rst) |
-| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.95% and 0.97%, top 1.16% and 1.47% (VDD, VSS) | sign-off runs of [r18](runs/r18_release_1_1.rst) |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 30 and 19 | sign-off runs of [r18](runs/r18_release_1_1.rst) |
-| Line and branch coverage | 90% | partition 99.6% and 98.4%, top 99.6% and 98.8% | sign-off runs of [r18](runs/r18_release_1_1.rst) |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars | sign-off runs of [r18](runs/r18_release_1_1.rst) |
+| SLVT share | at most 35% a level | 0% (LVT 1.6% and 0.9%, against 3.6% and 2.4% in release 1.0) | `make early-drop-check-cells`, `make block-figures` |
+| Setup at SS, 870 ps | met at sign-off | partition +22.4 ps, top +11.3 ps | sign-off runs of [r19](runs/r19_release_1_2.rst) |
+| Hold at SS and FF | met at sign-off | partition +12.1 ps, top +1.3 ps (FF); +30.5 and +42.3 ps at SS | sign-off runs of [r19](runs/r19_release_1_2.rst) |
+| Router violations | 0 | 0 at both levels | route stage reports, the ECO stage's route, `make early-drop-check-route` |
+| DRC beyond a stock block | none | none at either level, in the default draws of 88 of the partition's 440 windows and 467 of the top's 2,332 | sign-off runs of [r19](runs/r19_release_1_2.rst) |
+| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.95% and 0.97%, top 1.16% and 1.47% (VDD, VSS) | sign-off runs of [r19](runs/r19_release_1_2.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 30 and 19 | sign-off runs of [r19](runs/r19_release_1_2.rst) |
+| Line and branch coverage | 90% | partition 99.6% and 98.2%, top 99.6% and 98.7% | sign-off runs of [r19](runs/r19_release_1_2.rst) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with `--record` on the ECO's configurations | sign-off runs of [r19](runs/r19_release_1_2.rst) |
 
-The release's own targets, which the specification does not set:
+Release 1.2's own targets, from its plan:
 
-| Target | Bound | Release 1.0 | Release 1.1 | Run |
-|---|---|---|---|---|
-| Hold buffers in a partition (`make hold-buffers`) | at most 1,500 | 6,133 | 783 | `make hold-buffers` at bbd19ce |
-| Hold buffers at the top | at most 4,300 | 8,618 | 2,621 | same |
-| Cell area (um2) | below release 1.0's | 15,114.2 partition, 6,010.98 top | 14,783.4 and 5,462.44 | sign-off runs of [r18](runs/r18_release_1_1.rst) |
-| Power (mW, estimate) | below release 1.0's | 114.742 partition, 508.722 top | 114.743 (0.001 over, open) and 508.477 | sign-off runs of [r18](runs/r18_release_1_1.rst) |
+| Target | Bound | Release 1.2 | Run |
+|---|---|---|---|
+| Cells added in the partition | at most 100 | 30 (4 AND2 in the banks, 26 gates for the saturation) | sign-off's frozen check in [r19](runs/r19_release_1_2.rst) |
+| Start cells moved | 0 | 0 | same |
+| Start cells removed | recorded | 0 (the stage takes out 67 fill cells, which the check does not count) | same |
+| Start cells resized | recorded | 4 Vt swaps on the build count's path | same |
+| Nets rerouted | recorded | 79 | same |
+| New cases | pass | `early_drop` in the ECO's sign-off bench, `long_chain` in `make early-drop-bench` | [r19](runs/r19_release_1_2.rst) |
+| long_chain's word 2 | 2^20 - 1 | 1,048,575 (release 1.1: 79,825, the model's 1,128,401 modulo 2^20) | `make early-drop-bench`, `make early-drop-release-1-1` |
+| Word 2 of table-full regions | recorded | table_full region 1: 9,202 before, 6,443 after; bank_limit region 2: 5,235 both; early_drop region 1: 305,201 before, 12,672 after | same |
+| Setup and hold | met at SS and FF in both modes | as release 1.1 at both levels (above) | sign-off runs of [r19](runs/r19_release_1_2.rst) |
+
+Release 1.1's own targets:
+
+| Target | Bound | Release 1.0 | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|---|---|
+| Hold buffers in a partition (`make hold-buffers`) | at most 1,500 | 6,133 | 783 | 783 | `make hold-buffers` at bbd19ce, and `flow/hold_buffers.py` on the ECO's DEF at 0d789ca |
+| Hold buffers at the top | at most 4,300 | 8,618 | 2,621 | 2,621 (release 1.1's DEF) | `make hold-buffers` at bbd19ce |
+| Cell area (um2) | below release 1.0's | 15,114.2 partition, 6,010.98 top | 14,783.4 and 5,462.44 | 14,786.3 and 5,462.44 | sign-off runs of [r18](runs/r18_release_1_1.rst) and [r19](runs/r19_release_1_2.rst) |
+| Power (mW, estimate) | below release 1.0's | 114.742 partition, 508.722 top | 114.743 (0.001 over, open) and 508.477 | 114.744 (open) and 508.481 | same |
 
 ## Status
 
@@ -74,8 +85,18 @@ not named ([r09](runs/r09_dispatch_lost_beat.rst)).
 Release 1.2 is a functional ECO on release 1.1's routed partition, and the top keeps release 1.1's netlist and
 layout. Once a bank has set its table-full flag, a later key of that bank that meets a full bucket is dropped at
 once instead of probing the rest of the bank, and the build-cycle count saturates at 2^20 - 1 instead of
-wrapping. The RTL change is the patch `eco/early_drop.patch` (commit a47b4c1), and release 1.1's RTL and scripts
-stay as they are. Nothing of release 1.2 has been built or signed off yet.
+wrapping. On release 1.1 a noisy whole-slot region built for 305,201 cycles before reporting table full, and a
+region that fits but probes 212 buckets for each of 5,300 lookups reported a wrapped word 2 (79,825 for 1,128,401
+cycles). With the ECO they take 12,672 cycles and report 1,048,575 ([r19](runs/r19_release_1_2.rst)). The change
+(RTL, cycle model, cases, partition bench and interface specification) is the patch `eco/early_drop.patch`, which
+make applies to a copy of the tree in `build/eco/early_drop/tree`, so the project's own RTL, cases and scripts stay
+release 1.1's. `flow/lre_partition/early_drop.tcl` makes the change on release 1.1's routed partition with 30
+cells and six Vt swaps, and the top is only timed again with the new partition's views and merged with its GDS.
+Both ECO configurations gave SIGNOFF PASS in the clean checkout's `make signoff`, and release 1.1's hand-off files
+and stamps stayed unchanged under the ECO's rules. Sign-off refuses to compare the top's DEF with itself, so its
+frozen check at the top compares the netlist with release 1.1's routed netlist, and `make early-drop-top-kept`
+compares the DEFs byte for byte. The saturation's branch is reached only by the `long_chain` run outside sign-off,
+which counts it as not covered. The [release notes](doc/release_notes.rst) list the changes, figures and weaknesses.
 
 ## Integration figures
 
@@ -116,7 +137,7 @@ sign-off). Utilization counts cells and macros over the core, and the top counts
 |---|---|---|---|
 | IR drop VDD, VSS (estimate) | 0.95%, 0.97% | 1.16%, 1.47% | sign-off, from release 1.1's sign-off |
 | IR drop summed over both levels | VDD 2.11%, VSS 2.44% against 3% | | sign-off, from release 1.1's sign-off |
-| SLVT share | 0% (LVT 1.6%) | 0% (LVT 0.9%) | block-figures |
+| SLVT share | at most 35% a level | 0% (LVT 1.6% and 0.9%, against 3.6% and 2.4% in release 1.0) | `make early-drop-check-cells`, `make block-figures` |
 | Utilization at the floorplan | 62.0% | 80.5% (rows 14.4%) | block-figures |
 | Utilization after routing | 64.5% (rows 56.4%) | 80.8% (rows 16.5%) | block-figures |
 | Channels | 19.45 and 19.46 um between bank columns, 93.75 um centre | 12.00 um between partitions, 11.99 um to the top region, bands 10.27 and 9.98 um | block-figures |
@@ -233,11 +254,19 @@ The top's abstract, timing models, constraints and scan description are also com
 copies them there, and the change is committed with the layout. Sign-off's rebuilt check at both levels fails
 while the committed views differ from the build's.
 
+Release 1.2's package is built under `build/eco/early_drop/`: the partition's files in `lre_partition/`, named as
+above, and the top's in `lre_top/`, where the GDS holds the new partition, the DEF is release 1.1's and the timing
+models and parasitics follow the new partition's views. `make early-drop-handoff` writes their manifest,
+`build/eco/early_drop/handoff.sha256`, and `make early-drop-refresh-views` copies the top's committed views into
+[views/early_drop](views/early_drop/README.rst), which the ECO's configurations compare. `views/lre_top` keeps
+release 1.1's.
+
 ## Where things are
 
 | Folder | Contents |
 |---|---|
 | `doc/` | the plan, the interface specification and the design review |
+| `eco/` | the early-drop ECO of release 1.2: its patch, its make rules and release 1.1's failing cases |
 | `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top level, `models/` simulation models of the macros |
 | `model/` | the Python reference model, the test-case generator and the cycle model of the build |
 | `tb/`, `tests/` | the two benches and their test plan, the cases, and the project's own tests |
@@ -246,4 +275,4 @@ while the committed views differ from the build's.
 | `tools/` | the tools' command lines, the synthesis script and notes on the tools |
 | `signoff/` | sign-off configurations, the specification's limits, and the pending list |
 | `runs/` | the runs table, run records and layout pictures |
-| `views/` | the top's committed abstract, timing models, constraints and scan description, generated by `make refresh-views` |
+| `views/` | the top's committed abstract, timing models, constraints and scan description of release 1.1 (`lre_top`, from `make refresh-views`) and release 1.2 (`early_drop`, from `make early-drop-refresh-views`) |
