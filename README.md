@@ -108,6 +108,12 @@ and flow are those of bbd19ce, on a build whose hand-off files match release 1.1
 "from release 1.1's sign-off". The top's timing rests on the partitions' timing views and every figure that
 passes an SRAM on its typical-only view, so all timing and IR figures are estimates.
 
+Release 1.2's layouts are these with the early-drop ECO in the partition. `flow/block_figures.py` on the ECO's
+partition DEF at commit 48a8fb1 gives the same figures but for the ECO's 30 cells, which it lists by name under no
+known origin, so the partition has 71,704 placed logic cells, 14,786.3 um2 of cell area and 67 fill cells fewer.
+The top's DEF is release 1.1's byte for byte, and the release 1.2 sign-off figures of both levels are in
+[r19](runs/r19_release_1_2.rst).
+
 **Cost of the approved list** (`make approved-cost` at a47b4c1, synthesis only, no layout). Both levels were
 synthesized again with the same script, constraints and Vt flavours and an empty withdrawn list. The estimated
 slack is the synthesis tool's estimate of the layout. The RTL, synthesis script and constraints have not changed
