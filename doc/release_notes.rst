@@ -7,7 +7,8 @@ Release 1.2
 Release 1.2 is release 1.1 with the early-drop ECO, a functional change to the partition made as a scripted
 stage on release 1.1's routed partition. The top keeps release 1.1's netlist and layout. ``make signoff`` from a
 clean checkout of commit 66d4808 built release 1.1, applied the ECO and gave SIGNOFF PASS on the ECO's
-configurations at both levels with ``--record``, whose figures commit 0d789ca holds (run record ``r19``). Release 1.1 stays
+configurations at both levels with ``--record``, whose figures commit 0d789ca holds. The partition's release run at
+0d789ca gave SIGNOFF PASS (run record ``r19``). Release 1.1 stays
 buildable from its own files and configurations (``make signoff-1.1``).
 
 Changes
@@ -35,8 +36,8 @@ Changes
   reset run, which ``make early-drop-bench`` keeps, since sign-off allows twelve runs.
 - Release 1.2's top views, whose timing models follow the new partition, are committed in ``views/early_drop``.
   ``make early-drop-handoff`` writes the hand-off manifest ``build/eco/early_drop/handoff.sha256``.
-- ``make ci`` runs its steps eight at a time and adds the ECO. It took 19 min 45 s on commit 5b768fa, with a
-  whole sign-off run beside it, against 44 min at release 1.1.
+- ``make ci`` runs its steps eight at a time and adds the ECO. It took 19 min 31 s on commit 48a8fb1 and 19 min
+  45 s on 5b768fa, each with a whole sign-off run beside it, against 44 min at release 1.1.
 
 Figures
 ~~~~~~~

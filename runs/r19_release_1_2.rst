@@ -167,7 +167,18 @@ branches covered. The top's ECO configuration then gave::
 with 30 of 30 mutants and 19 of 20 in control (survivor 99, proved by the project as before). Commit 0d789ca holds
 both records.
 
-CI passed on a clean clone of 5b768fa with an empty home folder in 19 min 45 s, while the partition's whole run
+Sign-off's release run of the partition's ECO configuration at 0d789ca, on the same build, then gave SIGNOFF PASS
+in about 36 minutes at ``-j 8``, with CI running beside it::
+
+    PASS  drc          3 of 3 items passed, 1878 s
+    PASS  mutants      2 of 2 items passed, 2035 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS lre_partition_early_drop: 32 passed; not applicable: antenna, levels
+
+The top's release run followed it on the same build.
+
+CI passed on a clean clone of 48a8fb1, whose files differ from 0d789ca's only in documents, in 19 min 31 s beside
+the partition's release run, and on a clean clone of 5b768fa in 19 min 45 s, while the partition's whole run
 went on beside it (load up to 29 on 15 cores), against 44 min at release 1.1. ``make ci`` now runs its steps eight
 at a time, each waiting only for what it reads; the long poles are the top's function run (about 11 min) and the
 ECO's chain of stage, views and early run.
