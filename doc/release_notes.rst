@@ -7,8 +7,9 @@ Release 1.2
 Release 1.2 is release 1.1 with the early-drop ECO, a functional change to the partition made as a scripted
 stage on release 1.1's routed partition. The top keeps release 1.1's netlist and layout. ``make signoff`` from a
 clean checkout of commit 66d4808 built release 1.1, applied the ECO and gave SIGNOFF PASS on the ECO's
-configurations at both levels with ``--record``, whose figures commit 0d789ca holds. The partition's release run at
-0d789ca gave SIGNOFF PASS (run record ``r19``). Release 1.1 stays
+configurations at both levels with ``--record``, whose figures commit 0d789ca holds. Sign-off's release runs at
+0d789ca then gave SIGNOFF PASS at both levels, and CI passed on 48a8fb1, which differs from it only in documents
+(run record ``r19``). Release 1.1 stays
 buildable from its own files and configurations (``make signoff-1.1``).
 
 Changes

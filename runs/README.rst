@@ -244,7 +244,7 @@ until sign-off. The records beside this file give the causes and fixes.
    * - release 1.2, early-drop ECO (``r19``)
      - 66d4808, 0d789ca
      - both
-     - ECO stage, then whole sign-off of the ECO configurations with ``--record``
+     - ECO stage, then whole sign-off of the ECO configurations with ``--record``, then ``--release``
      - +22.4 partition, +11.3 top (SS, func)
      - +12.1, +1.3 FF
      - 0

@@ -175,7 +175,18 @@ in about 36 minutes at ``-j 8``, with CI running beside it::
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS lre_partition_early_drop: 32 passed; not applicable: antenna, levels
 
-The top's release run followed it on the same build.
+The top's release run at 0d789ca followed on the same build and gave SIGNOFF PASS in about 71 minutes::
+
+    PASS  frozen       4 of 4 items passed, 57 s
+    PASS  mutants      2 of 2 items passed, 1178 s
+    PASS  drc          3 of 3 items passed, 4098 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lre_top_early_drop: 33 passed; not applicable: antenna
+
+The clean checkout's ``make early-drop-handoff`` manifest names commit 66d4808 and lists 28 files, among them
+``lre_partition/lre_partition.gds`` (sha256 f1368bfa), the partition's DEF (1ea54e79) and ``lre_top/lre_top.gds``
+(767f4e91). They equal the working build's byte for byte.
 
 CI passed on a clean clone of 48a8fb1, whose files differ from 0d789ca's only in documents, in 19 min 31 s beside
 the partition's release run, and on a clean clone of 5b768fa in 19 min 45 s, while the partition's whole run

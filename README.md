@@ -13,8 +13,9 @@ hardened partition `lre_partition`, with 70 SRAMs in all.
 Release 1.2 is release 1.1 with the early-drop ECO, a functional change to the partition made as a scripted
 stage on release 1.1's routed partition, and the top keeps release 1.1's netlist and layout. `make signoff` from a
 clean checkout of commit 66d4808 built release 1.1, applied the ECO and gave SIGNOFF PASS on the ECO's
-configurations at both levels with `--record` (commit 0d789ca holds the figures), and the project's checks passed
-([r19](runs/r19_release_1_2.rst)). Release 1.1 is the layout of commit bbd19ce, signed off with the release bars at
+configurations at both levels with `--record` (commit 0d789ca holds the figures), and the project's checks passed.
+Sign-off's release runs at 0d789ca then gave SIGNOFF PASS at both levels, and CI passed on 48a8fb1, which differs
+from it only in documents, in 19 min 31 s ([r19](runs/r19_release_1_2.rst)). Release 1.1 is the layout of commit bbd19ce, signed off with the release bars at
 9226b15 and 8e3913a ([r18](runs/r18_release_1_1.rst)), and `make signoff-1.1` rebuilds and signs it off from its own
 files and configurations. Release 1.0 is commit 587992f, and it is rebuilt from there
 ([r16](runs/r16_release.rst)). Two items of the project's own stay open (see Status and the
@@ -38,7 +39,7 @@ views, so timing, power and IR figures are estimates.
 | Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.95% and 0.97%, top 1.16% and 1.47% (VDD, VSS) | sign-off runs of [r19](runs/r19_release_1_2.rst) |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 30 and 19 | sign-off runs of [r19](runs/r19_release_1_2.rst) |
 | Line and branch coverage | 90% | partition 99.6% and 98.2%, top 99.6% and 98.7% | sign-off runs of [r19](runs/r19_release_1_2.rst) |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with `--record` on the ECO's configurations | sign-off runs of [r19](runs/r19_release_1_2.rst) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels on the ECO's configurations, with `--record` and then with the release bars | sign-off runs of [r19](runs/r19_release_1_2.rst) |
 
 Release 1.2's own targets, from its plan:
 
