@@ -110,8 +110,8 @@ of them what its constraints assume:
 - every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF,
 - an input arrives at most its budget after the clock edge, counted from the mean ``core_clk`` arrival at the
   block's registers, and an output is taken at most its budget before the next edge,
-- the wires between the neighbour's flops and our pins stay within those budgets, which leaves the neighbour
-  520 ps of the 870 ps cycle for the intake and 480 ps for the results.
+- the neighbour's flops and the wires to our pins stay within those budgets, 350 ps of the 870 ps cycle for the
+  intake and 390 ps for the results, which leaves the block 520 ps and 480 ps.
 
 ``s_axis_read_tready`` comes straight from a register, so the north neighbour may use it without a
 combinational path back into its own valid. The intake and the result port keep their AXI4-Stream rules, so

@@ -70,7 +70,8 @@ Signal          Meaning
 At a region's first beat the intake latches the tag and the current k, prune count and quality threshold into
 the region's descriptor, so a register write takes effect at the next region. Every base of a read whose quality
 is below the region's threshold is masked, except in the reference read, which is never masked. The first read
-of a region marked as reference is the reference. A later read with ``tuser[0]`` set is an ordinary read.
+with ``tuser[0]`` set is the reference, wherever it stands in the region. A later read with ``tuser[0]`` set is an
+ordinary read.
 
 Each region is stored in one of eight read-store slots, two per partition. A slot holds 8,192 base codes, and
 each read takes its length rounded up to a multiple of eight codes. Only whole reads are stored: the first read
@@ -79,9 +80,11 @@ reference read was not stored whole (or the region has none), the region is sent
 returns the no-reference status.
 
 While no slot is free, ``tready`` stays low outside a region, so the first beat of the next region waits for a
-slot (and so do the beats that would be discarded before it). A slot counts as taken from the edge at which its
-region's first beat is accepted. Because ``tready`` comes from a register, a beat with ``tuser[2]`` set inside an
-open region is accepted even when no slot is free, and ``tready`` then stays low until a slot is free.
+slot (and so do the beats that would be discarded before it). Because ``tready`` comes from a register, a beat
+with ``tuser[2]`` set inside an open region is accepted even when no slot is free, and ``tready`` then stays low
+until a slot is free. A region takes its slot, and counts in ``REGIONS_ACCEPTED``, as its first beat is accepted,
+except that a region started inside an open region while no slot is free takes a slot, and counts, only once one
+frees.
 
 A beat with ``tuser[2]`` set while a region is still open (no end of region seen) closes the open region as
 truncated, dropping its incomplete read, and starts a new region with that beat as the first of its first read.
@@ -122,7 +125,8 @@ Status Name            Meaning
 0      ok              haplotypes follow (possibly none, when the sink can't be reached from the source)
 1      cycle           the pruned graph has a cycle, so software reruns the region at a larger k
 2      table full      a k-mer found neither itself nor a free slot within the probe limit
-3      no reference    the region has no whole reference read, or its reference is shorter than k
+3      no reference    the region has no whole reference read, or its reference gives no k-mer (it is shorter
+                       than k, or at the partition its masked codes leave no whole window)
 ====== =============== =========================================================================================
 
 Status 3 takes precedence over 2, and 2 over 1. Every status other than ok carries no haplotypes. With status
@@ -186,9 +190,9 @@ key takes the first free slot, slot 0 before slot 1. A k-mer that finds neither 
 the table-full status, so a region reports table full exactly when more than 512 distinct keys fall into one bank,
 whatever the order in which the bank serves its lanes.
 
-**Counts.** Word 1 of the result counts the issued k-mers, including those issued after the table filled. Word 2 counts the cycles from the one in which the
-partition takes the region's header from its port register to the one in which its last k-mer leaves the bank
-pipeline.
+**Counts.** Word 1 of the result counts the issued k-mers, including those issued after the table filled. Word 2
+counts the cycles from the one in which the partition takes the region's header from its port register to the one
+in which its last k-mer leaves the bank pipeline (its edge-count write).
 
 Partition base stream
 ---------------------
@@ -217,16 +221,19 @@ k-mer from them.
 
 The partition returns each result on a 32-bit stream (``hap_valid``, ``hap_ready``, ``hap_data``,
 ``hap_last``) as the word sequence above, one word a beat, with ``hap_last`` on the last word. The partition
-accepts the next region's header while it works on the current one, and one beat behind it, but starts that
-region's build only after its result has left and its tables are cleared.
+holds ``hap_valid`` and its word until the transfer, and a base beat may be withdrawn before its transfer. The
+partition accepts the next region's header while it works on the current one, and one beat behind it, but starts
+that region's build only after its result has left and its tables are cleared.
 
 Registers
 ---------
 
 Registers are 32 bits wide on word addresses (``apb_paddr[1:0]`` is ignored). They live in the ``core_clk``
-domain behind a four-phase handshake, so each access takes a few wait states. ``apb_pstrb`` selects the bytes
-that a write changes. An access to an unlisted address, a write to a read-only register, and a write of a k
-outside 15 to 31 complete with ``apb_pslverr`` and change nothing. A read with an error returns zero.
+domain behind a four-phase handshake, so each access takes four wait states at the rated clocks. ``apb_pstrb``
+selects the bytes that a write changes. An access to an unlisted address, a write to a read-only register, and a
+write of a k outside 15 to 31 complete with ``apb_pslverr`` and change nothing. A read with an error returns zero.
+Bits outside the listed fields read as zero and are ignored by writes, so the k check looks at bits [4:0] alone,
+and only in a write of byte 0.
 
 =========== ===================== ==== ======= =====================================================================
 Address     Name                  Type Reset   Bits
@@ -235,11 +242,13 @@ Address     Name                  Type Reset   Bits
 0x004       KMER_LENGTH           RW   25      [4:0] k for new regions
 0x008       QUALITY_THRESHOLD     RW   10      [5:0] bases with a lower quality are masked
 0x00C       PRUNE_COUNT           RW   2       [7:0] edges with a lower count are pruned
-0x010       STATUS                RO   0       [7:0] slot s holds a region, [11:8] partition p is busy,
-                                               [12] the intake is inside a region
-0x014       REGIONS_ACCEPTED      RO   0       regions started at the intake
+0x010       STATUS                RO   0       [7:0] slot s holds a region, [11:8] partition p is busy, from the
+                                               dispatch of a region's header to it until the merge has taken that
+                                               region's last result word, [12] the intake is inside a region
+0x014       REGIONS_ACCEPTED      RO   0       regions that have taken a read-store slot
 0x018       RESULTS_SENT          RO   0       results whose last beat has left
-0x01C       RESULTS_FLAGGED       RO   0       results sent with a status other than ok or the truncated bit
+0x01C       RESULTS_FLAGGED       RO   0       results sent with a status other than ok or with the truncated
+                                               bit set
 0x020       LANES                 RO   LANES   hash lanes per partition
 0x100 + 8p  PART_INSERTIONS(p)    RO   0       sum of word 1 over partition p's results (p = 0 to 3)
 0x104 + 8p  PART_BUILD_CYCLES(p)  RO   0       sum of word 2 over partition p's results
@@ -253,10 +262,11 @@ Resets
 A reset of ``core_clk`` alone sets every register to its reset value and drops every region in flight: the read
 store empties, the partitions reset and clear their tables, and a result partly sent is cut without ``tlast``.
 The intake then discards beats until a start of region. An APB access whose request reaches the core side while
-the core is in reset, or is still pending there when a core reset starts, completes with ``apb_pslverr`` and has
-no effect. The APB side cannot see a core reset that begins and ends between two of its request's transfers, so
-an access whose request reaches the core only after such a reset is served as usual. A reset of ``apb_clk`` alone
-returns the APB slave to idle and changes no register, and a write that it cuts is applied whole or not at all.
+the core is in reset, or is still pending there when a core reset starts, completes with ``apb_pslverr`` once the
+core reset has ended, and has no effect. The APB side cannot see a core reset that begins and ends between two of
+its request's transfers, so an access whose request reaches the core only after such a reset is served as usual.
+A reset of ``apb_clk`` alone returns the APB slave to idle and changes no register, and a write that it cuts is
+applied whole or not at all.
 
 Both reset pins are asynchronous and pass a two-flop synchronizer. Let t0 be the first ``core_clk`` edge that
 samples ``core_rst_n`` low and t1 the first that samples it high again. The pulse must span at least three edges.

@@ -217,9 +217,10 @@ slices beside it therefore enter and leave reset one edge after the top's own po
 The core clock enters at the west edge and runs east as a trunk of inverters in the north band, on M6 and M7 with
 a repeater at most every 120 um and a node above each partition's clock pin. Each node drives that partition's
 pin and the stretches of both bands beside it, and delay lines match each group to its anchor. The partitions are
-not clocked at one latency: each one is 90 to 110 ps later than its west neighbour, and that difference falls on
-the slice hops between them, which have slack to spare. The top region and its ports then sit at about 610 ps at
-SS, where a single tree across the strip gave 950 ps and cost about 100 ps of derate on every port path.
+not clocked at one latency: each one is clocked later than its west neighbour, and that difference falls on the
+slice hops between them, which have slack to spare. The clock then reaches the top region and its ports well
+before the 950 ps at SS that a single tree across the strip gave, which cost about 100 ps of derate on every port
+path. The integration notes give the layout's arrivals (Clocks section).
 
 The top region hangs on one node in its middle, ``clock_region``. A delay line from the root to that node matches
 the region with ``u_part0`` and the bands beside it. Below the node, the tap of the region's registers and the tap
