@@ -348,8 +348,8 @@ SIGNOFF_JOBS ?= 6
 ci:
 	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target ci-steps
 
-ci-steps: ci-function ci-layout ci-early-drop ci-early equiv scan-shift scan-shift-fault flat-timing clock-report \
-	flat-timing-cases ci-model
+ci-steps: ci-function ci-layout ci-early-drop ci-bridge-reset ci-early equiv scan-shift scan-shift-fault flat-timing \
+	clock-report flat-timing-cases ci-model
 
 # Model, benches, unit tests and proofs
 .PHONY: design-files-check model-tests case-files-check macro-models refill
@@ -478,16 +478,15 @@ ci-early-top: $(BUILD)/lre_top/place.odb
 # The ECO reads release 1.1's routed partition and top as plain inputs, which its own rules never make,
 # so each of its layout steps runs in a make of its own once those are built, one after the other. Its
 # benches, the long-chain run and release 1.1's RTL on the new cases read the patched copy alone.
-ci_early_drop_steps := bench-partition bench-top stage partition top checks early-partition early-top
+# Release 1.2's own top step, which copied release 1.1's top and timed it with the new partition, gives way to
+# the bridge-reset ECO's top, so it runs in neither CI nor make signoff.
+ci_early_drop_steps := bench-partition stage partition checks early-partition
 .PHONY: ci-early-drop $(addprefix ci-early-drop-,$(ci_early_drop_steps))
 ci-early-drop: $(addprefix ci-early-drop-,$(ci_early_drop_steps)) early-drop-fourstate early-drop-bench early-drop-release-1-1
 
 ci-early-drop-bench-partition: early-drop-tree
 	$(SIGNOFF) run signoff/lre_partition_early_drop.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 		--out $(CI_OUT)/lre_partition_early_drop
-
-ci-early-drop-bench-top: early-drop-tree
-	$(SIGNOFF) run signoff/lre_top_early_drop.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lre_top_early_drop
 
 # The early run needs only the ECO stage's DEF, so it goes beside the views and equivalence.
 ci-early-drop-stage: early-drop-tree eco-partition $(CELLS)/withdrawn.tcl
@@ -496,28 +495,41 @@ ci-early-drop-stage: early-drop-tree eco-partition $(CELLS)/withdrawn.tcl
 ci-early-drop-partition: ci-early-drop-stage
 	$(MAKE) early-drop-views early-drop-equiv
 
-# The top is timed again from release 1.1's hand-off netlists, parasitics and constraints.
-ci-early-drop-top: ci-early-drop-partition eco-top $(foreach view,slow fast,$(foreach mode,$(FLAT_MODES),\
-		$(call timing_inputs_views,$(view),$(mode)) $(call timing_inputs_flat,$(view),$(mode))))
-	$(MAKE) early-drop-top
-
-ci-early-drop-checks: ci-early-drop-top
-	$(MAKE) early-drop-checks
+ci-early-drop-checks: ci-early-drop-partition eco-top
+	$(MAKE) $(EARLY_DROP_TOP)/eco.odb early-drop-checks
 
 ci-early-drop-early-partition: ci-early-drop-stage
 	$(SIGNOFF) run signoff/lre_partition_early_drop.toml --early $(EARLY_DROP_PARTITION)/early_drop.def -j $(SIGNOFF_JOBS) \
 		--out $(CI_OUT)/early_lre_partition_early_drop
 
-# The top keeps release 1.1's placement, so its placed DEF is judged with the ECO partition's views. Its
-# routed DEF took the early run 528 s against 92 s for the placed one, with the same constraints.
-ci-early-drop-early-top: ci-early-drop-partition $(BUILD)/lre_top/place.odb
-	$(SIGNOFF) run signoff/lre_top_early_drop.toml --early $(BUILD)/lre_top/place.def -j $(SIGNOFF_JOBS) \
-		--out $(CI_OUT)/early_lre_top_early_drop
+# Bridge-reset ECO
+# Its top step reads release 1.1's routed top and the early-drop partition's views. The unit runs, the
+# four-state runs and the bench read the patched copy alone. The early run takes the ECO's database after
+# its placement, before its routes.
+ci_bridge_reset_steps := bench top checks early
+.PHONY: ci-bridge-reset $(addprefix ci-bridge-reset-,$(ci_bridge_reset_steps))
+ci-bridge-reset: $(addprefix ci-bridge-reset-,$(ci_bridge_reset_steps)) bridge-reset-unit bridge-reset-release-1-2 \
+	bridge-reset-fourstate
+
+ci-bridge-reset-bench: bridge-reset-tree
+	$(SIGNOFF) run signoff/lre_top_bridge_reset.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/lre_top_bridge_reset
+
+ci-bridge-reset-top: ci-early-drop-partition eco-top
+	$(MAKE) bridge-reset-top bridge-reset-views bridge-reset-equiv
+
+ci-bridge-reset-checks: ci-bridge-reset-top
+	$(MAKE) bridge-reset-checks
+
+ci-bridge-reset-early: ci-bridge-reset-top
+	$(SIGNOFF) run signoff/lre_top_bridge_reset.toml --early $(BRIDGE_RESET_TOP)/bridge_reset_place.odb -j $(SIGNOFF_JOBS) \
+		--out $(CI_OUT)/early_lre_top_bridge_reset
 
 test: ci
 
 # Whole sign-off from the routed layouts, with the project's own checks
-# make signoff builds release 1.1, applies the early-drop ECO to it and signs off the ECO's configurations.
+# make signoff builds release 1.1, applies the early-drop ECO to its partition and the bridge-reset ECO to its
+# top, and signs off the partition's early-drop configuration and the top's bridge-reset configuration.
 # signoff-1.1 signs off release 1.1's own. The partition goes first, because the top's levels check reads
 # the partition's verdict on the same GDS; the ECO's top finds it through its macro's report.
 # SIGNOFF_FLAGS=--record writes a layout's figures to runs/signoff.csv, and SIGNOFF_FLAGS=--release then applies
@@ -525,10 +537,12 @@ test: ci
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.1
 signoff: gds handoff
-	$(MAKE) early-drop-views early-drop-top early-drop-top-views early-drop-equiv early-drop-checks early-drop-fourstate \
-		early-drop-bench early-drop-release-1-1 early-drop-handoff early-drop-release-intact
+	$(MAKE) early-drop-views early-drop-equiv $(EARLY_DROP_TOP)/eco.odb early-drop-checks early-drop-fourstate \
+		early-drop-bench early-drop-release-1-1 early-drop-release-intact
+	$(MAKE) bridge-reset-views bridge-reset-equiv bridge-reset-checks bridge-reset-unit bridge-reset-release-1-2 \
+		bridge-reset-fourstate bridge-reset-handoff
 	$(SIGNOFF) run signoff/lre_partition_early_drop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/lre_top_early_drop.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/lre_top_bridge_reset.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-1.1: gds handoff
 	$(MAKE) fourstate equiv check-cells check-floorplan check-route scan-shift scan-shift-fault gate-probe gate-probe-fault \
@@ -607,6 +621,7 @@ include flow/flat_timing.mk
 include flow/hold_margins.mk
 include eco/early_drop.mk
 include eco/early_drop_cases.mk
+include eco/bridge_reset.mk
 
 # Strip hops
 # Worst setup and hold slack of every hop of the base and result streams and their readies, between
