@@ -50,7 +50,7 @@ $(BRIDGE_RESET_TOP)/synth.v: $(BRIDGE_RESET_TOP)/synth.sha256
 # touched endpoints before (on release 1.1's parasitics) and after.
 bridge_reset_start = $(RELEASE)/lre_top/eco
 bridge_reset_env = $(call layout_env,lre_top) OUT=$(BRIDGE_RESET_TOP) START_DB=$(bridge_reset_start).odb \
-	START_SPEF=$(bridge_reset_start).spef $(early_drop_top_env)
+	START_SPEF=$(bridge_reset_start).spef START_CHAINS=$(RELEASE)/lre_top/scan_chains.tsv $(early_drop_top_env)
 bridge_reset_scripts = flow/lre_top/bridge_reset.tcl flow/eco_gates.tcl flow/lre_top/setup.tcl $(LAYOUT_SCRIPTS) \
 	$(eco_scripts)
 bridge_reset_partition_views = $(call early_drop_view,.lef) $(call early_drop_view,_slow.lib) \
@@ -59,11 +59,14 @@ bridge_reset_partition_views = $(call early_drop_view,.lef) $(call early_drop_vi
 bridge-reset-top: $(BRIDGE_RESET_TOP)/bridge_reset.odb
 
 $(BRIDGE_RESET_TOP)/bridge_reset.sha256: $(bridge_reset_start).odb $(bridge_reset_start).spef \
-		$(RELEASE)/cells/withdrawn.txt $(bridge_reset_partition_views) FORCE
-	$(call stamp,$(bridge_reset_scripts) $(bridge_reset_start).odb $(bridge_reset_start).spef constraints/lre_top.sdc \
-		$(CELLS)/withdrawn.txt $(bridge_reset_partition_views),$(bridge_reset_env) $(shell $(LAYOUT_VERSION) 2>&1))
+		$(RELEASE)/lre_top/scan_chains.tsv $(RELEASE)/cells/withdrawn.txt $(bridge_reset_partition_views) FORCE
+	$(call stamp,$(bridge_reset_scripts) $(bridge_reset_start).odb $(bridge_reset_start).spef \
+		$(RELEASE)/lre_top/scan_chains.tsv constraints/lre_top.sdc $(CELLS)/withdrawn.txt $(bridge_reset_partition_views),\
+		$(bridge_reset_env) $(shell $(LAYOUT_VERSION) 2>&1))
 
-$(BRIDGE_RESET_TOP)/bridge_reset.odb $(BRIDGE_RESET_TOP)/bridge_reset.def &: $(BRIDGE_RESET_TOP)/bridge_reset.sha256
+# The stage adds three scan flops, so it writes the top's chain order again.
+$(BRIDGE_RESET_TOP)/bridge_reset.odb $(BRIDGE_RESET_TOP)/bridge_reset.def $(BRIDGE_RESET_TOP)/scan_chains.tsv &: \
+		$(BRIDGE_RESET_TOP)/bridge_reset.sha256
 	env $(bridge_reset_env) $(LAYOUT) -log $(BRIDGE_RESET_TOP)/bridge_reset.log flow/lre_top/bridge_reset.tcl
 
 # Top views
@@ -95,11 +98,11 @@ $(call bridge_reset_view,_%.lib) $(call bridge_reset_view,_%.spef) &: $(BRIDGE_R
 	env $(bridge_reset_handoff_env) PARTITION_TYPICAL_LIB=$(call early_drop_view,_typical.lib) VIEW=$* \
 		LIB_CORNER=$(call view_corner,$*) $(LAYOUT) -log $(BRIDGE_RESET_TOP)/handoff_$*.log flow/handoff.tcl
 
-$(call bridge_reset_view,.scan): $(call bridge_reset_view,.v) $(call early_drop_view,.v) $(RELEASE)/lre_top/scan_chains.tsv \
+$(call bridge_reset_view,.scan): $(call bridge_reset_view,.v) $(call early_drop_view,.v) $(BRIDGE_RESET_TOP)/scan_chains.tsv \
 		$(RELEASE)/lre_partition/scan_chains.tsv flow/scan_description.py flow/scan_shift.py
 	$(PYTHON) flow/scan_description.py $(subst $(call scan_netlist,lre_partition):,$(call early_drop_view,.v):,\
 		$(subst $(call scan_chains,lre_partition),$(RELEASE)/lre_partition/scan_chains.tsv,\
-		$(call scan_words,lre_top,$<,$(RELEASE)/lre_top/scan_chains.tsv))) --out $@
+		$(call scan_words,lre_top,$<,$(BRIDGE_RESET_TOP)/scan_chains.tsv))) --out $@
 
 $(call bridge_reset_view,.def): $(BRIDGE_RESET_TOP)/bridge_reset.odb
 	cp $(BRIDGE_RESET_TOP)/bridge_reset.def $@
@@ -180,10 +183,10 @@ bridge-reset-check-route:
 	  | grep -E '^(FAIL|OPEN|ROUTE CHECK)'; \
 	exit $$status
 
-bridge-reset-scan-shift: $(call bridge_reset_view,.v) $(call early_drop_view,.v) $(RELEASE)/lre_top/scan_chains.tsv
+bridge-reset-scan-shift: $(call bridge_reset_view,.v) $(call early_drop_view,.v) $(BRIDGE_RESET_TOP)/scan_chains.tsv
 	@mkdir -p $(BRIDGE_RESET_CHECKS)/scan_shift/lre_top
 	$(PYTHON) flow/scan_shift.py $(subst $(call scan_netlist,lre_partition):,$(call early_drop_view,.v):,\
-		$(call scan_words,lre_top,$<,$(RELEASE)/lre_top/scan_chains.tsv)) \
+		$(call scan_words,lre_top,$<,$(BRIDGE_RESET_TOP)/scan_chains.tsv)) \
 		--out $(BRIDGE_RESET_CHECKS)/scan_shift/lre_top
 	$(call NETLIST_SIMULATE,$(BRIDGE_RESET_CHECKS)/scan_shift/lre_top/files.f,scan_shift_tb) 2>&1 \
 		| tee $(BRIDGE_RESET_CHECKS)/scan_shift/lre_top/sim.log

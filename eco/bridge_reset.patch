@@ -8,41 +8,46 @@ diff --git a/doc/integration.rst b/doc/integration.rst
 -                emptied, a partly sent result cut without ``tlast``, an APB access that meets it
 -                ended with ``apb_pslverr``
 +                emptied, a partly sent result cut without ``tlast``, an APB access that the core
-+                has not answered ended with ``apb_pslverr`` once the reset has ended
++                has not answered, or answered just before the reset, ended with ``apb_pslverr``
  ``apb_rst_n``   the APB slave back to idle, no register changed
  =============== ==================================================================================
  
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -286,9 +286,12 @@
+@@ -285,10 +285,15 @@
+ 
  A reset of ``core_clk`` alone sets every register to its reset value and drops every region in flight: the read
  store empties, the partitions reset and clear their tables, and a result partly sent is cut without ``tlast``.
- The intake then discards beats until a start of region. An APB access whose request reaches the core side while
+-The intake then discards beats until a start of region. An APB access whose request reaches the core side while
 -the core is in reset, or is still pending there when a core reset starts, completes with ``apb_pslverr`` once the
 -core reset has ended, and has no effect. The APB side cannot see a core reset that begins and ends between two of
 -its request's transfers, so an access whose request reaches the core only after such a reset is served as usual.
-+the core is in reset, or that the core side has not answered when a core reset starts, completes with
-+``apb_pslverr`` once the core reset has ended, and has no effect. An access that the core side has answered
-+before the reset starts completes with that answer, even while the core is in reset, so a read returns the value
-+that it read and a write has been applied once. The APB side cannot see a core reset that begins and ends between
++The intake then discards beats until a start of region. The core side answers each APB access at a ``core_clk``
++edge, and with t0 as defined below, an access answered at edge t0 - 5 or earlier completes with that answer. A
++core reset withdraws an answer given at edges t0 - 4 to t0 + 2, and the access then completes with
++``apb_pslverr`` and a read of zero, possibly while the core is still in reset. An APB access whose request reaches
++the core side while the core is in reset, or that the core side has not answered by edge t0 + 2, completes with
++``apb_pslverr`` once the core reset has ended. An access that completes with an error has no effect, since the
++reset sets every register to its reset value. The APB side cannot see a core reset that begins and ends between
 +two of its request's transfers, so an access whose request reaches the core only after such a reset is served as
 +usual.
  A reset of ``apb_clk`` alone returns the APB slave to idle and changes no register, and a write that it cuts is
  applied whole or not at all.
  
-@@ -314,6 +317,7 @@
+@@ -314,6 +319,8 @@
  register write and a region's first beat in one cycle             either value is used, order free
  k written while regions wait in slots                             each region keeps the values of its first beat
  APB request reaching the core during a core reset                 ``apb_pslverr``, no effect
-+core reset after the core side has answered an APB access         the access completes with that answer
++core reset after the core side has answered an APB access         the answer if given at edge t0 - 5 or earlier,
++                                                                  otherwise ``apb_pslverr`` and a read of zero
  results of two partitions ready together                          taken in turn, order free
  slot chosen for a region                                          an idle partition's, otherwise free
  start of region while a region is open                            the open region closes as truncated
 diff --git a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -255,8 +255,11 @@
+@@ -255,8 +255,12 @@
  
  The only crossings are the APB bridge and the reset synchronizers. A short core reset can fall between two
  ``apb_clk`` edges, so the APB side never sees it. We keep the core side's request synchronizer running through
@@ -50,9 +55,10 @@ diff --git a/doc/plan.rst b/doc/plan.rst
 -stops a held request from replaying its write.
 +reset, and after reset a request that the core side has not answered is answered with an error and no register
 +access, which stops a held request from replaying its write. The response that the APB side takes on the
-+synchronized acknowledge changes only as the acknowledge rises. A core reset leaves the response alone and lets
-+the acknowledge fall only once the request has, because the APB side may already be taking a response whose
-+acknowledge it has seen, and a new acknowledge in that window would change the response under it.
++synchronized acknowledge changes as the acknowledge rises. A core reset keeps the acknowledge high until the
++request falls, and it withdraws an answer (an error and a read of zero) only in the answer's first seven
++``core_clk`` cycles, about 6 ns. The APB side takes a response two ``apb_clk`` periods after the acknowledge rises
++at the earliest, so the response never changes while the APB side may be taking it.
  
  Scan and clock gating
  ---------------------
@@ -70,15 +76,41 @@ diff --git a/rtl/top/lre_apb_bridge.sv b/rtl/top/lre_apb_bridge.sv
  module lre_apb_bridge (
    input  logic        apb_clk,
    input  logic        apb_port_reset_n,
-@@ -120,15 +120,17 @@
+@@ -102,10 +102,11 @@
+ 
+   // Core side
+ 
+-  logic core_reset_n;
+-  logic request_sync;
+-  logic request_stale;
+-  logic access_done;
++  logic       core_reset_n;
++  logic       request_sync;
++  logic       request_stale;
++  logic       access_done;
++  logic [2:0] answer_age;
+ 
+   always_ff @(posedge core_clk)
+     core_reset_n <= core_port_reset_n;
+@@ -119,16 +120,31 @@
+     .sync_out (request_sync)
    );
  
++  // Cycles since the acknowledge rose, up to 7
++  always_ff @(posedge core_clk) begin
++    if (!acknowledge)
++      answer_age <= 3'd0;
++    else if (answer_age != 3'd7)
++      answer_age <= answer_age + 3'd1;
++  end
++
    // The response is taken one cycle after the access, when the register block's
 -  // read data has been registered.
-+  // read data has been registered. It changes only as the acknowledge rises.
-+  // A core reset keeps the response, and lets the acknowledge fall only after
-+  // the request has, because the APB side may already be taking the response
-+  // of an acknowledge that it has seen.
++  // read data has been registered, and it changes as the acknowledge rises.
++  // A core reset lets the acknowledge fall only once the request has, and it
++  // withdraws an answer only in the answer's first seven cycles. The APB side
++  // can take a response two apb_clk periods after the acknowledge rises at the
++  // earliest, so the response never changes while the APB side may take it.
    always_ff @(posedge core_clk) begin
      if (!core_reset_n) begin
 -      acknowledge <= 1'b0;
@@ -89,10 +121,14 @@ diff --git a/rtl/top/lre_apb_bridge.sv b/rtl/top/lre_apb_bridge.sv
 -      response_error <= 1'b1;
 +      if (!request_sync)
 +        acknowledge <= 1'b0;
++      if (acknowledge && answer_age != 3'd7) begin
++        response_data <= 32'd0;
++        response_error <= 1'b1;
++      end
      end else begin
        access_valid <= 1'b0;
        access_done <= access_valid;
-@@ -140,6 +142,8 @@
+@@ -140,6 +156,8 @@
          response_error <= access_error;
        end else if (request_sync && !acknowledge && request_stale) begin
          acknowledge <= 1'b1;

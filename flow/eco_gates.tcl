@@ -98,14 +98,31 @@ proc is_fill {inst} {
   return 0
 }
 
+# The mean of the placed pins that the cell's nets reach, leaving out nets of
+# more than 16 pins, such as clocks and the scan enable, unless the cell has
+# no other
 proc connected_point {inst} {
+  set point [pins_point $inst 16]
+  if {$point eq ""} {
+    set point [pins_point $inst 0]
+  }
+  if {$point eq ""} {
+    error "eco gates: [$inst getName] connects to no placed pin"
+  }
+  return $point
+}
+
+proc pins_point {inst largest} {
   global new_cells
   set x 0
   set y 0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {$largest > 0 && [llength [$net getITerms]] > $largest} {
       continue
     }
     foreach other [$net getITerms] {
@@ -120,7 +137,7 @@ proc connected_point {inst} {
     }
   }
   if {$count == 0} {
-    error "eco gates: [$inst getName] connects to no placed pin"
+    return {}
   }
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }

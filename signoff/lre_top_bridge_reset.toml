@@ -9,12 +9,14 @@ def = "build/eco/bridge_reset/lre_top/bridge_reset.def"
 gds = "build/eco/bridge_reset/lre_top/lre_top.gds"
 
 # Release 1.2's routed top, whose DEF is release 1.1's
-# The ECO frees no gate. The fill that it takes out beside the new cells is not a start cell to the
-# check, so nothing is excepted.
+# The ECO adds three flops, which count the cycles since the bridge's acknowledge rose, on a clock leaf
+# of the bridge. It frees no gate, and the fill that it takes out beside the new cells is not a start
+# cell to the check.
 [frozen]
 start = "build/lre_top/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO adds gates in place of fill between the bridge's old next-state logic and its response and acknowledge registers, and moves and removes no start cell; the check counts no removed start cell, since fill is not one, so nothing is excepted"
+except = ["u_apb_bridge.answer_age[0]$_DFFE_PP_", "u_apb_bridge.answer_age[1]$_DFFE_PP_", "u_apb_bridge.answer_age[2]$_DFFE_PP_"]
+reason = "the ECO adds gates and three scan flops in place of fill around the bridge's response and acknowledge registers and moves and removes no start cell; the three flops are the new sinks of the clock tree, on the leaf of the bridge's response error flop, and join its scan chain after it"
 
 # ECO targets
 [[goal]]
@@ -80,7 +82,7 @@ reason = "held in apb_clk from the request's rise until the acknowledge returns,
 scheme = "qualified"
 from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
 to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
-reason = "written in core_clk only as the acknowledge rises, which waits for the request, and held until its next rise, which waits for the request to fall and rise again, also across a core reset, since the acknowledge then falls only with the request; taken in apb_clk only on the synchronized acknowledge while the request is high"
+reason = "written in core_clk as the acknowledge rises, or by a core reset within seven core_clk cycles of that rise, and otherwise held until the next rise, which waits for the request to fall and rise again, also across a core reset, since the acknowledge then falls only with the request; taken in apb_clk only on the synchronized acknowledge while the request is high, which is two apb_clk periods after the rise at the earliest, so the response has settled for more than 10 ns when it is taken"
 
 # Scan inputs
 [[crossing]]

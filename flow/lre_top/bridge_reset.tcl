@@ -86,6 +86,124 @@ set not_stale [pin_net $stale_flop QN]
 set acknowledge_low [pin_net $acknowledge QN]
 set not_done [pin_net $done_flop QN]
 
+# Answer age
+# Three new scan flops count the cycles since the acknowledge rose, up to 7:
+# next = acknowledge & (age + 1, or 7 once all ones). They take the error
+# flop's clock and scan enable.
+set age_names {}
+set age_flops {}
+set age_low {}
+foreach bit {0 1 2} {
+  set name [string map {response_data answer_age} [[dict get $responses $bit] getName]]
+  set flop [odb::dbInst_create $block [usable SDFHx2_ASAP7_75t_R] $name]
+  foreach pin {CLK SE} {
+    [$flop findITerm $pin] connect [pin_net $error_flop $pin]
+    touch_net [pin_net $error_flop $pin]
+  }
+  set low [new_net bridge_reset_age_low_$bit]
+  [$flop findITerm QN] connect $low
+  touch_net $low
+  lappend new_cells $flop
+  lappend age_flops $flop
+  lappend age_low $low
+  lappend age_names [plain_name $flop]
+}
+lassign $age_low age0_low age1_low age2_low
+set age_full [new_net bridge_reset_age_full]
+new_cell NOR3x1_ASAP7_75t_R bridge_reset_age_full_gate [list A $age0_low B $age1_low C $age2_low] $age_full
+set acknowledge_high [new_net bridge_reset_acknowledge_high]
+new_cell INVx1_ASAP7_75t_R bridge_reset_acknowledge_high_gate [list A $acknowledge_low] $acknowledge_high
+set carry_low [new_net bridge_reset_age_carry_low]
+new_cell OR2x2_ASAP7_75t_R bridge_reset_age_carry_low_gate [list A $age0_low B $age1_low] $carry_low
+set count_1 [new_net bridge_reset_age_count_1]
+new_cell XOR2x1_ASAP7_75t_R bridge_reset_age_count_1_gate [list A $age1_low B $age0_low] $count_1
+set count_2 [new_net bridge_reset_age_count_2]
+new_cell XOR2x1_ASAP7_75t_R bridge_reset_age_count_2_gate [list A $age2_low B $carry_low] $count_2
+foreach bit {0 1 2} count [list $age0_low $count_1 $count_2] {
+  set next [new_net bridge_reset_age_next_$bit]
+  new_cell OA21x2_ASAP7_75t_R bridge_reset_age_next_${bit}_gate [list A1 $count A2 $age_full B $acknowledge_high] $next
+  [[lindex $age_flops $bit] findITerm D] connect $next
+}
+
+# The counter's flops join the error flop's chain right after it, and the
+# chain's next element now takes the last of them.
+set chains_in [env_required START_CHAINS]
+set channel [open $chains_in]
+set chain_rows [split [string trimright [read $channel] \n] \n]
+close $channel
+set error_name [plain_name $error_flop]
+set error_row -1
+foreach row $chain_rows {
+  incr error_row
+  if {[lindex [split $row \t] 3] eq $error_name} {
+    break
+  }
+}
+if {[lindex [split [lindex $chain_rows $error_row] \t] 3] ne $error_name} {
+  error "bridge reset: $error_name is on no chain in $chains_in"
+}
+lassign [split [lindex $chain_rows $error_row] \t] error_chain error_position
+set next_row [lindex $chain_rows [expr {$error_row + 1}]]
+lassign [split $next_row \t] next_chain next_position next_kind next_name
+if {$next_chain ne $error_chain || $next_kind ne "flop"} {
+  error "bridge reset: the element after $error_name on chain $error_chain is not a flop: $next_row"
+}
+set next_flop NULL
+foreach inst [$block getInsts] {
+  if {[plain_name $inst] eq $next_name} {
+    set next_flop $inst
+    break
+  }
+}
+if {$next_flop eq "NULL"} {
+  error "bridge reset: no instance $next_name"
+}
+set error_low [pin_net $error_flop QN]
+set next_scan [pin_net $next_flop SI]
+if {[$next_scan getName] eq [$error_low getName]} {
+  set hop [$next_flop findITerm SI]
+} else {
+  set hop NULL
+  foreach iterm [$next_scan getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set hop [[$iterm getInst] findITerm A]
+    }
+  }
+  if {$hop eq "NULL" || [[$hop getNet] getName] ne [$error_low getName]} {
+    error "bridge reset: $next_name's scan input is not driven by $error_name"
+  }
+}
+touch_net $error_low
+$hop disconnect
+$hop connect [lindex $age_low 2]
+[[lindex $age_flops 0] findITerm SI] connect $error_low
+[[lindex $age_flops 1] findITerm SI] connect [lindex $age_low 0]
+[[lindex $age_flops 2] findITerm SI] connect [lindex $age_low 1]
+set chain_rows [linsert $chain_rows [expr {$error_row + 1}] \
+  {*}[lmap name $age_names {format "%s\t0\tflop\t%s" $error_chain $name}]]
+set channel [open $out_dir/scan_chains.tsv w]
+set position 0
+set previous_chain ""
+foreach row $chain_rows {
+  if {[string index $row 0] eq "#"} {
+    puts $channel $row
+    continue
+  }
+  set fields [split $row \t]
+  if {[lindex $fields 0] ne $previous_chain} {
+    set position 0
+    set previous_chain [lindex $fields 0]
+  }
+  puts $channel [join [lreplace $fields 1 1 $position] \t]
+  incr position
+}
+close $channel
+puts "bridge reset: [join $age_names {, }] on chain $error_chain after $error_name, before $next_name"
+
+# A reset withdraws an answer in its first seven cycles:
+# withdraw = in reset && acknowledge && age != 7
+set withdraw [new_net bridge_reset_withdraw]
+
 # stale_answer = request && !acknowledge && stale && !done, the branch that
 # answers a request left over from a reset
 set request_stale [new_net bridge_reset_request_stale]
@@ -110,13 +228,19 @@ set running_nets {}
 for {set group 0} {$group < $groups} {incr group} {
   set running [new_net bridge_reset_running_$group]
   new_cell INVx2_ASAP7_75t_R bridge_reset_running_${group}_gate [list A $in_reset] $running
+  if {$group == 0} {
+    new_cell NOR3x1_ASAP7_75t_R bridge_reset_withdraw_gate [list A $running B $acknowledge_low C $age_full] $withdraw
+  }
+  set cleared [new_net bridge_reset_cleared_$group]
+  new_cell OR2x2_ASAP7_75t_R bridge_reset_cleared_${group}_gate [list A $running B $withdraw] $cleared
   set keep [new_net bridge_reset_keep_$group]
   new_cell NAND3x1_ASAP7_75t_R bridge_reset_keep_${group}_gate \
     [list A $request_stale B $acknowledge_low C $not_done] $keep
   lappend running_nets $running
 
-  # D = running ? old & keep : Q, as OAI21(running, QN, NAND2(old, keep)),
-  # since old is 0 in reset
+  # D = running ? old & keep : Q & !withdraw, as
+  # OAI21(running | withdraw, QN, NAND2(old, keep)), since old is 0 in reset
+  # and withdraw is 0 outside it
   foreach entry [lrange $placed [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]] {
     set bit [lindex $entry 0]
     set flop [dict get $responses $bit]
@@ -124,17 +248,19 @@ for {set group 0} {$group < $groups} {incr group} {
     set masked [new_net bridge_reset_response_masked_$bit]
     new_cell NAND2x1_ASAP7_75t_R bridge_reset_response_mask_${bit}_gate [list A $old B $keep] $masked
     new_cell OAI21x1_ASAP7_75t_R bridge_reset_response_${bit}_gate \
-      [list A1 $running A2 [pin_net $flop QN] B $masked] $next
+      [list A1 $cleared A2 [pin_net $flop QN] B $masked] $next
   }
 }
 
-# Error: D = running ? old | stale_answer : Q, as
-# OAI21(running, QN, OAI21(old, stale_answer, running))
+# Error: D = running ? old | stale_answer : Q | withdraw, as
+# OR2(OAI21(running, QN, OAI21(old, stale_answer, running)), withdraw)
 lassign [cut_input $error_flop D bridge_reset_error] old next
 set masked [new_net bridge_reset_error_masked]
+set held [new_net bridge_reset_error_held]
 set running [lindex $running_nets end]
 new_cell OAI21x1_ASAP7_75t_R bridge_reset_error_mask_gate [list A1 $old A2 $stale_answer B $running] $masked
-new_cell OAI21x1_ASAP7_75t_R bridge_reset_error_gate [list A1 $running A2 [pin_net $error_flop QN] B $masked] $next
+new_cell OAI21x1_ASAP7_75t_R bridge_reset_error_gate [list A1 $running A2 [pin_net $error_flop QN] B $masked] $held
+new_cell OR2x2_ASAP7_75t_R bridge_reset_error_withdraw_gate [list A $held B $withdraw] $next
 
 # Acknowledge: in reset it falls only with the request, so
 # D = old | (!running && acknowledge && request), and old is 0 in reset

@@ -17,9 +17,10 @@ RTL = ["rtl/top/lre_regs.sv", "rtl/common/lre_sync.sv"]
 FAULT = ("      if (!request_sync)\n        acknowledge <= 1'b0;\n",
          "      acknowledge <= 1'b0;\n")
 
-COUNTS = re.compile(r"BRIDGE CHECK COUNTS (\d+) response changes judged, (\d+) held changes judged, (\d+) failures")
+COUNTS = re.compile(r"BRIDGE CHECK COUNTS (\d+) captures judged, (\d+) response changes seen, "
+                    r"(\d+) held changes judged, (\d+) failures")
 FINDINGS = ("BRIDGE CHECK FAIL", "OUTCOME FAIL")
-SUMMARY = ("BASELINE", "SWEEP", "BRIDGE CHECK COUNTS", "BENCH")
+SUMMARY = ("BASELINE", "SWEEP", "BRIDGE CHECK MARGIN", "BRIDGE CHECK COUNTS", "BENCH")
 
 
 def build(folder, bridge, threads):
@@ -59,10 +60,10 @@ def simulate(folder, timeout, printed):
         problems.append("no BENCH PASS line")
     if counts is None:
         problems.append("the checker's count line is missing, so the checker was not bound or did not finish")
-    elif int(counts.group(1)) == 0 or int(counts.group(2)) == 0:
-        problems.append("the checker judged no change of one kind")
-    elif int(counts.group(3)) != 0:
-        problems.append(f"the checker counts {counts.group(3)} failures")
+    elif int(counts.group(1)) == 0 or int(counts.group(2)) == 0 or int(counts.group(3)) == 0:
+        problems.append("the checker judged no capture, or saw no change of one kind")
+    elif int(counts.group(4)) != 0:
+        problems.append(f"the checker counts {counts.group(4)} failures")
     if findings:
         problems.append(f"{len(findings)} failure lines printed")
     return not problems, bool(findings), problems, summary, findings, time.time() - start

@@ -1,19 +1,18 @@
 // Data held across the register bridge's crossings, for the bridge's unit bench
 module lre_bridge_checks (
   input logic        apb_clk,
-  input logic        core_clk,
   input logic        request,
   input logic        acknowledge,
-  input logic        acknowledge_stage1,
   input logic        acknowledge_synced,
   input logic        request_stage1,
   input logic        request_synced,
   input logic [32:0] response,
-  input logic [63:0] held
+  input logic [19:0] held
 );
 
   localparam int PRINTED = 20;
 
+  int captures = 0;
   int response_changes = 0;
   int held_changes = 0;
   int failures = 0;
@@ -25,37 +24,49 @@ module lre_bridge_checks (
     lre_bridge_tb.check_failed();
   endfunction
 
-  // Response against the APB side's view of the acknowledge
-  // A change made at one edge is seen at the next, so each edge judges the previous one with the stages
-  // kept from it. The bench never lets an apb_clk edge meet a core_clk edge.
+  // Response against the APB side's capture
+  // The APB side loads apb_prdata and apb_pslverr at an edge that finds its request and the synchronized
+  // acknowledge both high, and it takes the response bus there with no synchronizer of its own, so the response
+  // must have stood still for the whole apb_clk period (10 ns) before that edge. Request and acknowledge are read
+  // before the edge's own updates, and the bench never lets an apb_clk edge meet a core_clk edge.
 
-  bit          response_started = 1'b0;
-  realtime     response_edge;
-  logic [32:0] response_before;
-  bit          response_open;
-  logic [2:0]  response_stages;
+  bit      response_seen = 1'b0;
+  realtime response_change;
+  bit      apb_started = 1'b0;
+  realtime apb_edge;
+  bit      margin_seen = 1'b0;
+  realtime smallest_margin;
 
-  always @(posedge core_clk) begin
-    if (response_started && response != response_before) begin
-      response_changes++;
-      if (response_open)
-        report(response_edge, $sformatf("%s (request %b, acknowledge stages %b)",
-                                        $sformatf("response changed from %h to %h while the APB side may take it",
-                                                  response_before, response),
-                                        response_stages[2], response_stages[1:0]));
+  always @(response) begin
+    response_changes++;
+    response_seen = 1'b1;
+    response_change = $realtime;
+  end
+
+  always @(posedge apb_clk) begin
+    realtime margin;
+
+    if (apb_started && request && acknowledge_synced) begin
+      captures++;
+      if (response_seen) begin
+        margin = $realtime - response_change;
+        if (!margin_seen || margin < smallest_margin)
+          smallest_margin = margin;
+        margin_seen = 1'b1;
+        if (response_change > apb_edge)
+          report($realtime, $sformatf("response changed %0.4f ns before the APB side took it (response %h)", margin,
+                                      response));
+      end
     end
-    response_started = 1'b1;
-    response_edge = $realtime;
-    response_before = response;
-    response_open = request && (acknowledge_stage1 || acknowledge_synced);
-    response_stages = {request, acknowledge_stage1, acknowledge_synced};
+    apb_started = 1'b1;
+    apb_edge = $realtime;
   end
 
   // Held access against the core side's view of the request
 
   bit          held_started = 1'b0;
   realtime     held_edge;
-  logic [63:0] held_before;
+  logic [19:0] held_before;
   bit          held_open;
   logic [2:0]  held_stages;
 
@@ -75,18 +86,20 @@ module lre_bridge_checks (
     held_stages = {request_stage1, request_synced, acknowledge};
   end
 
-  final
-    $display("BRIDGE CHECK COUNTS %0d response changes judged, %0d held changes judged, %0d failures",
-             response_changes, held_changes, failures);
+  final begin
+    if (margin_seen)
+      $display("BRIDGE CHECK MARGIN %0.4f ns at least from a response change to the capture after it",
+               smallest_margin);
+    $display("BRIDGE CHECK COUNTS %0d captures judged, %0d response changes seen, %0d held changes judged, %s",
+             captures, response_changes, held_changes, $sformatf("%0d failures", failures));
+  end
 
 endmodule
 
 bind lre_apb_bridge lre_bridge_checks u_bridge_checks (
   .apb_clk            (apb_clk),
-  .core_clk           (core_clk),
   .request            (request),
   .acknowledge        (acknowledge),
-  .acknowledge_stage1 (u_acknowledge_sync.sync_stage1),
   .acknowledge_synced (acknowledge_sync),
   .request_stage1     (u_request_sync.sync_stage1),
   .request_synced     (request_sync),

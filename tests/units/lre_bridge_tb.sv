@@ -114,11 +114,13 @@ module lre_bridge_tb;
 
   // Core side record
   // The bench reads two of the bridge's own registers: request, to tell when an access's request can have
-  // reached the core side, and acknowledge, to tell whether the core side had answered when a core reset
-  // reached it. Edge numbers count core_clk rising edges, and t0 is the first that samples the port reset.
-  // Logic behind the port may take the reset through a register of its own, as the register block does, so
-  // the reset reaches it at t0 + 1. An access counts as answered before the reset when the acknowledge is
-  // seen at t0 + 1 or earlier, and a write pulse seen at t0 + 1 still counts as one sent before the reset.
+  // reached the core side, and acknowledge, to tell when the core side answered. Edge numbers count core_clk
+  // rising edges, and t0 is the first that samples the port reset low. The answer edge is the edge after which
+  // the acknowledge first reads 1, taken at the falling edge so that it never races the bridge's own update.
+  // A write pulse is numbered by the edge that samples it. The bridge and the register block both take the port
+  // reset through a register, so both are in reset at edges t0 + 1 to t1: a pulse seen at t0 + 1 was sent at t0,
+  // before the reset, and meets a register block that ignores it, and one seen at t0 + 2 to t1 + 1 was sent in
+  // the reset.
 
   typedef struct {
     longint     edge_number;
@@ -151,11 +153,13 @@ module lre_bridge_tb;
     core_reset_before = core_port_reset_n;
     if (watch_request && request_edge < 0 && u_bridge.request)
       request_edge = core_edge;
-    if (watch_request && answer_edge < 0 && u_bridge.acknowledge)
-      answer_edge = core_edge;
     if (access_valid && access_write)
       pulses.push_back('{core_edge, access_address, access_write_data, access_strobe});
   end
+
+  always @(negedge core_clk)
+    if (watch_request && answer_edge < 0 && u_bridge.acknowledge)
+      answer_edge = core_edge;
 
   // APB side record
 
@@ -337,12 +341,12 @@ module lre_bridge_tb;
   localparam int CORE_LENGTHS [11] = '{1, 2, 3, 4, 5, 7, 10, 15, 22, 33, 50};
   localparam longint PHASES [4] = '{503, 2203, 4403, 6603};
 
-  typedef enum int {COMPLETED_BEFORE, ANSWERED, PENDING, BOUNDARY, AFTER} meeting_t;
+  typedef enum int {COMPLETED_BEFORE, ANSWERED, WITHDRAWN, PENDING, BOUNDARY, AFTER} meeting_t;
 
-  string meeting_names [5] = '{"completed before the reset", "answered before the reset",
-                               "reached the core before the reset ended", "reached the core at the reset's end",
-                               "reached the core after the reset"};
-  int    meetings [2][5];
+  string meeting_names [6] = '{"completed before the reset", "answered at t0 - 7 or earlier",
+                               "answered at t0 - 6 to t0", "reached the core before the reset ended",
+                               "reached the core at the reset's end", "reached the core after the reset"};
+  int    meetings [2][6];
   int    core_points [2];
   int    core_failed [2];
 
@@ -359,18 +363,22 @@ module lre_bridge_tb;
     wait (reset_end_edge > reset_start_edge);
   endtask
 
-  // The classes follow the specification: an access answered before the reset keeps its answer, one that
-  // was pending or reached the core side in reset ends with an error, and one whose request reached the core
-  // side only after the reset is served as usual. The request is seen by the core side two edges after the
+  // The classes follow the specification. An access answered at t0 - 7 or earlier keeps its answer, and the
+  // reset withdraws an answer given at t0 - 6 to t0, both exactly at the edge. One that the core side had not
+  // answered by t0, or whose request reached it in reset, ends with an error, and one whose request reached the
+  // core side only after the reset is served as usual. The request is seen by the core side two edges after the
   // first edge that samples it. Within one edge either side of the reset's end both outcomes are accepted,
   // because the specification does not place that boundary to the edge.
   function automatic meeting_t classify(input bit completed, input realtime done);
     longint seen;
 
-    if (completed && done < reset_start_time)
-      return COMPLETED_BEFORE;
-    if (answer_edge >= 0 && answer_edge <= reset_start_edge + 1)
+    if (answer_edge >= 0 && answer_edge <= reset_start_edge - 7) begin
+      if (completed && done < reset_start_time)
+        return COMPLETED_BEFORE;
       return ANSWERED;
+    end
+    if (answer_edge >= 0 && answer_edge <= reset_start_edge)
+      return WITHDRAWN;
     if (request_edge < 0)
       return AFTER;
     seen = request_edge + 2;
@@ -429,16 +437,17 @@ module lre_bridge_tb;
     meetings[write][meeting]++;
     point_name = {point_name, ", ", meeting_names[meeting]};
 
-    if (error && done <= reset_end_time)
+    // A withdrawn answer may complete while the core side is still in reset
+    if (error && done <= reset_end_time && meeting != WITHDRAWN)
       fail("error completion before the core reset has ended");
 
     early = 0;
     in_reset = 0;
     late = 0;
     foreach (pulses[index]) begin
-      if (pulses[index].edge_number > reset_start_edge + 1 && pulses[index].edge_number <= reset_end_edge) begin
+      if (pulses[index].edge_number > reset_start_edge + 1 && pulses[index].edge_number <= reset_end_edge + 1) begin
         in_reset++;
-        fail($sformatf("write pulse at t0 + %0d, inside the reset (t1 = t0 + %0d)",
+        fail($sformatf("write pulse seen at t0 + %0d, sent inside the reset (t1 = t0 + %0d)",
                        pulses[index].edge_number - reset_start_edge, reset_end_edge - reset_start_edge));
       end else if (pulses[index].edge_number <= reset_start_edge + 1)
         early++;
@@ -457,7 +466,7 @@ module lre_bridge_tb;
           if (error || data != {24'd0, earlier})
             fail($sformatf("read gives %h with pslverr %b, expected the answer %h without an error", data, error,
                            earlier));
-        PENDING:
+        WITHDRAWN, PENDING:
           if (!error || data != 32'd0)
             fail($sformatf("read gives %h with pslverr %b, expected zero with an error", data, error));
         AFTER:
@@ -478,7 +487,7 @@ module lre_bridge_tb;
           if (error || early != 1 || late != 0)
             fail($sformatf("write ends with pslverr %b, %0d pulses before the reset and %0d after it, %s", error,
                            early, late, "expected no error and one pulse before"));
-        PENDING:
+        WITHDRAWN, PENDING:
           if (!error || late != 0)
             fail($sformatf("write ends with pslverr %b, %0d pulses after the reset, expected an error and none after",
                            error, late));
@@ -729,7 +738,7 @@ module lre_bridge_tb;
       string classes;
 
       classes = $sformatf("%0d %s", meetings[write][0], meeting_names[0]);
-      for (int meeting = 1; meeting < 5; meeting++)
+      for (int meeting = 1; meeting < 6; meeting++)
         classes = {classes, $sformatf(", %0d %s", meetings[write][meeting], meeting_names[meeting])};
       $display("SWEEP core reset %ss: %0d points, %0d failed (%s)", kind(write[0]), core_points[write],
                core_failed[write], classes);
