@@ -61,11 +61,12 @@ all: synth-partition synth-top
 
 # Content stamps
 # A stamp holds the sha256 of its input files and the settings, and is rewritten only when
-# these change, so that what depends on it is rebuilt on a change of content alone.
+# these change, so that what depends on it is rebuilt on a change of content alone. Each make
+# writes its own next copy, since the steps of make ci can reach one stamp at once.
 define stamp
 @mkdir -p $(@D)
-@{ $(call hash_files,$(1)); echo '$(2)'; } > $@.next
-@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+@next=$@.next.$$$$; { $(call hash_files,$(1)); echo '$(2)'; } > $$next; \
+	if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 endef
 
 # A file named FILE:before-eco is hashed up to its ECO section, which only the ECO stage reads, so
