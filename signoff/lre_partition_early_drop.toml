@@ -89,10 +89,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch that passes data on the falling edge, so that the next segment, clocked later, takes it a half cycle on; they are transparent only in shift"
 
-# Committed top views of release 1.2, refreshed by make early-drop-refresh-views
+# Committed top views of the release that this partition goes into, release 1.3's, refreshed by make
+# bridge-reset-refresh-views
 [[rebuilt]]
-committed = "views/early_drop/lre_top/lre_top*"
-built = "build/eco/early_drop/views/lre_top/lre_top*"
+committed = "views/bridge_reset/lre_top/lre_top*"
+built = "build/eco/bridge_reset/views/lre_top/lre_top*"
 
 # Faults of the project's own checks on the ECO's files
 # A withdrawn cell of each family, swapped into the ECO's netlist for a cell with the same pins, fails
