@@ -505,8 +505,8 @@ ci-early-drop-early-partition: ci-early-drop-stage
 
 # Bridge-reset ECO
 # Its top step reads release 1.1's routed top and the early-drop partition's views. The unit runs, the
-# four-state runs and the bench read the patched copy alone. The early run takes the ECO's database after
-# its placement, before its routes.
+# four-state runs and the bench read the patched copy alone. The early run takes the stage's DEF, since
+# sign-off's tools can't read the layout tool's database.
 ci_bridge_reset_steps := bench top checks early
 .PHONY: ci-bridge-reset $(addprefix ci-bridge-reset-,$(ci_bridge_reset_steps))
 ci-bridge-reset: $(addprefix ci-bridge-reset-,$(ci_bridge_reset_steps)) bridge-reset-unit bridge-reset-release-1-2 \
@@ -523,7 +523,7 @@ ci-bridge-reset-checks: ci-bridge-reset-top
 	$(MAKE) bridge-reset-checks
 
 ci-bridge-reset-early: ci-bridge-reset-top
-	$(SIGNOFF) run signoff/lre_top_bridge_reset.toml --early $(BRIDGE_RESET_TOP)/bridge_reset_place.odb -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/lre_top_bridge_reset.toml --early $(BRIDGE_RESET_TOP)/bridge_reset.def -j $(SIGNOFF_JOBS) \
 		--out $(CI_OUT)/early_lre_top_bridge_reset
 
 test: ci
