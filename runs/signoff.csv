@@ -39,6 +39,20 @@ lre_top,setup_slack_ns,0.011262
 lre_top,synth_cells,26760
 lre_top,timed_endpoints,33212
 lre_top,wire_length_um,422471
+lre_top_bridge_reset,bench_kmer_rate_permille,662
+lre_top_bridge_reset,cell_area_um2,5473.19
+lre_top_bridge_reset,core_area_um2,221860
+lre_top_bridge_reset,die_area_um2,224603
+lre_top_bridge_reset,excepted_endpoints,310
+lre_top_bridge_reset,exceptions,11
+lre_top_bridge_reset,hold_slack_ns,0.001291
+lre_top_bridge_reset,max_delays_ns,0.87
+lre_top_bridge_reset,period_ns,0.87
+lre_top_bridge_reset,power_mw,508.487
+lre_top_bridge_reset,setup_slack_ns,0.011327
+lre_top_bridge_reset,synth_cells,26738
+lre_top_bridge_reset,timed_endpoints,33224
+lre_top_bridge_reset,wire_length_um,425610
 lre_top_early_drop,bench_kmer_rate_permille,662
 lre_top_early_drop,cell_area_um2,5462.44
 lre_top_early_drop,core_area_um2,221860
