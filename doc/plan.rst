@@ -5,8 +5,8 @@ Arno-LRE is the local reassembly engine of a somatic variant-calling accelerator
 the reads, builds a de Bruijn graph of their k-mers, prunes weak edges, and returns either a cycle flag, so that
 software reruns the region at a larger k, or up to eight best-scoring haplotypes. The chip carries eight engines;
 this block is one of them. It is built on ASAP7 at a 1.15 GHz core clock as a top level ``lre_top`` holding four
-copies of one hardened partition ``lre_partition``. Ports, formats and registers are specified in
-``doc/interface.rst``; this page covers how the design works and how it is laid out.
+copies of one hardened partition ``lre_partition``. Ports, formats and registers are specified in the interface
+specification, and this page covers how the design works and how it is laid out.
 
 Levels and size
 ---------------
@@ -355,8 +355,7 @@ file 1.2 mW).
 Verification
 ------------
 
-The reference model ``model/lre_model.py`` follows ``doc/interface.rst`` bit for bit and writes the test cases and
-their expected results into ``tests/cases/``. The top and partition benches read them and are written from the
+The reference model ``model/lre_model.py`` follows the interface specification bit for bit and writes the test
+cases and their expected results into ``tests/cases/``. The top and partition benches read them and are written from the
 specification, not from the RTL. The workload run measures the insertion rate and gives the activity for power.
-The test plan is in ``tb/README.rst``, and the design review's cases are listed with their tests in
-``doc/design_review.rst``.
+The test plan is in ``tb/README.rst``, and the design review lists its cases with their tests.

@@ -1,6 +1,69 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the bridge-reset ECO, a functional change to the APB bridge made as a scripted
+stage on the routed top. The partition is release 1.2's. ``make signoff`` from a clean checkout of commit cd7909f built release
+1.1, applied both ECOs and gave SIGNOFF PASS on the partition's early-drop configuration and the top's
+bridge-reset configuration with ``--record``, whose figures commit 0309cfc holds, and CI passed on 71322f6 (run
+record ``r20``).
+
+Changes
+~~~~~~~
+
+- A core reset never changes the bridge's response while the APB side may be taking it. The response is
+  written as the acknowledge rises, and a core reset keeps the acknowledge high until the request falls. It
+  withdraws an answer, with ``apb_pslverr`` and a read of zero, only in the answer's first seven ``core_clk``
+  cycles, and the APB side can take a response two ``apb_clk`` periods after the acknowledge rises at the
+  earliest.
+- With t0 the first ``core_clk`` edge that samples ``core_rst_n`` low, an answer given at edge t0 - 5 or earlier
+  stands, one given at edges t0 - 4 to t0 + 2 is withdrawn, and an access that the core has not answered by
+  t0 + 2 completes with an error once the reset has ended (interface specification, Resets).
+- The change is ``eco/bridge_reset.patch`` (RTL and the interface specification, plan and integration notes),
+  which make applies after the early-drop patch to a copy of the tree in ``build/eco/bridge_reset/tree``.
+- ``flow/lre_top/bridge_reset.tcl`` makes the change on release 1.1's routed top with the early-drop partition's
+  views: 92 gates and three scan flops for the answer's age, placed in fill beside their pins with every start
+  cell locked, with 172 nets routed again and no cell resized. The flops join chain 2 after the response error
+  flop, and the stage writes the chain order again.
+- A unit bench of the bridge, ``tests/units/bridge_reset.py``, sweeps resets of either side over every cycle of an
+  access, with a checker that judges every capture of the response. It passes on the mended bridge and fails on
+  release 1.2's and on a seeded fault.
+- Release 1.3's top views are committed in ``views/bridge_reset``, and ``make bridge-reset-handoff`` writes the
+  manifest ``build/eco/bridge_reset/handoff.sha256``. Release 1.2's own top step runs in neither ``make signoff``
+  nor CI, and runs at commit 1489800.
+
+Figures
+~~~~~~~
+
+==========================================  ==============  ==============
+Figure                                      Top 1.2         Top 1.3
+==========================================  ==============  ==============
+Cells added by the ECO (start cells moved)  0 (0)           95 (0)
+Placed logic cells                          33,706          33,801
+Cell area (um2)                             5,462.44        5,473.19
+Power (mW, estimate)                        508.481         508.487
+Setup at SS, func (ps)                      +11.3           +11.3
+Setup at FF, func (ps)                      +240.1          +240.7
+Hold at SS (ps)                             +42.3           +42.3
+Hold at FF (ps)                             +1.3            +1.3
+Wire length (um)                            422,471         425,610
+IR drop VDD, VSS (estimate)                 1.16%, 1.47%    1.16%, 1.47%
+==========================================  ==============  ==============
+
+The partition's figures are release 1.2's.
+
+Known weaknesses of release 1.3:
+
+- The answer window rests on the specification's clocks: with an ``apb_clk`` period under about 3.5 ns the APB
+  side could take a response before the window ends.
+- The unit bench runs the bridge's RTL, and the ECO's netlist is held to it by equivalence; no gate-level run of
+  the bridge under resets was made.
+- The top bench reaches only withdrawn answers in its reset runs, so that an older answer stands is checked by the
+  unit bench alone.
+- The weaknesses of release 1.2 below stand, but for those of its top step, which release 1.3 replaces.
+
 Release 1.2
 -----------
 

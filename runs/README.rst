@@ -251,6 +251,26 @@ until sign-off. The records beside this file give the causes and fixes.
      - 0
      - 30 cells added in the partition
      - SIGNOFF PASS at both levels; table_full region 1 from 9,202 to 6,443 cycles, long_chain's word 2 1,048,575
+   * - bridge-reset ECO, first mend (``r20``)
+     - 9967b69
+     - top
+     - ECO stage, four-state runs of the patched benches
+     - +11.2 top, touched endpoints +90.4 (SS, func)
+     - +1.3 FF, touched +34.0
+     - 0
+     - 0
+     - 78 cells added at the top
+     - the top bench's register run failed: a write answered just before a short core reset ended without pslverr
+   * - release 1.3, bridge-reset ECO (``r20``)
+     - cd7909f, 0309cfc
+     - top
+     - ECO stage, then whole sign-off of both levels from a clean checkout with ``--record``, then ``--release``
+     - +11.3 top, touched endpoints +71.3 (SS, func)
+     - +1.3 FF, touched +33.4
+     - 0
+     - 0
+     - 95 cells added at the top, 3 of them flops
+     - SIGNOFF PASS at both levels with ``--record``; the response holds for at least 19.6 ns before the APB side takes it
 
 Records
 -------
@@ -260,6 +280,8 @@ Records
 - ``r03_layout.rst``: the layout runs, from the first netlists to the 5:1 outline.
 - ``r04_partition_signoff.rst``: the first whole sign-off of the partition, its failures and their fixes.
 - ``r05_top_signoff.rst``: the first whole sign-off of the top.
+- ``r06_partition_pass_top_ir.rst``: the partition's whole sign-off at 59f5f8a and the top's grid brought from 4.1%
+  to 1.47% of IR drop.
 - ``r07_both_levels_signoff.rst``: whole sign-off of both levels, the top's hold ECO, and the checks after it.
 - ``r08_clean_signoff.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels, and the bench
   and case changes after it.
@@ -283,3 +305,5 @@ Records
   before and after, and the sign-off runs.
 - ``r19_release_1_2.rst``: release 1.2, the early-drop ECO: release 1.1's failing cases, the cycle model made exact,
   the ECO stage, the top's step, the figures before and after, and the sign-off runs.
+- ``r20_release_1_3.rst``: release 1.3, the bridge-reset ECO: release 1.2's bridge under resets, two mends that did
+  not hold, the answer window, the ECO stage on the top and the sign-off runs.

@@ -6,40 +6,55 @@ partitions, prunes weak edges, and returns either a cycle flag or up to eight be
 128-bit AXI4-Stream. It is built on ASAP7 at 1.15 GHz as a top level `lre_top` holding four copies of the
 hardened partition `lre_partition`, with 70 SRAMs in all.
 
-![The routed top level with its four partitions](runs/lre_top_route.png)
+![The routed top level of release 1.3 with its four partitions](runs/lre_top_bridge_reset.png)
 
 ## Targets and results
 
-Release 1.2 is release 1.1 with the early-drop ECO, a functional change to the partition made as a scripted
-stage on release 1.1's routed partition, and the top keeps release 1.1's netlist and layout. `make signoff` from a
-clean checkout of commit 66d4808 built release 1.1, applied the ECO and gave SIGNOFF PASS on the ECO's
-configurations at both levels with `--record` (commit 0d789ca holds the figures), and the project's checks passed.
-Sign-off's release runs at 0d789ca then gave SIGNOFF PASS at both levels, and CI passed on 48a8fb1, which differs
-from it only in documents, in 19 min 31 s ([r19](runs/r19_release_1_2.rst)). Release 1.1 is the layout of commit bbd19ce, signed off with the release bars at
-9226b15 and 8e3913a ([r18](runs/r18_release_1_1.rst)), and `make signoff-1.1` rebuilds and signs it off from its own
-files and configurations. Release 1.0 is commit 587992f, and it is rebuilt from there
+Release 1.3 is release 1.2 with the bridge-reset ECO, a functional change to the APB bridge made as a scripted
+stage on the routed top, and the partition is release 1.2's. `make signoff` from a clean checkout of commit cd7909f
+built release 1.1, applied both ECOs and gave SIGNOFF PASS on the partition's early-drop configuration and the
+top's bridge-reset configuration with `--record` (commit 0309cfc holds the figures), and the project's checks passed. CI passed
+on 71322f6, which differs from cd7909f only in CI's early run of the top, in 21 min 5 s ([r20](runs/r20_release_1_3.rst)). Release 1.2 is the early-drop ECO on release 1.1's partition, signed off at
+0d789ca ([r19](runs/r19_release_1_2.rst)). Its own top step, which copied release 1.1's top and timed it with the
+new partition (`make early-drop-top`, `early-drop-top-views`, `early-drop-top-kept`, `early-drop-handoff`,
+`early-drop-refresh-views`, `signoff/lre_top_early_drop.toml` and `views/early_drop`), stays in the tree outside
+`make signoff` and CI, and runs at commit 1489800. Release 1.1 is the layout of commit bbd19ce, signed off with the
+release bars at 9226b15 and 8e3913a ([r18](runs/r18_release_1_1.rst)), and `make signoff-1.1` rebuilds and signs it
+off from its own files and configurations. Release 1.0 is commit 587992f, and it is rebuilt from there
 ([r16](runs/r16_release.rst)). Two items of the project's own stay open (see Status and the
 [release notes](doc/release_notes.rst)). Figures come from the runs named beside them. The SRAMs have typical-only
 views, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| k-mer insertions per lane and build cycle, lowest partition | at least 650 permille | 662 (top bench), 694 (partition bench) | sign-off runs of [r19](runs/r19_release_1_2.rst) |
+| k-mer insertions per lane and build cycle, lowest partition | at least 650 permille | 662 (top bench), 694 (partition bench) | sign-off runs of [r20](runs/r20_release_1_3.rst) |
 | 11-cycle k-mer latency | every k-mer without conflict or probe | within 10 cycles on the benches' traffic | latency assertion in every bench run |
 | SRAMs | 70 | 70 (16 a partition, 6 at the top) | synthesis |
-| Cells | about 60,000 a partition, 32,000 at the top, 272,000 in all | 71,704 and 33,706 placed logic cells (+19.5% and +5.3%, against +26.8% and +26.4% in release 1.0) | sign-off's placement check in [r19](runs/r19_release_1_2.rst) |
+| Cells | about 60,000 a partition, 32,000 at the top, 272,000 in all | 71,704 and 33,801 placed logic cells (+19.5% and +5.6%, against +26.8% and +26.4% in release 1.0) | sign-off's placement checks in [r20](runs/r20_release_1_3.rst) |
 | Outline (frozen) | 5:1, top at most 224,700 um2, partition at most 40,400 um2 | top die 1059.696 x 211.950 um (5.000:1, 224,603 um2), partition die 210.384 x 191.700 um (40,331 um2) | pinned in the floorplan scripts, commit e60991d |
-| Pins | unchanged | all 565 of the top's pins in release 1.0's places; the partition's abstract and the top's DEF equal release 1.1's byte for byte | `make check-floorplan`, `make early-drop-views`, `make early-drop-top-kept` |
+| Pins | unchanged | all 565 of the top's pins in release 1.0's places; the partition's and the top's abstracts equal release 1.1's byte for byte | `make check-floorplan`, `make early-drop-views`, `make bridge-reset-views` |
 | Withdrawn cells | 0 in every netlist | 0 in every netlist and DEF built | `make check-cells` |
-| SLVT share | at most 35% a level | 0% (LVT 1.6% and 0.9%, against 3.6% and 2.4% in release 1.0) | `make early-drop-check-cells`, `make block-figures` |
-| Setup at SS, 870 ps | met at sign-off | partition +22.4 ps, top +11.3 ps | sign-off runs of [r19](runs/r19_release_1_2.rst) |
-| Hold at SS and FF | met at sign-off | partition +12.1 ps, top +1.3 ps (FF); +30.5 and +42.3 ps at SS | sign-off runs of [r19](runs/r19_release_1_2.rst) |
-| Router violations | 0 | 0 at both levels | route stage reports, the ECO stage's route, `make early-drop-check-route` |
-| DRC beyond a stock block | none | none at either level, in the default draws of 88 of the partition's 440 windows and 467 of the top's 2,332 | sign-off runs of [r19](runs/r19_release_1_2.rst) |
-| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.95% and 0.97%, top 1.16% and 1.47% (VDD, VSS) | sign-off runs of [r19](runs/r19_release_1_2.rst) |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 30 and 19 | sign-off runs of [r19](runs/r19_release_1_2.rst) |
-| Line and branch coverage | 90% | partition 99.6% and 98.2%, top 99.6% and 98.7% | sign-off runs of [r19](runs/r19_release_1_2.rst) |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels on the ECO's configurations, with `--record` and then with the release bars | sign-off runs of [r19](runs/r19_release_1_2.rst) |
+| SLVT share | at most 35% a level | 0% (LVT 1.6% and 0.9%, against 3.6% and 2.4% in release 1.0) | `make early-drop-check-cells`, `make bridge-reset-check-cells` |
+| Setup at SS, 870 ps | met at sign-off | partition +22.4 ps, top +11.3 ps | sign-off runs of [r20](runs/r20_release_1_3.rst) |
+| Hold at SS and FF | met at sign-off | partition +12.1 ps, top +1.3 ps (FF); +30.5 and +42.3 ps at SS | sign-off runs of [r20](runs/r20_release_1_3.rst) |
+| Router violations | 0 | 0 at both levels | route stage reports, the ECO stages' routes, `make early-drop-check-route`, `make bridge-reset-check-route` |
+| DRC beyond a stock block | none | none at either level, in the default draws of 88 of the partition's 440 windows and 467 of the top's 2,332 | sign-off runs of [r20](runs/r20_release_1_3.rst) |
+| Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.95% and 0.97%, top 1.16% and 1.47% (VDD, VSS) | sign-off runs of [r20](runs/r20_release_1_3.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 30 and 19 | sign-off runs of [r20](runs/r20_release_1_3.rst) |
+| Line and branch coverage | 90% | partition 99.6% and 98.2%, top 99.6% and 98.7% | sign-off runs of [r20](runs/r20_release_1_3.rst) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels on release 1.3's configurations with `--record` | sign-off runs of [r20](runs/r20_release_1_3.rst) |
+
+Release 1.3's own targets:
+
+| Target | Bound | Release 1.3 | Run |
+|---|---|---|---|
+| A response that the APB side takes | unchanged for the `apb_clk` period before it is taken | at least 19.6 ns, in 18,328 captures of 6,137 reset points; release 1.2 down to 0.8 ps, with 1,013 captures failing | `make bridge-reset-unit`, `make bridge-reset-release-1-2` |
+| Outcome of an access that meets a reset | as the interface specification's Resets section gives it | as given at every point, release 1.2 failing 1,977 of 6,137 | same |
+| Cells added at the top | at most 100 | 95 (three flops for the answer's age, 92 gates) | sign-off's frozen check in [r20](runs/r20_release_1_3.rst) |
+| Start cells moved | 0 | 0 | same |
+| Start cells removed | recorded | 0 (the stage takes out 272 fill cells, which the check does not count) | same |
+| Nets rerouted | recorded | 172 | same |
+| Setup and hold | met at SS and FF in both modes | as release 1.2 at both levels (above); the touched endpoints keep at least +71.3 ps of setup at SS and +33.4 ps of hold at FF | sign-off runs of [r20](runs/r20_release_1_3.rst), the ECO stage's log |
 
 Release 1.2's own targets, from its plan:
 
@@ -57,12 +72,12 @@ Release 1.2's own targets, from its plan:
 
 Release 1.1's own targets:
 
-| Target | Bound | Release 1.0 | Release 1.1 | Release 1.2 | Run |
-|---|---|---|---|---|---|
-| Hold buffers in a partition (`make hold-buffers`) | at most 1,500 | 6,133 | 783 | 783 | `make hold-buffers` at bbd19ce, and `flow/hold_buffers.py` on the ECO's DEF at 0d789ca |
-| Hold buffers at the top | at most 4,300 | 8,618 | 2,621 | 2,621 (release 1.1's DEF) | `make hold-buffers` at bbd19ce |
-| Cell area (um2) | below release 1.0's | 15,114.2 partition, 6,010.98 top | 14,783.4 and 5,462.44 | 14,786.3 and 5,462.44 | sign-off runs of [r18](runs/r18_release_1_1.rst) and [r19](runs/r19_release_1_2.rst) |
-| Power (mW, estimate) | below release 1.0's | 114.742 partition, 508.722 top | 114.743 (0.001 over, open) and 508.477 | 114.744 (open) and 508.481 | same |
+| Target | Bound | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|---|---|---|
+| Hold buffers in a partition (`make hold-buffers`) | at most 1,500 | 6,133 | 783 | 783 | 783 | `make hold-buffers` at bbd19ce, and `flow/hold_buffers.py` on the early-drop ECO's DEF at 0d789ca |
+| Hold buffers at the top | at most 4,300 | 8,618 | 2,621 | 2,621 (release 1.1's DEF) | 2,621 | `make hold-buffers` at bbd19ce, and `flow/hold_buffers.py` on the bridge-reset ECO's DEF at 46c02ec |
+| Cell area (um2) | below release 1.0's | 15,114.2 partition, 6,010.98 top | 14,783.4 and 5,462.44 | 14,786.3 and 5,462.44 | 14,786.3 and 5,473.19 | sign-off runs of [r18](runs/r18_release_1_1.rst), [r19](runs/r19_release_1_2.rst) and [r20](runs/r20_release_1_3.rst) |
+| Power (mW, estimate) | below release 1.0's | 114.742 partition, 508.722 top | 114.743 (0.001 over, open) and 508.477 | 114.744 (open) and 508.481 | 114.744 (open) and 508.487 | same |
 
 ## Status
 
@@ -99,6 +114,18 @@ frozen check at the top compares the netlist with release 1.1's routed netlist, 
 compares the DEFs byte for byte. The saturation's branch is reached only by the `long_chain` run outside sign-off,
 which counts it as not covered. The [release notes](doc/release_notes.rst) list the changes, figures and weaknesses.
 
+Release 1.3 is a functional ECO on the top, and the partition is release 1.2's. In a core reset the APB bridge
+keeps its acknowledge high until the request falls, and it withdraws an answer, with an error and a read of zero,
+only in the answer's first seven `core_clk` cycles, well before the APB side can take it, so the response never
+changes while the APB side may be taking it (interface specification, Resets). The change (RTL and
+the interface specification's reset rules) is the patch `eco/bridge_reset.patch`, applied after the early-drop
+patch to a copy of the tree in `build/eco/bridge_reset/tree`. `flow/lre_top/bridge_reset.tcl` makes it on release
+1.1's routed top with 95 cells, three of them scan flops that count the answer's age, in place of fill. A unit
+bench of the bridge (`tests/units/bridge_reset.py`) sweeps resets of either side over every cycle of an access and
+judges every capture of the response: it passes on the mended bridge and fails on release 1.2's
+([r20](runs/r20_release_1_3.rst)). The window rests on the specification's clocks, and the top bench reaches only
+withdrawn answers, so that an older answer stands is checked by the unit bench alone.
+
 ## Integration figures
 
 These figures serve the chip team, whose notes are in [doc/integration.rst](doc/integration.rst). They describe
@@ -113,7 +140,10 @@ Release 1.2's layouts are these with the early-drop ECO in the partition. `flow/
 partition DEF at commit 48a8fb1 gives the same figures but for the ECO's 30 cells, which it lists by name under no
 known origin, so the partition has 71,704 placed logic cells, 14,786.3 um2 of cell area and 67 fill cells fewer.
 The top's DEF is release 1.1's byte for byte, and the release 1.2 sign-off figures of both levels are in
-[r19](runs/r19_release_1_2.rst).
+[r19](runs/r19_release_1_2.rst). Release 1.3's top is release 1.1's with the bridge-reset ECO's 95 cells, three of
+them scan flops, in place of 272 fill cells, so it has 33,801 placed logic cells and 5,473.19 um2 of cell area
+(sign-off, [r20](runs/r20_release_1_3.rst)). `flow/hold_buffers.py` on its DEF at commit 46c02ec counts the same
+2,621 hold buffers. `flow/block_figures.py` was not run on it.
 
 **Cost of the approved list** (`make approved-cost` at a47b4c1, synthesis only, no layout). Both levels were
 synthesized again with the same script, constraints and Vt flavours and an empty withdrawn list. The estimated
@@ -216,19 +246,24 @@ It runs the model's tests, the macro model test, the approved-cell checks, both 
 `signoff run --early` on each placed layout, and the project's own checks of withdrawn cells, SLVT share,
 floorplan and scan, the routed-level check (`make check-route`), the scan shift run through every chain
 (`make scan-shift`), flat timing across the levels (`make flat-timing`) and the clock report (`make clock-report`),
-each with failing cases of its own. For the early-drop ECO it runs `signoff run --only lock,design,bench` on both
-ECO configurations, the four-state runs of the patched benches, both benches' run lists and the long-chain run
-on the patched copy (`make early-drop-bench`), release 1.1's RTL on the new cases, which must fail, the ECO stage on release 1.1's routed partition
-through routing, equivalence of its netlist with the patched RTL, the top's ECO step, the project's checks on the
-ECO's files, and `signoff run --early` on the ECO partition's DEF and on the top's placed DEF with the ECO partition's
-views. `make ci` runs its steps `CI_JOBS` (8) at a
+each with failing cases of its own. For the early-drop ECO it runs `signoff run --only lock,design,bench` on the
+partition's ECO configuration, the four-state runs of the patched benches, both benches' run lists and the
+long-chain run on the patched copy (`make early-drop-bench`), release 1.1's RTL on the new cases, which must fail,
+the ECO stage on release 1.1's routed partition through routing, equivalence of its netlist with the patched RTL,
+the project's checks on the ECO's files, and `signoff run --early` on the ECO partition's DEF. For the
+bridge-reset ECO it runs `signoff run --only lock,design,bench` on the top's ECO configuration, the bridge's unit
+bench on the patched copy and on release 1.2's bridge, which must fail (`make bridge-reset-unit`, `make
+bridge-reset-release-1-2`), the four-state runs, the ECO stage on release 1.1's routed top, equivalence, the
+project's checks on the ECO's top, and `signoff run --early` on the stage's DEF. `make ci` runs its
+steps `CI_JOBS` (8) at a
 time, each waiting only for what it reads, and prints each step's output whole when the step ends. `make proofs`, also in `make ci`, runs the sby proofs that the read store, dispatchers and band slices lose no beat and that partition mutants 93 and 111 and top mutant 99 change no output, each beside a seeded fault that must fail. `make synth-partition`, `make synth-top` and the layout stages (`make place-partition`,
 `make route-top`, `make eco-top` and so on) build single steps into `build/`. Each level's last stage is an ECO on
 its routed database (`flow/eco.tcl`, set up by `flow/LEVEL/eco.tcl`). It extracts the layout as sign-off does,
 times both modes at SS and FF, and mends any setup, hold, slew or capacitance miss below its margins by a Vt swap,
 a resize or a hold buffer, and writes what it changed. The GDS, hand-off views and checks read its database.
-`make signoff` builds release 1.1, applies the early-drop ECO (`eco/early_drop.mk`) and runs sign-off and the
-project's checks on the ECO's configurations, the partition first. `make signoff-1.1` signs off release 1.1's own
+`make signoff` builds release 1.1, applies the early-drop ECO to the partition (`eco/early_drop.mk`) and the
+bridge-reset ECO to the top (`eco/bridge_reset.mk`), and runs sign-off and the project's checks on the partition's
+early-drop configuration and the top's bridge-reset configuration, the partition first. `make signoff-1.1` signs off release 1.1's own
 configurations and adds the gate-level run of the port probes (`make gate-probe`) to the project's own checks.
 `make signoff SIGNOFF_FLAGS=--record` records a layout's figures in `runs/signoff.csv`, and a later run with
 `SIGNOFF_FLAGS=--release` signs off a release against them. `make hold-buffers` (`HOLD_STAGE=cts` for
@@ -261,19 +296,20 @@ The top's abstract, timing models, constraints and scan description are also com
 copies them there, and the change is committed with the layout. Sign-off's rebuilt check at both levels fails
 while the committed views differ from the build's.
 
-Release 1.2's package is built under `build/eco/early_drop/`: the partition's files in `lre_partition/`, named as
-above, and the top's in `lre_top/`, where the GDS holds the new partition, the DEF is release 1.1's and the timing
-models and parasitics follow the new partition's views. `make early-drop-handoff` writes their manifest,
-`build/eco/early_drop/handoff.sha256`, and `make early-drop-refresh-views` copies the top's committed views into
-[views/early_drop](views/early_drop/README.rst), which the ECO's configurations compare. `views/lre_top` keeps
-release 1.1's.
+Release 1.3's package is built under `build/eco/`: the partition's files are the early-drop ECO's in
+`early_drop/lre_partition/`, named as above, and the top's are the bridge-reset ECO's in `bridge_reset/lre_top/`,
+where the GDS holds the early-drop partition and the timing models and parasitics follow its views. `make
+bridge-reset-handoff` writes their manifest, `build/eco/bridge_reset/handoff.sha256`, whose paths count from
+`build/eco`, and `make bridge-reset-refresh-views` copies the top's committed views into
+[views/bridge_reset](views/bridge_reset/README.rst), which the top's ECO configuration compares. `views/lre_top`
+keeps release 1.1's and `views/early_drop` release 1.2's.
 
 ## Where things are
 
 | Folder | Contents |
 |---|---|
 | `doc/` | the plan, the interface specification and the design review |
-| `eco/` | the early-drop ECO of release 1.2: its patch, its make rules and release 1.1's failing cases |
+| `eco/` | the early-drop ECO of release 1.2 (its patch, its make rules and release 1.1's failing cases) and the bridge-reset ECO of release 1.3 (its patch and make rules) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top level, `models/` simulation models of the macros |
 | `model/` | the Python reference model, the test-case generator and the cycle model of the build |
 | `tb/`, `tests/` | the two benches and their test plan, the cases, and the project's own tests |
@@ -282,4 +318,4 @@ release 1.1's.
 | `tools/` | the tools' command lines, the synthesis script and notes on the tools |
 | `signoff/` | sign-off configurations, the specification's limits, and the pending list |
 | `runs/` | the runs table, run records and layout pictures |
-| `views/` | the top's committed abstract, timing models, constraints and scan description of release 1.1 (`lre_top`, from `make refresh-views`) and release 1.2 (`early_drop`, from `make early-drop-refresh-views`) |
+| `views/` | the top's committed abstract, timing models, constraints and scan description of release 1.1 (`lre_top`, from `make refresh-views`), release 1.2 (`early_drop`, from `make early-drop-refresh-views`) and release 1.3 (`bridge_reset`, from `make bridge-reset-refresh-views`) |
