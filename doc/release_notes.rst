@@ -7,8 +7,9 @@ Release 1.3
 Release 1.3 is release 1.2 with the bridge-reset ECO, a functional change to the APB bridge made as a scripted
 stage on the routed top. The partition is release 1.2's. ``make signoff`` from a clean checkout of commit cd7909f built release
 1.1, applied both ECOs and gave SIGNOFF PASS on the partition's early-drop configuration and the top's
-bridge-reset configuration with ``--record``, whose figures commit 0309cfc holds, and CI passed on 71322f6 (run
-record ``r20``).
+bridge-reset configuration with ``--record``, whose figures commit 0309cfc holds. Sign-off's release runs at
+0309cfc then gave SIGNOFF PASS at both levels, and CI passed on e1e3e34, which differs from it only in documents
+(run record ``r20``).
 
 Changes
 ~~~~~~~

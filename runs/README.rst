@@ -270,7 +270,7 @@ until sign-off. The records beside this file give the causes and fixes.
      - 0
      - 0
      - 95 cells added at the top, 3 of them flops
-     - SIGNOFF PASS at both levels with ``--record``; the response holds for at least 19.6 ns before the APB side takes it
+     - SIGNOFF PASS at both levels with ``--record`` and with ``--release``; the response holds for at least 19.6 ns before the APB side takes it
 
 Records
 -------

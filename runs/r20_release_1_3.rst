@@ -150,6 +150,16 @@ figures::
             note: nets_rerouted = 172, with no bound
     SIGNOFF PASS lre_top_bridge_reset: 32 passed; not applicable: antenna, record
 
+Sign-off's release runs at 0309cfc, in the same checkout, then passed at both levels, the record checks
+included, and CI passed on e1e3e34, which differs from 0309cfc only in documents, in 23 min 37 s::
+
+    SIGNOFF PASS lre_partition_early_drop: 32 passed; not applicable: antenna, levels
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lre_top_bridge_reset: 33 passed; not applicable: antenna
+
+The clean checkout's release 1.3 manifest (``build/eco/bridge_reset/handoff.sha256``, commit cd7909f, top GDS
+d0bdd54c, top DEF f81b0869, partition GDS f1368bfa as in release 1.2) equals the working build's file for file.
+
 ==========================================  ==============  ==============
 Top                                         Release 1.2     Release 1.3
 ==========================================  ==============  ==============

@@ -13,8 +13,9 @@ hardened partition `lre_partition`, with 70 SRAMs in all.
 Release 1.3 is release 1.2 with the bridge-reset ECO, a functional change to the APB bridge made as a scripted
 stage on the routed top, and the partition is release 1.2's. `make signoff` from a clean checkout of commit cd7909f
 built release 1.1, applied both ECOs and gave SIGNOFF PASS on the partition's early-drop configuration and the
-top's bridge-reset configuration with `--record` (commit 0309cfc holds the figures), and the project's checks passed. CI passed
-on 71322f6, which differs from cd7909f only in CI's early run of the top, in 21 min 5 s ([r20](runs/r20_release_1_3.rst)). Release 1.2 is the early-drop ECO on release 1.1's partition, signed off at
+top's bridge-reset configuration with `--record` (commit 0309cfc holds the figures), and the project's checks passed. Sign-off's
+release runs at 0309cfc then gave SIGNOFF PASS at both levels, and CI passed on e1e3e34, which differs from it only
+in documents, in 23 min 37 s ([r20](runs/r20_release_1_3.rst)). Release 1.2 is the early-drop ECO on release 1.1's partition, signed off at
 0d789ca ([r19](runs/r19_release_1_2.rst)). Its own top step, which copied release 1.1's top and timed it with the
 new partition (`make early-drop-top`, `early-drop-top-views`, `early-drop-top-kept`, `early-drop-handoff`,
 `early-drop-refresh-views`, `signoff/lre_top_early_drop.toml` and `views/early_drop`), stays in the tree outside
@@ -42,7 +43,7 @@ views, so timing, power and IR figures are estimates.
 | Static IR drop (estimate) | 1.0% partition, 2.0% top | partition 0.95% and 0.97%, top 1.16% and 1.47% (VDD, VSS) | sign-off runs of [r20](runs/r20_release_1_3.rst) |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 30 and 18, top 30 and 19 | sign-off runs of [r20](runs/r20_release_1_3.rst) |
 | Line and branch coverage | 90% | partition 99.6% and 98.2%, top 99.6% and 98.7% | sign-off runs of [r20](runs/r20_release_1_3.rst) |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels on release 1.3's configurations with `--record` | sign-off runs of [r20](runs/r20_release_1_3.rst) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels on release 1.3's configurations, with `--record` and then with the release bars | sign-off runs of [r20](runs/r20_release_1_3.rst) |
 
 Release 1.3's own targets:
 
